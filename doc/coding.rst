@@ -192,24 +192,50 @@ The distortion of a trial is the sum of ``|x - recon|`` over all 48 samples.
 The cost of a valid trial is ``D + R * 2**((QP + 1) >> 1)``.
 
 The overflow guard forces the midpoint fallback when the fullness ``F``
-before the block is greater than ``B - 512``, where ``B`` is the configured rate
-buffer size. Otherwise the valid mode of least cost is selected, the lower
-mode number on a tie. The midpoint fallback is always valid, so a mode is
+before the block is greater than ``B - 512``, where ``B`` is the configured
+rate buffer size. Otherwise the mode of least cost is selected among the
+valid modes that fit under the upper limit of rate control, the lower mode
+number on a tie. The midpoint fallback is always valid, so a mode is
 always selected. Its reconstruction becomes the block's reconstruction.
 
 Rate control
 ------------
 
-The fullness ``F`` is set to the configured initial fullness at the first
-block of each slice. For every block::
+The fullness ``F`` models a buffer that receives each block's bits and gives
+up ``T`` bits at each block. It is set to the configured initial fullness
+``F0`` at the first block of each slice. Let ``N = (W / 8) * (H / 2)`` be the
+slice's block count and ``n`` the number of blocks left in the slice,
+counting the current one (``N`` at the first block, 1 at the last). For every
+block::
 
     QP = min(11, F >> RC_QP_SHIFT)
-    S  = max(0, T - F - R)         # R of the selected mode
+    U  = F0 - 1 + 8 * (n - 1)
+    L  = max(0, F0 - 32 - 4 * (n - 1))
+    S  = max(0, L - (F + R - T))        # R of the selected mode
     F  = F + R + S - T
 
-``S`` is the zero stuffing of the underflow guard. It keeps ``F`` at or above
-zero, and it never exceeds 119 bits because no mode codes a block in fewer
-than 9 bits. The guard on ``B`` keeps ``F`` below ``B``.
+A mode other than the midpoint fallback fits when ``F + R - T <= U``. ``S``
+is the zero stuffing of the underflow guard, which holds ``F`` at or above
+``L`` after the block.
+
+The two limits close in on the initial fullness over a slice's last blocks,
+so every complete slice ends with ``F`` between ``F0 - 32`` and ``F0 - 1``.
+The slice's code is then 1 to 32 bits shorter than ``W * H * bpp``, and with
+its final word (section Bitstream) a complete slice is exactly
+``ceil(W * H * bpp / 64)`` words whatever its content. The bounds hold for
+these reasons:
+
+- ``F`` never starts a block above ``F0 - 1 + 8 * n``. The midpoint fallback
+  lowers ``F`` by 13 bits at either rate, so it always fits, and a mode is
+  always selected.
+- ``F`` never starts a block below ``F0 - 32 - 4 * n``, and no mode codes a
+  block in fewer than 9 bits (15 in block prediction), so ``S`` never exceeds
+  123 bits (117 in block prediction) and always fits in fields ``F0`` and
+  ``F7``.
+- The overflow guard keeps ``F`` below ``B``, because no valid mode codes a
+  block in more than 393 bits (block prediction with six full groups).
+
+The initial fullness must be at least 32, so that ``L`` stays below ``U``.
 
 Block code
 ----------

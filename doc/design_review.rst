@@ -5,6 +5,8 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Each finding below was fixed in the plan
 or answered, and each names the test or run that would fail if the fault came
 back. Bench runs are those of the top-level testbench (``+test=NAME``).
+Findings R11 to R14 came later, from reading the plan against the
+requirements once more, and each was then run on the design as it stood.
 
 .. list-table::
    :header-rows: 1
@@ -52,11 +54,12 @@ back. Bench runs are those of the top-level testbench (``+test=NAME``).
        drained, so the fullness crossed zero within the first block row.
      - serious
      - Rate control appends zero stuffing, split over the first and last
-       fields, to keep the fullness at or above zero. It is counted in the
-       rate, the fullness and the field limit, and never exceeds 119 bits.
-     - Bench run ``flat`` (initial fullness 0, stuffing from the first
-       block) checked word by word; the model's tests hold the fullness at or
-       above zero on every case.
+       fields, to keep the fullness at or above its lower limit. It is
+       counted in the rate, the fullness and the field limit, and never
+       exceeds 123 bits.
+     - Bench run ``flat`` (initial fullness 32, the least allowed, stuffing
+       from the first block) checked word by word; the model's tests hold
+       the fullness within its limits on every case.
    * - R5
      - Reset statements ignored the synchronizer's two-cycle lag:
        ``bs_valid`` stayed high two cycles after ``rst_n`` fell, and a slice
@@ -104,3 +107,50 @@ back. Bench runs are those of the top-level testbench (``+test=NAME``).
        placed cells are held by the project's own count and by
        ``BP_POSITIONS``.
      - Placed-cell count against 50,000 in the README's target table.
+   * - R11
+     - Back-to-back 960 by 108 slices at 8 bpp with a rate buffer of 16,384
+       and an initial fullness of 4,096: the guards only kept the fullness
+       between 0 and ``B``, so a slice could end near 16,000 and hand about
+       12,000 bits more than its budget to the link, which the next slice's
+       fresh start did not see.
+     - serious
+     - Rate control narrows the upper and lower limits towards the initial
+       fullness over a slice's last blocks, and a mode is selected only if it
+       fits under the upper limit. Every complete slice is exactly
+       ``ceil(W * H * bpp / 64)`` words.
+     - Bench run ``link`` (two such slices back to back, word count of every
+       complete slice); model tests ``test_slice_budget`` and
+       ``test_link_buffer_fails_without_end_limits``.
+   * - R12
+     - Width 2,048 at 8 bpp and a pixel every 2 cycles: a lower line adds
+       16,384 bits more to the link than it removes, and the per-block
+       fullness does not see it, so a link buffer of size ``B`` overflows.
+     - serious
+     - The specification defines the fullness as a per-block model and gives
+       the link buffer size (``B + (W + 10) * bpp + 64``) and the start
+       delay that keeps it from running empty (chapter Interface, section
+       Link buffer).
+     - Bench runs ``link`` and ``workload`` with a draining link buffer;
+       model test ``test_link_buffer``.
+   * - R13
+     - A write of width, bit rate and ``ENABLE`` during a disabled slice's
+       upper line would, in the plan, code that slice at its first block
+       with the old width.
+     - serious as reported
+     - None needed in the design, which samples every setting, ``ENABLE``
+       included, at the slice's first pixel and carries it with the blocks.
+       The specification now says so.
+     - Bench run ``b2b``: writes during the upper line of a disabled and of
+       a coded slice.
+   * - R14
+     - After a slice cut short by an error, a core reset or an early
+       ``pix_slice_start``, the link saw no ``bs_slice_end`` and joined the
+       next slice to it. A slice start whole lines early set no status bit.
+     - serious
+     - A slice that formed a block and is cut short gets a closing word with
+       ``bs_slice_end`` 26 cycles after the pixel that cut it. A slice start
+       before the coded slice has all its lines sets ``LINE_ERROR``. A core
+       reset ends the open slice, and the link controller must then discard
+       it.
+     - Bench runs ``errors`` (closing word after each error and after early
+       slice starts) and ``core_reset`` (no closing word after a reset).

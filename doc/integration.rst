@@ -39,6 +39,17 @@ analysis assumed M8 straps every 20 um, alternating ``VDD`` and ``VSS``, and
 gave 2.0% drop in the block with 4 mW in each SRAM. A wider strap pitch adds
 drop, and the block's share must then be budgeted against the chip's.
 
+Link controller
+---------------
+
+Every complete slice is exactly ``ceil(W * H * bpp / 64)`` words, and every
+slice that gives a word ends with exactly one word with ``bs_slice_end``
+high, a closing word where the slice was cut short. The link's rate buffer
+must hold ``B + (W + 10) * bpp + 64`` bits, not ``B`` alone, and start to
+drain after the delay given in the chapter Interface, section Link buffer.
+When the encoder's core reset is asserted, the link controller must discard
+the slice it holds open, because that slice gets no closing word.
+
 Clocks and resets
 -----------------
 

@@ -64,13 +64,15 @@ The reset values form a working setting, so a slice can be coded straight
 after a core reset without any register access.
 
 The width must lie in 64 to 2048, the height in 2 to 4096, ``B`` must be at
-least 1024 and the initial fullness at most ``B - 512``. Other settings give
-an unspecified bitstream.
+least 1024 and the initial fullness from 32 to ``B - 512``. Other settings
+give an unspecified bitstream.
 
-All settings are sampled when a slice's first pixel is accepted, and the
-slice is coded with them to its end, so a write during a slice takes effect
-at the next slice. A slice that starts while ``ENABLE`` is 0 is not coded:
-its pixels are ignored, and it gives no word, no error and no count.
+All settings, ``ENABLE`` and ``BPP8`` among them, are sampled together when
+a slice's first pixel is accepted. They travel with the slice's blocks, and
+the slice is coded with them to its end, so a write at any time during a
+slice, its upper lines included, takes effect at the next slice. A slice that
+starts while ``ENABLE`` is 0 is not coded: its pixels are ignored, and it
+gives no word, no error and no count.
 
 A status bit is set by its event and cleared by writing 1 to it. When an
 event and a clearing write meet in the same ``clk`` cycle, the bit stays set.
@@ -90,6 +92,8 @@ another pixel is dropped and sets ``RATE_ERROR``, whichever of them were
 accepted. A line that ends short (a ``pix_line_start`` after fewer than
 ``W`` pixels), runs long (a pixel after the ``W``-th without
 ``pix_line_start``), or comes after the ``H``-th line sets ``LINE_ERROR``.
+So does a ``pix_slice_start`` that comes before the coded slice in progress
+has received all its ``H`` lines, even when every line had the right length.
 After either error the encoder forms no further block of the slice until the
 next ``pix_slice_start``. Words of blocks already formed may still appear,
 and their content is not specified.
@@ -107,8 +111,48 @@ follows edge ``t0 + 26``. ``bs_data`` and ``bs_slice_end`` are zero whenever
 ``bs_valid`` is low.
 
 The latency from a block's last pixel to its last field entering the packer
-is therefore 24 cycles for every block. The first block of each slice starts
-an empty packer, so bits left from a slice that was cut short are dropped.
+is therefore 24 cycles for every block.
+
+A complete slice is exactly ``ceil(W * H * bpp / 64)`` words, whatever its
+content, because rate control ends it at a set fullness (chapter Coding
+algorithm, section Rate control). At 8 bpp that is ``W * H * bpp`` bits. At
+6 bpp, when ``W * H / 16`` is odd, the final word carries 32 bits beyond
+``W * H * bpp``, which the link removes with the slice.
+
+Every slice that forms at least one block ends with exactly one word with
+``bs_slice_end`` high, and a slice that forms none gives no word. A slice
+that is cut short, by an input error or by a ``pix_slice_start`` before its
+last block, is ended by a closing word. Let ``e`` be the edge that samples
+the pixel that cuts it short. The closing word is presented with
+``bs_valid`` and ``bs_slice_end`` high in the cycle that follows edge
+``e + 26``, after every word of the slice's formed blocks and long before
+the next slice's first word. Its content is not specified. A slice that
+forms no block before it is cut short gives no closing word.
+
+A core reset ends the slice in progress without a closing word. The link
+controller must discard a slice whose closing word has not come when it
+resets the encoder. The first block of each slice starts an empty packer.
+
+Link buffer
+-----------
+
+The fullness of rate control is a model kept per block. It gives up ``T``
+bits at each coded block, while the link removes bits at a steady rate,
+during upper lines too, when no block is coded. The link buffer must
+therefore be larger than ``B``. Take a slice with one pixel every ``p``
+cycles and no gaps, and a link that removes ``bpp / p`` bits a cycle from
+edge ``e0 + D`` on, where ``e0`` samples the slice's first pixel and::
+
+    D = 17 + p * (W + 8 + ceil((F0 + 64) / bpp))
+
+The link then never finds its buffer empty and never holds more than
+``B + (W + 10) * bpp + 64`` bits. A link that starts earlier can run empty
+before the first lower line, and one sized to ``B`` alone overflows during
+lower lines at any ``W`` above a few blocks. The bounds hold over back-to-back
+slices, because each complete slice is exactly its budget in words. They
+follow from the per-block model: at the first block of a lower line the
+buffer holds at least ``F`` bits, and each lower line adds at most
+``W * bpp`` bits more than the model, which the next upper line removes.
 
 Register port
 -------------

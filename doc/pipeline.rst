@@ -19,7 +19,9 @@ cycle  unit                              register outputs
 3-12   trials                            rate, distortion, validity,
                                          reconstruction and code payload
                                          at ``_s12_``
-3      ``dsce_rate_control``             QP and the overflow guard
+3      ``dsce_rate_control``             QP, the overflow guard and the
+                                         end limits
+4      ``dsce_rate_control``             rate headroom, stuffing deficit
 13-14  ``dsce_mode_select``              selected mode and its rate
 15     ``dsce_rate_control``             stuffing, fullness
 15-16  ``dsce_recon``                    reconstruction mux, neighbour
@@ -56,6 +58,7 @@ field            bits   meaning
 ===============  =====  ==============================================
 ``k``            8      block index in its row
 ``row_blocks``   9      ``W / 8``
+``slice_blocks`` 20     ``N``, blocks in the slice
 ``row_first``    1      block row 0 of the slice
 ``slice_first``  1      first block of the slice
 ``slice_last``   1      last block of the slice
@@ -83,9 +86,12 @@ block ``k``:
 Entries outside the slice hold any value; users derive availability from
 ``blk_info``.
 
-Rate control to the trials and mode select, stable from cycle 3 to cycle 15:
-``rc_qp_s03`` (4 bits) and ``rc_force_mid_s03``. To the entropy coder:
-``rc_stuff_s15`` (7 bits, ``S``).
+Rate control to the trials and mode select, stable from cycle 3 (cycle 4
+for the headroom) to cycle 15: ``rc_qp_s03`` (4 bits), ``rc_force_mid_s03``
+and ``rc_headroom_s04`` (10 bits, ``U - F + T`` limited to 0 to 1023, the
+largest rate that fits). To the entropy coder: ``rc_stuff_s15`` (7 bits,
+``S``). Rate control counts the blocks left in the slice from
+``slice_blocks`` at the slice's first block.
 
 Trials, at cycle 12, with prefix ``tr_`` (transform), ``bp_``, ``pat_`` and
 ``mid_``:
@@ -116,6 +122,12 @@ Entropy coder to packer, one field a cycle in cycles 17 to 24:
 ``ent_valid``, ``ent_data`` (64 bits, right-aligned), ``ent_length``
 (7 bits, 0 to 64), ``ent_slot`` (3 bits), ``ent_slice_first`` and
 ``ent_slice_last``.
+
+Input to packer: ``slice_close``, a one-cycle pulse in cycle ``e + 24`` for a
+slice cut short at edge ``e`` after forming a block. The packer then
+presents its remaining bits as the closing word, as it does after a slice's
+last field. ``dsce_input`` tracks whether the slice has formed a block and
+whether it is complete from the accepted pixels, one cycle after each.
 
 Memories
 --------

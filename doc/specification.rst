@@ -65,7 +65,9 @@ block-prediction trial     ``dsce_trial_bp``           3 to 12    luma search ov
                                                                   candidates, residual quantizer
 pattern trial              ``dsce_trial_pattern``      3 to 12    two colors and a 16-bit map
 midpoint fallback trial    ``dsce_trial_midpoint``     3 to 12    fixed-step coding under the target
-rate control               ``dsce_rate_control``       3, 15      fullness, QP, overflow and underflow guards
+rate control               ``dsce_rate_control``       3 to 4,    fullness, QP, overflow guard, end limits
+                                                       15         that close on the initial fullness,
+                                                                  underflow guard
 mode select                ``dsce_mode_select``        13 to 14   rate-distortion cost and compare
 reconstruction             ``dsce_recon``              15 to 16   recon mux, neighbour registers, recon line
                                                                   buffer, reference window
@@ -229,6 +231,12 @@ The RTL is frozen. The last change before the freeze made ``CTRL`` reset to
 ``ENABLE``, and the bench, coverage and mutant bars pass on the frozen RTL.
 From here on an RTL change needs a reason from a report, a review or a
 failing test, and it is recorded with that reason.
+
+Since the freeze the RTL has changed for review findings R11 and R14
+(chapter Design review): rate control ends every slice at its budget, a
+slice cut short gets a closing word, and an early slice start sets
+``LINE_ERROR``. Each change came with the bench run that failed on the RTL
+before it. The outline did not change.
 
 The outline is frozen with the RTL:
 

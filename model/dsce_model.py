@@ -5,7 +5,7 @@ import numpy as np
 QP_MAX = 11
 BP_POSITIONS = 32
 GROUP_SIZE_MAX = 7
-STUFFING_MAX = 119
+STUFFING_MAX = 123
 
 LO = np.array([0, -1024, -1024]).reshape(3, 1, 1)
 HI = np.array([1023, 1023, 1023]).reshape(3, 1, 1)
@@ -51,6 +51,14 @@ class Settings:
     @property
     def block_rows(self):
         return self.height // 2
+
+    @property
+    def slice_blocks(self):
+        return self.row_blocks * self.block_rows
+
+    @property
+    def slice_words(self):
+        return -(-self.width * self.height * (8 if self.bpp8 else 6) // 64)
 
 
 @dataclass
@@ -422,13 +430,15 @@ def trial_cost(trial, qp):
     return trial.dist + trial.rate * (1 << ((qp + 1) >> 1))
 
 
-def select_mode(trials, qp, force_mid):
+def select_mode(trials, qp, force_mid, headroom):
     if force_mid:
         return MODE_MIDPOINT
     best = None
     best_cost = None
     for mode, trial in enumerate(trials):
         if not trial.valid:
+            continue
+        if mode != MODE_MIDPOINT and trial.rate > headroom:
             continue
         cost = trial_cost(trial, qp)
         if best is None or cost < best_cost:
@@ -442,13 +452,27 @@ def block_qp(fullness, settings):
     return min(QP_MAX, fullness >> settings.qp_shift)
 
 
+# limits of a block with `left` blocks left in the slice, itself included
+def upper_limit(settings, left):
+    return settings.init_fullness - 1 + 8 * (left - 1)
+
+
+def lower_limit(settings, left):
+    return max(0, settings.init_fullness - 32 - 4 * (left - 1))
+
+
 def overflow_guard(fullness, settings):
     return fullness > settings.buffer_size - 512
 
 
-def rate_control(fullness, rate, settings):
+def rate_headroom(fullness, settings, left):
+    """Largest rate that keeps the fullness after the block within the upper limit."""
+    return upper_limit(settings, left) - fullness + settings.target
+
+
+def rate_control(fullness, rate, settings, left):
     """Stuffing S of the block and the fullness after it."""
-    stuffing = max(0, settings.target - fullness - rate)
+    stuffing = max(0, lower_limit(settings, left) - (fullness + rate - settings.target))
     return stuffing, fullness + rate + stuffing - settings.target
 
 
@@ -549,12 +573,12 @@ def context_from_recon(recon, r, k, width):
     return Context(k, r, width, left, above)
 
 
-def encode_block(block, ctx, fullness, settings, bp_positions=BP_POSITIONS, t0=0):
+def encode_block(block, ctx, fullness, settings, left, bp_positions=BP_POSITIONS, t0=0):
     qp = block_qp(fullness, settings)
     guard = overflow_guard(fullness, settings)
     trials = run_trials(block, ctx, qp, settings, bp_positions)
-    mode = select_mode(trials, qp, guard)
-    stuffing, fullness_after = rate_control(fullness, trials[mode].rate, settings)
+    mode = select_mode(trials, qp, guard, rate_headroom(fullness, settings, left))
+    stuffing, fullness_after = rate_control(fullness, trials[mode].rate, settings, left)
     fields = block_fields(mode, trials[mode], stuffing)
     return BlockResult(ctx.r, ctx.k, t0, fullness, qp, guard, trials, mode, stuffing, fields, fullness_after)
 
@@ -590,7 +614,8 @@ def encode_slice(settings, pixels, offsets, bp_positions=BP_POSITIONS):
             block = source[:, 2 * r:2 * r + 2, 8 * k:8 * k + 8]
             ctx = context_from_recon(recon, r, k, width)
             t0 = offsets[(2 * r + 1) * width + 8 * k + 7]
-            result = encode_block(block, ctx, fullness, settings, bp_positions, t0)
+            left = settings.slice_blocks - len(blocks)
+            result = encode_block(block, ctx, fullness, settings, left, bp_positions, t0)
             recon[:, 2 * r:2 * r + 2, 8 * k:8 * k + 8] = result.trials[result.mode].recon
             fullness = result.fullness_after
             blocks.append(result)

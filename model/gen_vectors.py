@@ -62,6 +62,11 @@ def noise(height, width, rng):
     return rng.integers(0, 1024, (height, width, 3))
 
 
+def grain(height, width, rng):
+    base = rng.integers(300, 700, 3)
+    return base + rng.integers(-20, 21, (height, width, 3))
+
+
 def constant(height, width, color):
     return np.broadcast_to(np.array(color), (height, width, 3)).copy()
 
@@ -190,8 +195,9 @@ def build_cases():
     cases["workload"] = case(settings, workload(8, 256, rng), every(256 * 8))
 
     rng = np.random.default_rng(1002)
-    settings = model.Settings(64, 6, False, 3072, 1200, 7)
-    cases["bpp6"] = case(settings, mixed(6, 64, rng), random_gaps(64 * 6, rng))
+    # 72 x 6 at 6 bpp is 40.5 words, so the final word carries padding
+    settings = model.Settings(72, 6, False, 3072, 1200, 7)
+    cases["bpp6"] = case(settings, mixed(6, 72, rng), random_gaps(72 * 6, rng))
 
     rng = np.random.default_rng(1003)
     settings = model.Settings(2048, 2, True, 8192, 3000, 9)
@@ -201,7 +207,7 @@ def build_cases():
     settings = model.Settings(64, 4, True, 4096, 2048, 8)
     cases["width64"] = case(settings, mixed(4, 64, rng), line_gaps(64, 4, 40, 2))
 
-    settings = model.Settings(64, 8, True, 4096, 0, 8)
+    settings = model.Settings(64, 8, True, 4096, 32, 8)
     cases["flat"] = case(settings, constant(8, 64, (612, 340, 95)), every(64 * 8))
 
     rng = np.random.default_rng(1006)
@@ -217,7 +223,7 @@ def build_cases():
     rng = np.random.default_rng(1008)
     settings = model.Settings(64, 2, True, 4096, 3000, 7)
     cases["small_a"] = case(settings, smooth(2, 64, rng), every(64 * 2))
-    settings = model.Settings(64, 2, False, 1024, 0, 5)
+    settings = model.Settings(64, 2, False, 1024, 32, 5)
     cases["small_b"] = case(settings, edges(2, 64, rng), every(64 * 2, 3))
     settings = model.Settings(64, 2, True, 2048, 1536, 9)
     cases["small_c"] = case(settings, texture(2, 64, rng), random_gaps(64 * 2, rng))
@@ -240,6 +246,13 @@ def build_cases():
 
     settings = model.Settings(64, 4, True, 16384, 6000, 12)
     cases["lanes"] = case(settings, lanes(100, 200), every(64 * 4))
+
+    # two slices back to back whose blocks code above the target, so that the
+    # fullness would end far above its initial value without the end limits
+    rng = np.random.default_rng(1012)
+    settings = model.Settings(2048, 4, True, 16384, 4096, 12)
+    cases["link_a"] = case(settings, grain(4, 2048, rng), every(2048 * 4))
+    cases["link_b"] = case(settings, grain(4, 2048, rng), every(2048 * 4))
 
     return cases
 

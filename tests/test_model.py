@@ -14,7 +14,7 @@ import gen_vectors  # noqa: E402
 CASES_DIR = REPOSITORY / "tests" / "cases"
 CASE_NAMES = [
     "workload", "bpp6", "width2048", "width64", "flat", "noisy",
-    "b2b_a", "b2b_b", "small_a", "small_b", "small_c",
+    "b2b_a", "b2b_b", "small_a", "small_b", "small_c", "link_a", "link_b",
 ]
 
 
@@ -169,26 +169,65 @@ def test_overflow_guard_forces_midpoint():
     recon[:, :, :8] = block
     ctx = model.context_from_recon(recon, 0, 1, 64)
 
+    # far from the slice end, so that only the guard on B acts
+    left = 1 << 20
     limit = settings.buffer_size - 512
-    free = model.encode_block(block, ctx, limit, settings)
+    free = model.encode_block(block, ctx, limit, settings, left)
     assert not free.guard and free.mode != model.MODE_MIDPOINT
 
-    forced = model.encode_block(block, ctx, limit + 1, settings)
+    forced = model.encode_block(block, ctx, limit + 1, settings, left)
     assert forced.guard and forced.mode == model.MODE_MIDPOINT
     assert forced.fields[0][0] == 3 and forced.fields[0][1] == 0b111
+
+
+def test_upper_limit_excludes_modes():
+    settings = model.Settings(64, 2, True, 4096, 2048, 8)
+    block = flat_block()
+    recon = np.zeros((3, 2, 64), dtype=np.int64)
+    recon[:, :, :8] = block
+    ctx = model.context_from_recon(recon, 0, 1, 64)
+
+    free = model.encode_block(block, ctx, 2048, settings, 4)
+    rate = free.trials[free.mode].rate
+    assert free.mode != model.MODE_MIDPOINT
+
+    # the same block where its rate would end one bit above the limit
+    left = 1
+    fullness = model.upper_limit(settings, left) - rate + settings.target + 1
+    assert model.rate_headroom(fullness, settings, left) == rate - 1
+    squeezed = model.encode_block(block, ctx, fullness, settings, left)
+    assert squeezed.mode != free.mode and not squeezed.guard
+    chosen = squeezed.trials[squeezed.mode].rate
+    assert squeezed.mode == model.MODE_MIDPOINT or chosen <= rate - 1
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_fullness_and_stuffing(name, cases, results):
     settings = cases[name]["settings"]
     assert settings.init_fullness <= settings.buffer_size - 512
-    for block in results[name].blocks:
+    assert settings.init_fullness >= 32
+    blocks = results[name].blocks
+    for n, block in enumerate(blocks):
+        left = len(blocks) - n
         assert 0 <= block.fullness_after < settings.buffer_size
+        assert model.lower_limit(settings, left) <= block.fullness_after <= model.upper_limit(settings, left)
+        assert block.fullness <= settings.init_fullness - 1 + 8 * left
         assert 0 <= block.stuffing <= model.STUFFING_MAX
+        assert block.stuffing + model.header_length(block.mode) <= 128
         assert block.qp == min(model.QP_MAX, block.fullness >> settings.qp_shift)
         assert block.guard == (block.fullness > settings.buffer_size - 512)
         if block.guard:
             assert block.mode == model.MODE_MIDPOINT
+
+
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_slice_budget(name, cases, results):
+    settings = cases[name]["settings"]
+    result = results[name]
+    final = result.blocks[-1].fullness_after
+    assert settings.init_fullness - 32 <= final <= settings.init_fullness - 1
+    budget = settings.width * settings.height * (8 if settings.bpp8 else 6)
+    assert len(result.words) == settings.slice_words == -(-budget // 64)
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
@@ -223,15 +262,20 @@ def test_vectors_are_current(tmp_path):
 
 @pytest.mark.parametrize("name", CASE_NAMES)
 def test_trace_selection(name):
-    for block in read_trace(name):
+    settings, _, _ = read_mem(name)
+    blocks = read_trace(name)
+    for n, block in enumerate(blocks):
         mode = block["mode"]
         valid = [trial[0] for trial in block["trials"]]
         assert valid[mode] and valid[2] and valid[3]
         if block["guard"]:
             assert mode == model.MODE_MIDPOINT
             continue
+        headroom = model.rate_headroom(block["fullness"], settings, len(blocks) - n)
+        fits = [v and (m == model.MODE_MIDPOINT or r <= headroom)
+                for m, (v, r, _) in enumerate(block["trials"])]
         weight = 1 << ((block["qp"] + 1) >> 1)
-        costs = [d + r * weight if v else None for v, r, d in block["trials"]]
+        costs = [d + r * weight if f else None for f, (_, r, d) in zip(fits, block["trials"])]
         best = min(c for c in costs if c is not None)
         assert costs[mode] == best and costs.index(best) == mode
 
@@ -315,3 +359,50 @@ def test_pixels_in_mem(name, cases):
         previous = offset
         rgb = [(value >> 20) & 0x3FF, (value >> 10) & 0x3FF, value & 0x3FF]
         assert rgb == list(spec["pixels"][n])
+
+
+# link buffer of the interface chapter, in units of 1/p bit
+
+def link_extremes(played, p):
+    """Lowest level before each word and highest after it, for slices played back to back."""
+    settings = played[0][0]
+    bpp = 8 if settings.bpp8 else 6
+    delay = 17 + p * (settings.width + 8 + -(-(settings.init_fullness + 64) // bpp))
+    start = played[0][1] + delay
+    arrivals = sorted(e0 + offset + 1 for _, e0, words in played for offset, _, _ in words)
+    lowest, highest, received = None, 0, 0
+    for cycle in arrivals:
+        drained = bpp * max(0, cycle - start)
+        before = received - drained
+        lowest = before if lowest is None else min(lowest, before)
+        received += 64 * p
+        highest = max(highest, received - drained)
+    drained_total = sum(s.width * s.height * bpp * p for s, _, _ in played)
+    lowest = min(lowest, received - drained_total)
+    return lowest, highest, (settings.buffer_size + (settings.width + 10) * bpp + 64) * p
+
+
+def play_back_to_back(names, cases, results):
+    played, e0 = [], 0
+    for name in names:
+        settings = cases[name]["settings"]
+        played.append((settings, e0, results[name].words))
+        e0 += cases[name]["offsets"][-1] + 2
+    return played
+
+
+@pytest.mark.parametrize("names", [["workload"], ["width2048"], ["link_a", "link_b"]])
+def test_link_buffer(names, cases, results):
+    lowest, highest, size = link_extremes(play_back_to_back(names, cases, results), 2)
+    assert 0 <= lowest and highest <= size
+
+
+def test_link_buffer_fails_without_end_limits(cases, monkeypatch):
+    monkeypatch.setattr(model, "upper_limit", lambda settings, left: 1 << 30)
+    monkeypatch.setattr(model, "lower_limit", lambda settings, left: 0)
+    names = ["link_a", "link_b"]
+    results = {name: model.encode_slice(cases[name]["settings"], cases[name]["pixels"], cases[name]["offsets"])
+               for name in names}
+    assert len(results["link_a"].words) > cases["link_a"]["settings"].slice_words
+    lowest, highest, size = link_extremes(play_back_to_back(names, cases, results), 2)
+    assert highest > size
