@@ -1,7 +1,7 @@
 TB_TOP := dsce_tb
 TB_DIR ?= build/tb
 TB_PERIOD_NS ?= 0.941
-TB_RUNS := workload bpp6 width2048 width64 flat noisy b2b core_reset cfg_reset errors regs
+TB_RUNS := workload bpp6 width2048 width64 flat noisy link b2b core_reset cfg_reset errors regs
 TB_SEED ?= 1
 
 TB_SOURCES = rtl/dsce_pkg.sv $(filter-out rtl/dsce_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
