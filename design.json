@@ -68,6 +68,7 @@
       "+test=width64",
       "+test=flat",
       "+test=noisy",
+      "+test=link",
       "+test=b2b",
       "+test=core_reset",
       "+test=cfg_reset",
