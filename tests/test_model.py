@@ -257,7 +257,7 @@ def test_vectors_are_current(tmp_path):
     for name in CASE_NAMES:
         for suffix in (".mem", ".trace"):
             assert filecmp.cmp(tmp_path / (name + suffix), CASES_DIR / (name + suffix), shallow=False)
-    assert sorted(p.name for p in tmp_path.iterdir()) == sorted(p.name for p in CASES_DIR.iterdir())
+    assert sorted(p.name for p in tmp_path.iterdir()) == sorted(p.name for p in CASES_DIR.iterdir() if p.is_file())
 
 
 @pytest.mark.parametrize("name", CASE_NAMES)
