@@ -3,7 +3,9 @@ Integration notes
 
 The encoder is delivered as one hard macro, ``dsce``, 290.790 by 96.930 um.
 ``make handoff`` builds its views from the final layout into
-``build/flow/handoff``.
+``build/flow/handoff``. The abstract and the two timing models are also
+committed in ``views/`` (``make views``), and the sign-off run compares them
+with the ones built from the layout it checks.
 
 ===================  ==========================================================
 view                 contents
@@ -64,9 +66,10 @@ clock, with the clock running.
 Test
 ----
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, 1,343 scan
-flops each, and every chain inverts an odd number of times, so a pattern
-leaves inverted. Chain 0 holds the ``cfg_clk`` flops at its end, behind a
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,363
+scan flops in chains 0 to 5 and 1,362 in chains 6 and 7. A scan flop passes
+its data inverted, so a pattern leaves chains 0 to 5 inverted and chains 6
+and 7 as it went in. Chain 0 holds the ``cfg_clk`` flops at its end, behind a
 lockup latch. In shift, ``scan_en`` is 1 and both clocks run at 10 ns from
 the tester, and the scan ports are budgeted at 4 ns. In use, ``scan_en`` must
 be tied to 0, which also holds every ``scan_out`` at 0 and lets the SRAMs be

@@ -32,7 +32,8 @@ cluster gets a copy at its centre. Loads that took the inverted value get an
 inverter of their own beside their copy, and the old tree is removed, so
 repair builds a fresh tree behind each copy.
 
-Nineteen registers qualified. The fullness register of rate control is not
+Twenty registers qualify in the current layout (nineteen in the first full
+pass). The fullness register of rate control is not
 among them, because each of its bits drives two loads. Its value reaches the
 block only through the quantization parameter, which is copied.
 
@@ -46,8 +47,9 @@ the clock tree.
 
 .. include:: clones_table.rst
 
-The 36 copies moved the worst setup slack before the clock tree only from
-11.6 ps to 14.2 ps, because the paths that set it lie in the
+In the first full pass, 36 copies moved the worst setup slack before the
+clock tree only from 11.6 ps to 14.2 ps, because the paths that set it lie in the
 block-prediction search and the transform butterflies. They pay off behind the clock tree, where
 the broadcast trees would otherwise add their delay to the skew of the
-transform and search stages.
+transform and search stages. The layout after the rate-control change of
+review finding R11 has 39 copies of 20 registers, as the table shows.
