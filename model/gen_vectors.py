@@ -247,6 +247,11 @@ def build_cases():
     settings = model.Settings(64, 4, True, 16384, 6000, 12)
     cases["lanes"] = case(settings, lanes(100, 200), every(64 * 4))
 
+    # large luma coefficients that the transform must reject at QP 0, where a
+    # lane taken in error would cost less than the pattern mode chosen instead
+    settings = model.Settings(64, 4, True, 1024, 128, 8)
+    cases["lanes_qp0"] = case(settings, lanes(64, 100), every(64 * 4))
+
     # two slices back to back whose blocks code above the target, so that the
     # fullness would end far above its initial value without the end limits
     rng = np.random.default_rng(1012)
