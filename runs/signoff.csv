@@ -1,16 +1,16 @@
 name,figure,value
 dsce,bench_cycles_per_block,32
 dsce,bench_latency_cycles,24
-dsce,cell_area_um2,10131.3
+dsce,cell_area_um2,10251.9
 dsce,core_area_um2,27353.5
 dsce,die_area_um2,28186.3
 dsce,excepted_endpoints,305
 dsce,exceptions,11
-dsce,hold_slack_ns,0.004197
+dsce,hold_slack_ns,0.004096
 dsce,max_delays_ns,4.082
 dsce,period_ns,0.941
-dsce,power_mw,60.7248
-dsce,setup_slack_ns,0.018756
-dsce,synth_cells,54308
-dsce,timed_endpoints,44094
-dsce,wire_length_um,605658
+dsce,power_mw,60.4782
+dsce,setup_slack_ns,0.013019
+dsce,synth_cells,55384
+dsce,timed_endpoints,44726
+dsce,wire_length_um,606704

@@ -22,9 +22,11 @@ scan-out buffers           placement   9.8        0         25.1       n/a      
 scan-out buffers           route       -5.8       -7.6      4.5        n/a       0      10,110.0
 M2 rails, setup ECO        route       19.0       0         4.2        1         0      10,184.0
 copies in the chains       route       13.2       0         2.9        6         0      10,131.3
+end limits, closing word   placement   17.9       0         26.7       n/a       n/a    9,561.5
+end limits, closing word   route       8.5        0         3.6        3         0      10,251.9
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
 row is the layout of the recorded one. The records are in the floorplan,
-placement, register copies, back-end, sign-off and closure files of this
-folder.
+placement, register copies, back-end, sign-off, closure and review-fix files
+of this folder.
