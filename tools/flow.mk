@@ -49,8 +49,11 @@ $(CTS): $(FLOW)/hash/cts.sha
 	$(call run_logged,$(LAYOUT_RUN) flow/cts.tcl,cts)
 
 # detailed routing always runs on 8 threads
-$(ROUTED): $(FLOW)/hash/route.sha
+$(ROUTED) $(ECO_ENDS) &: $(FLOW)/hash/route.sha
 	$(call run_logged,laypnr -threads 8 -exit flow/route.tcl,route)
+
+$(ECO) $(ECO_DEF) &: $(ECO_LIST)
+	$(call run_logged,$(LAYOUT_RUN) flow/eco.tcl,eco)
 
 $(FINAL) $(FINAL_DEF) $(FINAL_NETLIST) &: $(FLOW)/hash/finish.sha
 	$(call run_logged,$(LAYOUT_RUN) flow/finish.tcl,finish)
@@ -65,15 +68,15 @@ check-logs: $(PLACE_SUMMARY) $(SHIFT_SUMMARY)
 	    $(LOGS)/report.log $(LOGS)/report_shift.log
 
 # hand-off views: a timing model per corner, each in a session of its own,
-# the abstract, and the netlist, parasitics, constraints and GDS beside them
-HANDOFF := $(FLOW)/handoff
-$(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef &: $(FINAL) $(FINAL_NETLIST) $(GDS) flow/handoff.tcl $(FUNC_SDC)
+# and the abstract
+HANDOFF := build/handoff/models
+$(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(HANDOFF)/dsce_model.sdc &: \
+    $(FINAL) $(FINAL_NETLIST) flow/handoff.tcl $(FUNC_SDC)
 	@mkdir -p $(HANDOFF)
 	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/dsce_model.sdc
-	$(call run_logged,FLOW_CORNER=SS FLOW_HANDOFF_SDC=$(HANDOFF)/dsce_model.sdc $(LAYOUT_RUN) flow/handoff.tcl,handoff_ss)
-	$(call run_logged,FLOW_CORNER=FF FLOW_HANDOFF_SDC=$(HANDOFF)/dsce_model.sdc $(LAYOUT_RUN) flow/handoff.tcl,handoff_ff)
-	cp $(FINAL_NETLIST) $(HANDOFF)/dsce.v
-	cp $(FLOW)/finish/dsce_final.spef $(HANDOFF)/dsce.spef
-	cp $(FUNC_SDC) $(HANDOFF)/dsce_func.sdc
-	cp $(SHIFT_SDC) $(HANDOFF)/dsce_shift.sdc
-	cp $(GDS) $(HANDOFF)/dsce.gds
+	@for corner in SS FF; do \
+	  echo "handoff.tcl at $$corner > $(HANDOFF)/handoff_$$corner.log"; \
+	  FLOW_CORNER=$$corner FLOW_HANDOFF_DIR=$(HANDOFF) FLOW_HANDOFF_SDC=$(HANDOFF)/dsce_model.sdc \
+	      $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
+	      || { tail -30 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
+	done

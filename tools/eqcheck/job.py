@@ -9,6 +9,8 @@ def quoted(items):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reference", required=True)
+    parser.add_argument("--golden-netlist", action="store_true",
+                        help="the golden is a netlist of library cells rather than the reference")
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--lib", action="append", required=True)
@@ -20,19 +22,25 @@ def main():
     parser.add_argument("--output", required=True)
     args = parser.parse_args()
 
-    boxes = args.reference + ".boxes"
+    if args.golden_netlist:
+        golden = [args.reference]
+        candidate = [args.netlist]
+    else:
+        boxes = args.reference + ".boxes"
+        golden = [args.reference, boxes]
+        candidate = [args.netlist, boxes]
     lines = [
         "input_paths:",
-        f"  - {quoted([args.reference, boxes])}",
-        f"  - {quoted([args.netlist, boxes])}",
+        f"  - {quoted(golden)}",
+        f"  - {quoted(candidate)}",
         f"verilog_design1_top: '{args.top}'",
         f"verilog_design2_top: '{args.top}'",
         f"liberty_files: {quoted(args.lib)}",
         "mode: replace",
-        "golden_x: free",
-        "coarse_cells: true",
-        f"clock: {quoted(args.clock)}",
     ]
+    if not args.golden_netlist:
+        lines += ["golden_x: free", "coarse_cells: true"]
+    lines.append(f"clock: {quoted(args.clock)}")
 
     # with several clocks eqcheck gives no answer under the control rule
     if len(args.clock) > 1:

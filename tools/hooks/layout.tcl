@@ -12,3 +12,8 @@ proc hold_misses_options {} {
 proc case_port_options {} {
     list -case_ports
 }
+
+# setup repair on the paths that fail, without sizing the rest of the block
+proc failing_paths_options {} {
+    list -few_cells
+}
