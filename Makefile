@@ -8,6 +8,7 @@ PYTHON_EXE ?= python3
 NETLIST := $(FLOW)/synth/dsce.v
 AREA := $(FLOW)/synth/area.json
 OUTLINE := flow/outline.tcl
+PLACEMENT := $(FLOW)/floorplan/placement.tcl
 FLOORPLAN := $(FLOW)/floorplan/dsce_floorplan.odb
 SCAN := $(FLOW)/scan/dsce_scan.odb
 PDN := $(FLOW)/pdn/dsce_pdn.odb
@@ -20,6 +21,10 @@ CLONED := $(FLOW)/clone/dsce_clone.odb
 CLONE_TABLE := $(FLOW)/clone/clones.rst
 CTS := $(FLOW)/cts/dsce_cts.odb
 ROUTED := $(FLOW)/route/dsce_routed.odb
+ECO_ENDS := $(FLOW)/route/reports/eco_ends.csv
+ECO_LIST := $(FLOW)/eco/eco_list.tsv
+ECO := $(FLOW)/eco/dsce_eco.odb
+ECO_DEF := $(FLOW)/eco/dsce_eco.def
 FINAL := $(FLOW)/finish/dsce_final.odb
 FINAL_DEF := $(FLOW)/finish/dsce_final.def
 FINAL_NETLIST := $(FLOW)/finish/dsce_final.v
@@ -46,9 +51,10 @@ export FLOW_SHIFT_SDC := $(SHIFT_SDC)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_AREA := $(AREA)
 export FLOW_OUTLINE := $(OUTLINE)
+export FLOW_PLACEMENT := $(PLACEMENT)
 
 .PHONY: all synth floorplan place report picture ci-flow early outline FORCE
-.PHONY: clone cts route finish gds picture-routed clones handoff
+.PHONY: clone cts route eco finish gds picture-routed clones handoff
 all: place
 
 # a stage reruns only when the content of its inputs changes, because it
@@ -61,17 +67,19 @@ $(FLOW)/hash/$(1).sha: $(2) FORCE
 endef
 
 $(eval $(call inputs_hash,area,$(NETLIST) flow/area.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,floorplan,$(NETLIST) $(OUTLINE) flow/floorplan.tcl flow/settings.tcl))
+$(eval $(call inputs_hash,placement,$(NETLIST) $(OUTLINE) flow/floorplan.py flow/settings.tcl))
+$(eval $(call inputs_hash,floorplan,$(NETLIST) $(OUTLINE) $(PLACEMENT) flow/floorplan.py flow/floorplan.tcl flow/settings.tcl))
 $(eval $(call inputs_hash,scan,$(FLOORPLAN) flow/scan_swap.tcl flow/settings.tcl))
 $(eval $(call inputs_hash,pdn,$(SCAN) flow/pdn.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,place,$(PDN) flow/place.tcl flow/scan_stitch.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,place,$(PDN) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
 $(eval $(call inputs_hash,report,$(PLACED) flow/report.tcl flow/settings.tcl $(FUNC_SDC)))
 $(eval $(call inputs_hash,report_shift,$(PLACED) flow/report.tcl flow/settings.tcl $(SHIFT_SDC)))
 $(eval $(call inputs_hash,picture,$(PLACED_DEF) flow/picture.tcl))
-$(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,cts,$(CLONED) flow/cts.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,cts,$(CLONED) flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
 $(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,finish,$(ROUTED) flow/finish.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,eco,$(ROUTED) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,gds,$(FINAL_DEF) flow/gds.py))
 $(eval $(call inputs_hash,picture_routed,$(FINAL_DEF) flow/picture_routed.tcl))
 
@@ -86,8 +94,8 @@ picture: $(PICTURE)
 clone: $(CLONED)
 cts: $(CTS)
 route: $(ROUTED)
+eco: $(ECO)
 finish: $(FINAL)
-handoff: $(FLOW)/handoff/dsce_SS.lib $(FLOW)/handoff/dsce_FF.lib $(FLOW)/handoff/dsce.lef
 gds: $(GDS)
 picture-routed: $(ROUTED_PICTURE)
 clones: runs/clones_table.rst
@@ -95,10 +103,16 @@ clones: runs/clones_table.rst
 # the outline is made only where it is missing or by make outline, so that
 # later netlists do not move the floorplan
 $(OUTLINE): | $(AREA)
-	python3 flow/floorplan.py $(AREA) $@
+	python3 flow/floorplan.py outline $(AREA) $@
 
 outline: $(AREA)
-	python3 flow/floorplan.py $(AREA) $(OUTLINE)
+	python3 flow/floorplan.py outline $(AREA) $(OUTLINE)
+
+# SRAM and pin positions for the floorplan stage
+$(PLACEMENT): $(FLOW)/hash/placement.sha
+	@mkdir -p $(@D)
+	python3 flow/floorplan.py placement --outline $(OUTLINE) --settings flow/settings.tcl \
+	    --netlist $(NETLIST) $@
 
 ci-flow: $(PLACE_SUMMARY) $(SHIFT_SUMMARY) check-logs
 	@echo "endpoints that no mode constrains:"
@@ -117,9 +131,11 @@ $(PICTURE): $(FLOW)/hash/picture.sha
 	    timeout 300 openroad -no_splash -threads $(THREADS) -gui flow/picture.tcl > $(FLOW)/logs/picture.log 2>&1
 	convert $(FLOW)/place/placed.png -colors 16 $@
 
-# the clone table is committed, so it is copied out of the build folder
-runs/clones_table.rst: $(CLONE_TABLE)
-	cp $< $@
+# the ECO list is worked out from the ends that the route stage reports
+# under its margin, and an empty list is still written
+$(ECO_LIST): $(FLOW)/hash/eco.sha
+	@mkdir -p $(@D)
+	python3 flow/eco.py $(ECO_ENDS) $@
 
 # the GDS is streamed from the folder of the DEF, with the kit's cell
 # layouts merged in
@@ -150,7 +166,7 @@ ci: function ci-flow equivalence-placed early
 .PHONY: own-checks check-targets signoff
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-xcheck check-targets; do \
+	for check in scan-shift reset-xcheck check-targets equivalence-final; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "own checks: passed"; else echo "own checks: failed:$$failed"; exit 1; fi
@@ -167,11 +183,11 @@ VIEW_FILES := dsce.lef dsce_SS.lib dsce_FF.lib
 VIEW_NOTE := generated by make views from the final layout; do not edit
 
 .PHONY: views
-$(VIEWS)/dsce.lef: $(FLOW)/handoff/dsce.lef
+$(VIEWS)/dsce.lef: $(HANDOFF)/dsce.lef
 	@mkdir -p $(@D)
 	{ echo "# $(VIEW_NOTE)"; grep -v '^# generated-by' $<; } > $@
 
-$(VIEWS)/%.lib: $(FLOW)/handoff/%.lib
+$(VIEWS)/%.lib: $(HANDOFF)/%.lib
 	@mkdir -p $(@D)
 	{ echo "/* $(VIEW_NOTE) */"; grep -v '^/\* generated-by' $<; } > $@
 
@@ -184,3 +200,147 @@ signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	signoff run -j $(THREADS) signoff/dsce.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# reports of the final layout: stage timing, each corner in a session of its
+# own, and the register copies at SS beside the clone stage's placed figures.
+# Both tables are committed, so they are copied out of the build folder
+REPORTS := build/reports
+REPORT_DB ?= $(FINAL)
+REPORT_SPEF ?= $(REPORT_DB:.odb=.spef)
+REPORT_ENV = FLOW_CHECK_DB=$(REPORT_DB) FLOW_SPEF=$(REPORT_SPEF) FLOW_CLOCKS=propagated
+BENCH_SOURCES ?= $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log
+
+.PHONY: stage-timing
+$(REPORTS)/stages_SS.rpt $(REPORTS)/stages_FF.rpt: $(REPORTS)/stages_%.rpt: $(REPORT_DB) FORCE
+	@mkdir -p $(@D)
+	@echo "report_stages.tcl at $* > $(@D)/stages_$*.log"
+	@$(REPORT_ENV) FLOW_CORNER=$* FLOW_STAGE_TABLE=$@.new $(LAYOUT_RUN) -no_splash flow/report_stages.tcl \
+	    > $(@D)/stages_$*.log 2>&1 || { tail -20 $(@D)/stages_$*.log; exit 1; }
+	@mv $@.new $@
+
+$(REPORTS)/stage_timing.rst: $(REPORTS)/stages_SS.rpt $(REPORTS)/stages_FF.rpt
+	python3 scripts/stage_timing.py --setup $(REPORTS)/stages_SS.rpt --hold $(REPORTS)/stages_FF.rpt \
+	    --bench $(BENCH_SOURCES) --output $@
+
+stage-timing: $(REPORTS)/stage_timing.rst
+	cp $< runs/stage_timing.rst
+
+$(REPORTS)/clones_final.tsv: $(REPORT_DB) FORCE
+	@mkdir -p $(@D)
+	@echo "report_clones.tcl > $(@D)/clones_final.log"
+	@$(REPORT_ENV) FLOW_CORNER=SS FLOW_CLONE_REPORT=$@.new $(LAYOUT_RUN) -no_splash flow/report_clones.tcl \
+	    > $(@D)/clones_final.log 2>&1 || { tail -20 $(@D)/clones_final.log; exit 1; }
+	@mv $@.new $@
+
+$(REPORTS)/clones_table.rst: $(CLONE_TABLE) $(REPORTS)/clones_final.tsv
+	python3 scripts/clones_table.py --placed $(CLONE_TABLE) --final $(REPORTS)/clones_final.tsv --output $@
+
+runs/clones_table.rst: $(REPORTS)/clones_table.rst
+	cp $< $@
+
+# hand-off package: views, constraints, parasitics, reports and notes in one
+# folder with a manifest of their hashes. The model timing table compares
+# each timing model with the flat layout at its corner, one session each
+PACKAGE := build/handoff/dsce
+MODEL_COMPARE := build/handoff/compare
+FINAL_SPEF := $(FINAL_DEF:.def=.spef)
+PACKAGE_NOTES := runs/stage_timing.rst runs/clones_table.rst doc/integration.rst
+MODEL_SESSION := timeout 900 openroad -no_splash -threads $(THREADS) -exit scripts/model_timing.tcl
+
+$(MODEL_COMPARE)/wrapper.v: $(FINAL_NETLIST) scripts/model_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/model_timing.py wrapper $< $@
+
+$(MODEL_COMPARE)/layout_%.txt: $(FINAL) $(FINAL_NETLIST) $(HANDOFF)/dsce_model.sdc scripts/model_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model_timing.tcl, layout at $* > $(@D)/layout_$*.log"
+	@MODEL_CORNER=$* MODEL_VIEW=layout MODEL_NETLIST=$(FINAL_NETLIST) MODEL_SPEF=$(FINAL_SPEF) \
+	    MODEL_SDC=$(HANDOFF)/dsce_model.sdc MODEL_OUT=$@.new $(MODEL_SESSION) > $(@D)/layout_$*.log 2>&1 \
+	    || { tail -20 $(@D)/layout_$*.log; exit 1; }
+	@mv $@.new $@
+
+$(MODEL_COMPARE)/model_%.txt: $(HANDOFF)/dsce_%.lib $(HANDOFF)/dsce.lef $(HANDOFF)/dsce_model.sdc \
+    $(MODEL_COMPARE)/wrapper.v scripts/model_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model_timing.tcl, model at $* > $(@D)/model_$*.log"
+	@MODEL_CORNER=$* MODEL_VIEW=model MODEL_LIBERTY=$< MODEL_LEF=$(HANDOFF)/dsce.lef \
+	    MODEL_WRAPPER=$(MODEL_COMPARE)/wrapper.v MODEL_SDC=$(HANDOFF)/dsce_model.sdc MODEL_OUT=$@.new \
+	    $(MODEL_SESSION) > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+	@mv $@.new $@
+
+$(MODEL_COMPARE)/model_timing.rst: $(foreach corner,SS FF,$(MODEL_COMPARE)/layout_$(corner).txt \
+    $(MODEL_COMPARE)/model_$(corner).txt) scripts/model_timing.py scripts/handoff_manifest.py
+	python3 scripts/model_timing.py table $(MODEL_COMPARE) --layout $(FINAL_DEF) --output $@ \
+	    --doc doc/integration.rst
+
+# the folder is made afresh, so a file left from an earlier package never
+# reaches the manifest
+handoff: $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(MODEL_COMPARE)/model_timing.rst \
+    $(FINAL_NETLIST) $(GDS) stage-timing clones
+	rm -rf $(PACKAGE)
+	mkdir -p $(PACKAGE)
+	cp $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(GDS) $(PACKAGE)/
+	cp $(FINAL_NETLIST) $(PACKAGE)/dsce.v
+	cp $(FINAL_SPEF) $(PACKAGE)/dsce.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(PACKAGE)/
+	cp $(PACKAGE_NOTES) $(MODEL_COMPARE)/model_timing.rst $(PACKAGE)/
+	python3 scripts/handoff_manifest.py $(PACKAGE)
+
+# placement coloured by unit, with a table of each unit's centroid and extent
+UNIT_PICTURE := build/pictures
+PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
+.PHONY: picture-units
+picture-units: runs/units.png
+
+runs/units.png: $(FINAL_DEF) flow/picture_units.py
+	@mkdir -p $(UNIT_PICTURE)
+	python3 flow/picture_units.py $(FINAL_DEF) --picture $(UNIT_PICTURE)/units.mvg --table $(UNIT_PICTURE)/units.rst \
+	    $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a \
+	    fakeram_256x64,--lef $(PLATFORM_LEF)/$(lef).lef)
+	convert mvg:$(UNIT_PICTURE)/units.mvg -colors 16 -set comment "generated by make picture-units" $@
+
+# hold buffers by what they delay, timed on the final wires in both modes,
+# with their power from the last whole sign-off run
+HOLD_DIR := build/reports/hold
+HOLD_POWER ?= build/signoff/dsce/power/instances.tsv
+.PHONY: hold-buffers
+hold-buffers: runs/hold_buffers.rst
+
+runs/hold_buffers.rst: $(FINAL) $(FINAL_SPEF) $(HOLD_POWER) flow/report_hold.tcl scripts/hold_buffers.py
+	@mkdir -p $(HOLD_DIR)
+	@echo "report_hold.tcl > $(HOLD_DIR)/hold.log"
+	@FLOW_CHECK_DB=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) FLOW_HOLD_TABLE=$(HOLD_DIR)/hold.tsv \
+	    $(LAYOUT_RUN) flow/report_hold.tcl > $(HOLD_DIR)/hold.log 2>&1 || { tail -20 $(HOLD_DIR)/hold.log; exit 1; }
+	python3 scripts/hold_buffers.py $(HOLD_DIR)/hold.tsv --power $(HOLD_POWER) \
+	    --label "the final layout" --generator "make hold-buffers" > $@.new
+	mv $@.new $@
+
+# scan_en as a data input of shift mode, one corner a session
+.PHONY: scan-enable
+scan-enable: $(foreach corner,SS FF,$(REPORTS)/scan_enable_$(corner).txt)
+
+$(REPORTS)/scan_enable_%.txt: $(FINAL) $(FINAL_SPEF) flow/report_scan_enable.tcl flow/report_corner.tcl $(SHIFT_SDC)
+	@mkdir -p $(@D)
+	@echo "report_scan_enable.tcl at $* > $(@D)/scan_enable_$*.log"
+	@FLOW_CORNER=$* FLOW_CHECK_DB=$(FINAL) FLOW_SPEF=$(FINAL_SPEF) FLOW_SDC=$(SHIFT_SDC) FLOW_CLOCKS=propagated \
+	    FLOW_SCAN_ENABLE_TABLE=$@ $(LAYOUT_RUN) flow/report_scan_enable.tcl > $(@D)/scan_enable_$*.log 2>&1 \
+	    || { tail -20 $(@D)/scan_enable_$*.log; exit 1; }
+	@cat $@
+
+# cells of the final layout by origin, against the synthesized netlist. An
+# instance name that no class takes stops the table, as the small case shows
+CELLS_DIR := build/cells
+CELL_LEFS := $(foreach tag,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+CELL_GROWTH := python3 scripts/cell_growth.py $(addprefix --lef ,$(CELL_LEFS))
+.PHONY: cell-growth cell-growth-selftest
+cell-growth: cell-growth-selftest runs/cell_growth.rst
+
+runs/cell_growth.rst: $(FINAL_DEF) $(NETLIST) scripts/cell_growth.py
+	$(CELL_GROWTH) --def $(FINAL_DEF) --netlist $(NETLIST) --output $@
+
+cell-growth-selftest:
+	@mkdir -p $(CELLS_DIR)
+	@! $(CELL_GROWTH) --def tests/cases/cell_growth/unknown.def --netlist tests/cases/cell_growth/small.v \
+	    > $(CELLS_DIR)/unknown.log 2>&1
+	@grep -H 'unclassified instances: 1, such as opt_buffer_3' $(CELLS_DIR)/unknown.log

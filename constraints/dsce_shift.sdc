@@ -17,9 +17,6 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
-# scan_en is held high, so every flop shifts
-set_case_analysis 1 [get_ports scan_en]
-
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [get_ports {bs_valid bs_data[*] bs_slice_end}]
@@ -28,6 +25,9 @@ set_load 5 [get_ports {cfg_ack cfg_rdata[*] scan_out[*]}]
 source /opt/signoff/sdc.tcl
 
 # every port against the shift clock
+# scan_en is a data input here like the others, not held by case analysis,
+# so its buffer tree must settle within the shift period and the turns from
+# shift to capture and back are timed through the scan muxes
 set outside [at_mean_arrival clk]
 set data_inputs [all_inputs -no_clocks]
 set_input_delay {*}$outside -max 4000 $data_inputs

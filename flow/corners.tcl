@@ -83,3 +83,16 @@ proc write_stage_summary {report_dir} {
     close $out
     puts [exec cat $report_dir/summary.rpt]
 }
+
+# port budgets count from the mean clock arrival that the SDC finds when it is
+# read, so once extracted wires are loaded both modes read their SDC again,
+# as the sign-off reads it on its own extraction
+proc read_mode_constraints {func_sdc shift_sdc} {
+    set_mode func
+    read_sdc $func_sdc
+    set_propagated_clock [all_clocks]
+    set_mode shift
+    read_sdc -mode shift $shift_sdc
+    set_propagated_clock [all_clocks]
+    set_mode func
+}

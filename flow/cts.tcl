@@ -100,6 +100,77 @@ foreach {pin source_net} $sram_clock_pins {
 }
 detailed_placement
 
+# SRAM clocks ahead of their writers
+# the SRAM needs 50 ps of hold at its inputs, more than a register's clock
+# to output at the fast corner, so with the SRAM clocked at register depth
+# every input needs delay cells. Each SRAM buffer is fed from one level
+# higher in the tree at a time until hold into the SRAM meets the repair
+# margin. It stops earlier where setup into the SRAM would lose its floor
+# for the routed wires, or where the read data, launched that much earlier,
+# would miss hold at the registers behind it at either corner. The buffer
+# stays beside the SRAM, because moved to the tree buffer it taps it drove
+# the long wire itself, and one SRAM then climbed to the clk port and missed
+# hold behind it by 84 ps at the slow corner on global routes
+set sram_hold_target 10
+set sram_setup_floor 60
+proc sram_input_slack {cell delay corner} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
+    }
+    set path [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
+    get_property $path slack
+}
+proc sram_output_hold {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    set worst 1e9
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -from $pins -path_delay min -corner $corner -group_path_count 1] 0]
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+estimate_parasitics -placement
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne $sram_master} continue
+    set cell [get_cells [$sram getName]]
+    set buffer [net_driver [[$sram findITerm clk] getNet]]
+    set levels 0
+    set hold [sram_input_slack $cell min fast]
+    while {$hold < $sram_hold_target} {
+        set feed [[$buffer findITerm A] getNet]
+        set driver [net_driver $feed]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set upper [[$driver findITerm A] getNet]
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect $upper
+        estimate_parasitics -placement
+        if {[sram_input_slack $cell max slow] < $sram_setup_floor || [sram_output_hold $cell] < $sram_hold_target} {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $feed
+            estimate_parasitics -placement
+            break
+        }
+        set hold [sram_input_slack $cell min fast]
+        incr levels
+    }
+    puts [format "cts: %s clocked %d levels above its leaf, hold into it %.1f ps, setup %.1f ps, hold behind it %.1f ps" \
+        [get_full_name $cell] $levels $hold [sram_input_slack $cell max slow] [sram_output_hold $cell]]
+}
+
+# scan chains in the order of the tree
+# placement stitched the chains by location, before the tree, so neighbours
+# in a chain often hang on leaves far apart in the tree and their skew costs
+# hold buffers. Each chain keeps its flops and takes them leaf by leaf
+source [file dirname [info script]]/scan_reorder.tcl
+detailed_placement
+
 # register port tree delayed to the core tree
 # shift mode times both clocks as one domain, and the cfg_clk tree is half as
 # deep as the clk tree, so buffers at its root bring its mean arrival within

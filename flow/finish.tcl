@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage route dsce_routed
+load_corner_stage eco dsce_eco
 set clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
@@ -11,10 +11,14 @@ set report_dir $flow_dir/finish/reports
 file mkdir $report_dir
 
 # fill
-# plain fillers only, because decaps placed behind the router can break
-# spacing to its wires. Each threshold needs its own, to continue the implant
+# decap cells where they fit and plain fillers in the rest, as the
+# platform's own fill does. Each threshold needs its own, to continue the
+# implant
 set fill_cells {}
 foreach tag $threshold_tags {
+    foreach size {10 6 4 2 1} {
+        lappend fill_cells DECAPx${size}_ASAP7_75t_$tag
+    }
     lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
 filler_placement $fill_cells
@@ -47,6 +51,7 @@ read_spef -corner slow $flow_dir/finish/dsce_final.spef
 read_spef -corner fast $flow_dir/finish/dsce_final.spef
 add_shift_scene $::env(FLOW_SHIFT_SDC)
 read_spef -corner shift_fast $flow_dir/finish/dsce_final.spef
+read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 write_stage_summary $report_dir
 
 if {$drc_markers || $antenna_violations} {

@@ -1,14 +1,23 @@
 #!/usr/bin/env python3
-"""Size the die from the area of the first synthesis and write flow/outline.tcl."""
+"""Size the die from the first synthesis, and place the SRAMs and pins in it."""
 
 import argparse
 import json
 import math
+import os
+import re
+import sys
 
 UTILIZATION = 0.53
 ASPECT = 3.0
 ROW_HEIGHT = 0.270
+SITE_WIDTH = 0.054
 CORE_MARGIN_ROWS = 4
+NM = 1000
+
+SRAMS_PER_PAIR = 2
+SRAM_PIN_LAYER = "M4"
+SRAM_ORDER = ("raw", "recon")
 
 
 def outline(cell_area, macro_area):
@@ -31,12 +40,7 @@ def outline(cell_area, macro_area):
     }
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("area", help="area summary of the synthesized netlist (JSON)")
-    parser.add_argument("output", help="Tcl file with the outline")
-    args = parser.parse_args()
-
+def write_outline(args):
     with open(args.area) as handle:
         area = json.load(handle)
     result = outline(area["scan_cell_area_um2"], area["macro_area_um2"])
@@ -51,5 +55,312 @@ def main():
         out.write(f"set core_margin {result['core_margin']:.3f}\n")
 
 
+class FloorplanError(Exception):
+    pass
+
+
+def nm(value):
+    return int(round(float(value) * NM))
+
+
+def um(value):
+    return f"{value / NM:.3f}"
+
+
+# inputs
+
+def tcl_settings(path):
+    """Plain `set name value` lines of a Tcl file, the rest is skipped."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"set (\w+) ([^\s{}\[\]$]+)\s*(#.*)?$", line.strip())
+            if found:
+                values[found.group(1)] = found.group(2)
+    return values
+
+
+def setting(values, name, path):
+    if name not in values:
+        raise FloorplanError(f"{path} sets no {name}")
+    return values[name]
+
+
+def lef_macro(path, master):
+    with open(path) as handle:
+        text = handle.read()
+    body = re.search(rf"^MACRO {master}\s*$(.*?)^END {master}", text, re.S | re.M)
+    if not body:
+        raise FloorplanError(f"{path} has no macro {master}")
+    body = body.group(1)
+    size = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", body)
+    pins = {}
+    for name, pin in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.S | re.M):
+        if "USE SIGNAL" not in pin:
+            continue
+        layer_rects = re.findall(r"LAYER (\S+) ;\s*((?:RECT [\d.\s]+;\s*)+)", pin)
+        pins[name] = [(layer, [float(v) for v in rect.split()])
+                      for layer, rects in layer_rects
+                      for rect in re.findall(r"RECT ([\d.\s]+);", rects)]
+    return nm(size.group(1)), nm(size.group(2)), pins
+
+
+def lef_layer(path, layer):
+    with open(path) as handle:
+        text = handle.read()
+    body = re.search(rf"^LAYER {layer}\s*$(.*?)^END {layer}", text, re.S | re.M)
+    if not body:
+        raise FloorplanError(f"{path} has no layer {layer}")
+    width = re.search(r"^\s*WIDTH ([\d.]+) ;", body.group(1), re.M)
+    area = re.search(r"^\s*AREA ([\d.]+) ;", body.group(1), re.M)
+    grid = re.search(r"MANUFACTURINGGRID ([\d.]+) ;", text)
+    return float(width.group(1)), float(area.group(1)) if area else 0.0, float(grid.group(1))
+
+
+def tracks(path):
+    """Offset and pitch in nm of each layer's tracks, by layer and direction."""
+    grid = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if len(words) < 2 or words[0] != "make_tracks":
+                continue
+            options = dict(zip(words[2::2], words[3::2]))
+            for axis in ("x", "y"):
+                if f"-{axis}_pitch" in options:
+                    grid.setdefault((words[1], axis), (nm(options[f"-{axis}_offset"]),
+                                                       nm(options[f"-{axis}_pitch"])))
+    return grid
+
+
+def track_grid(grid, layer, axis):
+    if (layer, axis) not in grid:
+        raise FloorplanError(f"the platform makes no {axis} tracks on {layer}")
+    return grid[(layer, axis)]
+
+
+def netlist(path, top, master):
+    with open(path) as handle:
+        text = handle.read()
+    module = re.search(rf"^module {top}\s*\((.*?)^endmodule", text, re.S | re.M)
+    if not module:
+        raise FloorplanError(f"{path} has no module {top}")
+    body = module.group(1)
+
+    ports = []
+    for _, msb, lsb, names in re.findall(
+            r"^\s*(input|output|inout)\s+(?:wire\s+)?(?:\[(\d+):(\d+)\]\s*)?([^;]+);", body, re.M):
+        for name in (name.strip() for name in names.split(",")):
+            if msb == "":
+                ports.append(name)
+            else:
+                low, high = sorted((int(msb), int(lsb)))
+                ports.extend(f"{name}[{bit}]" for bit in range(low, high + 1))
+
+    instances = [name.lstrip("\\") for name in
+                 re.findall(rf"^\s*{master}\s+(\\\S+|\w+)\s*\(", body, re.M)]
+    return ports, instances
+
+
+# SRAM row
+
+def sram_order(names):
+    keyed = []
+    for name in names:
+        found = re.search(r"(raw|recon)\w*\[(\d+)\]", name)
+        if not found:
+            raise FloorplanError(f"SRAM {name} belongs to neither line buffer")
+        keyed.append((SRAM_ORDER.index(found.group(1)), int(found.group(2)), name))
+    return [name for _, _, name in sorted(keyed)]
+
+
+def sram_row(names, width, height, pins, outline_values, settings, pin_grid):
+    die_width = nm(outline_values["die_width"])
+    die_height = nm(outline_values["die_height"])
+    margin = nm(outline_values["core_margin"])
+    channel = nm(settings["sram_channel"])
+    gap = nm(settings["sram_pair_gap"])
+    halo = nm(settings["sram_halo"])
+    share = float(settings["sram_row_west_share"])
+    site = nm(SITE_WIDTH)
+
+    if len(names) % SRAMS_PER_PAIR:
+        raise FloorplanError(f"{len(names)} SRAMs do not make whole pairs")
+    if gap < 2 * halo or gap % site:
+        raise FloorplanError(f"pair gap {um(gap)} um is under twice the halo or off the site grid")
+
+    pairs = len(names) // SRAMS_PER_PAIR
+    row_width = len(names) * width + pairs * channel + (pairs - 1) * gap
+    core_left, core_right = margin, die_width - margin
+    core_top = die_height - margin
+    # the row sits west of centre, because the input and transform logic west
+    # of it is larger than the entropy coder and packer east of it
+    west = core_left + share * (core_right - core_left - row_width)
+    west = core_left + math.ceil((west - core_left) / site) * site
+    if west + row_width > core_right:
+        raise FloorplanError(f"SRAM row of {um(row_width)} um leaves the core")
+
+    # the row is lowered until the macro's pins sit on tracks
+    offset, pitch = pin_grid
+    centres = {(nm(rect[1]) + nm(rect[3])) // 2 % pitch
+               for shapes in pins.values() for layer, rect in shapes if layer == SRAM_PIN_LAYER}
+    if len(centres) != 1:
+        raise FloorplanError(f"the SRAM's {SRAM_PIN_LAYER} pins do not share one track grid")
+    residue = (offset - centres.pop()) % pitch
+    bottom = core_top - height
+    bottom -= (bottom - residue) % pitch
+
+    places = []
+    for pair in range(pairs):
+        left = west + pair * (2 * width + channel + gap)
+        # the west SRAM of a pair is mirrored so both pin edges face the channel
+        places.append((names[2 * pair], left, bottom, "MY"))
+        places.append((names[2 * pair + 1], left + width + channel, bottom, "R0"))
+    return places
+
+
+# pins
+
+def pin_groups(die_width, die_height):
+    """Edge and stretch of each group of ports, in nm along the edge."""
+    middle = die_height / 2
+    centre = die_width / 2
+    return [
+        ("pix_", "west", middle - 0.3 * die_height, middle + 0.3 * die_height),
+        ("bs_", "east", middle - 0.4 * die_height, middle + 0.4 * die_height),
+        (("clk", "rst_n"), "south", centre - 2 * NM, centre + 2 * NM),
+        ("cfg_", "south", centre - 0.3 * die_width, centre - 3 * NM),
+        ("scan_", "south", centre + 3 * NM, centre + 0.2 * die_width),
+    ]
+
+
+def group_of(port, groups):
+    base = port.split("[")[0]
+    found = [index for index, (match, _, _, _) in enumerate(groups)
+             if (base in match if isinstance(match, tuple) else base.startswith(match))]
+    if len(found) != 1:
+        raise FloorplanError(f"port {port} falls in {len(found)} pin groups")
+    return found[0]
+
+
+def spread(count, low, high, grid):
+    """Tracks for count pins evenly over low to high, at least two tracks
+    apart where the stretch holds them."""
+    offset, pitch = grid
+    first = math.ceil((low - offset) / pitch)
+    last = math.floor((high - offset) / pitch)
+    available = last - first + 1
+    if available < count:
+        raise FloorplanError(f"{count} pins do not fit on {available} tracks")
+    step = available / count
+    if step < 2:
+        print(f"floorplan.py: {count} pins on {available} tracks, some on neighbouring tracks",
+              file=sys.stderr)
+    return [offset + (first + math.floor(index * step + step / 2)) * pitch for index in range(count)]
+
+
+def pin_size(tech_lef, layer):
+    width, area, grid = lef_layer(tech_lef, layer)
+    # a pin is as long as the layer's least area needs, as the pin placer makes it
+    steps = math.ceil(round(area / width / grid, 6))
+    return nm(width), nm(steps * grid)
+
+
+def pin_places(ports, outline_values, settings, grid, tech_lef):
+    die_width = nm(outline_values["die_width"])
+    die_height = nm(outline_values["die_height"])
+    side_layer = settings["horizontal_pin_layer"]
+    bottom_layer = settings["vertical_pin_layer"]
+    side_grid = track_grid(grid, side_layer, "y")
+    bottom_grid = track_grid(grid, bottom_layer, "x")
+    side_width, side_depth = pin_size(tech_lef, side_layer)
+    bottom_width, bottom_depth = pin_size(tech_lef, bottom_layer)
+
+    groups = pin_groups(die_width, die_height)
+    members = [[] for _ in groups]
+    for port in ports:
+        members[group_of(port, groups)].append(port)
+
+    places = []
+    for (_, edge, low, high), names in zip(groups, members):
+        if not names:
+            continue
+        if edge == "south":
+            for name, x in zip(names, spread(len(names), low, high, bottom_grid)):
+                places.append((name, bottom_layer, x, bottom_depth // 2, bottom_width, bottom_depth))
+        else:
+            x = side_depth // 2 if edge == "west" else die_width - side_depth // 2
+            for name, y in zip(names, spread(len(names), low, high, side_grid)):
+                places.append((name, side_layer, x, y, side_depth, side_width))
+    return places
+
+
+def write_placement(args):
+    home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    platform = os.path.join(home, "platforms/asap7")
+    settings = tcl_settings(args.settings)
+    master = setting(settings, "sram_master", args.settings)
+    for name in ("sram_channel", "sram_halo", "sram_pair_gap", "sram_row_west_share",
+                 "horizontal_pin_layer", "vertical_pin_layer"):
+        setting(settings, name, args.settings)
+    outline_values = tcl_settings(args.outline)
+    for name in ("die_width", "die_height", "core_margin"):
+        setting(outline_values, name, args.outline)
+    paths = {
+        "sram": os.path.join(platform, "lef", f"{master}.lef"),
+        "tech": os.path.join(platform, "lef", "asap7_tech_1x_201209.lef"),
+        "tracks": os.path.join(platform, "openRoad", "make_tracks.tcl"),
+    }
+
+    width, height, sram_pins = lef_macro(paths["sram"], master)
+    grid = tracks(paths["tracks"])
+    ports, instances = netlist(args.netlist, args.top, master)
+    if not instances:
+        raise FloorplanError(f"{args.netlist} has no {master}")
+
+    srams = sram_row(sram_order(instances), width, height, sram_pins, outline_values, settings,
+                     track_grid(grid, SRAM_PIN_LAYER, "y"))
+    pins = pin_places(ports, outline_values, settings, grid, paths["tech"])
+
+    with open(args.output, "w") as out:
+        out.write("# generated by flow/floorplan.py (make placement) from the outline, "
+                  "the SRAM LEF, the track grid and the synthesized netlist\n")
+        out.write("set sram_places {\n")
+        for name, x, y, orientation in srams:
+            out.write(f"    {{{name} {um(x)} {um(y)} {orientation}}}\n")
+        out.write("}\n")
+        out.write("set pin_places {\n")
+        for name, layer, x, y, size_x, size_y in pins:
+            out.write(f"    {{{name} {layer} {um(x)} {um(y)} {um(size_x)} {um(size_y)}}}\n")
+        out.write("}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    commands = parser.add_subparsers(dest="command", required=True)
+
+    sizing = commands.add_parser("outline", help="size the die from the synthesized area")
+    sizing.add_argument("area", help="area summary of the synthesized netlist (JSON)")
+    sizing.add_argument("output", help="Tcl file with the outline")
+
+    placing = commands.add_parser("placement", help="place the SRAMs and the pins")
+    placing.add_argument("--outline", required=True, help="Tcl file with the outline")
+    placing.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    placing.add_argument("--netlist", required=True, help="synthesized netlist")
+    placing.add_argument("--top", default="dsce")
+    placing.add_argument("output", help="Tcl file with the SRAM and pin positions")
+
+    args = parser.parse_args()
+    try:
+        if args.command == "outline":
+            write_outline(args)
+        else:
+            write_placement(args)
+    except FloorplanError as error:
+        print(f"floorplan.py: {error}", file=sys.stderr)
+        return 1
+    return 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

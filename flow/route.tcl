@@ -23,23 +23,33 @@ estimate_parasitics -global_routing
 write_stage_summary $report_dir/global
 
 # scan_en tree
-# both modes hold scan_en by case analysis, which hides the slews of its tree
-# from repair, so the case is lifted while the tree is repaired
+# functional mode holds scan_en by case analysis, which hides the slews of
+# its tree from repair, so the case is lifted while the tree is repaired
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # repair on global routes
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+# setup is mended on the failing paths alone. Sizing every cell for slack
+# and area at this point changed 13,416 cells for 18 failing ends, sped up
+# paths that met and left 201 ends under the hold margin, against 25 when
+# only the failing paths are changed
+repair_timing -setup -setup_margin 5 {*}[failing_paths_options]
+
+# hold on global routes
+# the tree stage padded every end to its margin, so only the ends that now
+# miss are mended. Padding the ends that still meet it, the repair's default,
+# took 1,212 buffers for the 25 ends under the margin
+repair_timing -hold -hold_margin 5 {*}[hold_misses_options]
 
 # hold in shift mode
 # the reset and scan inputs have no hold check in functional mode, and the
-# tester drives them against the core clock in shift mode. Only the ends that
-# miss are mended, because the functional repair already padded the rest
+# tester drives them against the core clock in shift mode. Shift mode also
+# times every functional end, so it keeps the functional margin, and only the
+# ends that miss it are mended
 add_shift_scene $::env(FLOW_SHIFT_SDC)
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10 {*}[hold_misses_options]
+repair_timing -hold -hold_margin 5 {*}[hold_misses_options]
 detailed_placement
 check_placement
 global_route -start_incremental
@@ -54,22 +64,70 @@ check_antennas
 
 # detailed route
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
+check_antennas
+save_stage route dsce_routed
 
-# setup and hold on extracted wires
-# a few ends that met on estimated wires miss by a few ps once extracted, so
-# they are mended here and the nets they touch are routed again. The
-# extraction annotates one corner, so its SPEF is read into every scene
+# timing on extracted wires
+# the database is saved first, because extraction drops the router's patches.
+# Extraction annotates one corner, so its SPEF is read into every scene
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $flow_dir/route/dsce_routed.spef
 foreach corner {slow fast shift_fast} {
     read_spef -corner $corner $flow_dir/route/dsce_routed.spef
 }
-global_route -start_incremental
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 3 {*}[hold_misses_options]
-detailed_placement
-global_route -end_incremental
-detailed_route -output_drc $report_dir/drc.rpt -verbose 1
-check_antennas
+read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
+write_stage_summary $report_dir/extracted
 
-save_stage route dsce_routed
+# ends for the ECO stage
+# every end under the margin goes to the list, each with its worst path. Hold
+# rows carry the end's setup slack, so that the delay added cannot break setup,
+# and setup rows the slowest gate on the path
+set eco_margin 3.0
+set eco_rows {}
+foreach {check delay scene} {setup max slow setup max shift_fast hold min fast hold min shift_fast} {
+    set path_ends [find_timing_paths -path_delay $delay -scenes $scene -slack_max $eco_margin \
+        -group_path_count 100000 -endpoint_path_count 1]
+    foreach path_end $path_ends {
+        set endpoint [get_property $path_end endpoint]
+        set setup_slack ""
+        if {$check eq "hold"} {
+            set setup_slack [format %.2f [get_property $endpoint slack_max]]
+        }
+
+        set driver ""
+        set stage_pin ""
+        set stage_cell ""
+        set stage_delay 0.0
+        set previous ""
+        foreach point [get_property $path_end points] {
+            set pin [get_property $point pin]
+            set arrival [get_property $point arrival]
+            if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
+                set gate_delay [expr {$arrival - $previous}]
+                if {$check eq "setup" && $gate_delay > $stage_delay} {
+                    set stage_delay $gate_delay
+                    set stage_pin [get_full_name $pin]
+                    set stage_cell [get_property [get_cells -of_objects $pin] ref_name]
+                }
+            }
+            if {$pin ne $endpoint} {
+                set driver [get_full_name $pin]
+            }
+            set previous $arrival
+        }
+
+        lappend eco_rows [join [list $check $scene [get_full_name $endpoint] \
+            [format %.2f [get_property $path_end slack]] $driver $setup_slack \
+            $stage_pin $stage_cell [format %.2f $stage_delay]] ,]
+    }
+}
+set out [open $report_dir/eco_ends.csv w]
+puts $out "# generated by flow/route.tcl"
+puts $out "# margin $eco_margin ps"
+puts $out "check,scene,endpoint,slack,driver,setup_slack,stage_pin,stage_cell,stage_delay"
+foreach row $eco_rows {
+    puts $out $row
+}
+puts $out "# rows [llength $eco_rows]"
+close $out
+puts "route: [llength $eco_rows] ends under $eco_margin ps for the ECO stage"

@@ -44,6 +44,11 @@ proc save_stage {stage base} {
 set site asap7sc7p5t
 set sram_channel 15.0
 set sram_halo 1.0
+# neighbouring pairs stand twice the halo apart, rounded up to the site grid,
+# so no row is left between them and their M1 to M4 obstructions clear each
+# other by far more than the technology's largest spacing on those layers
+# (0.072 um, wide M4)
+set sram_pair_gap 2.052
 set sram_row_west_share 0.59
 
 # pins
@@ -77,6 +82,7 @@ set slvt_limit 32.0
 # a tool without them runs these steps with its defaults
 proc tree_skew_options {skew} { return {} }
 proc hold_misses_options {} { return {} }
+proc failing_paths_options {} { return {} }
 proc case_port_options {} { return {} }
 if {[info exists ::env(FLOW_TOOL_HOOKS)]} {
     source $::env(FLOW_TOOL_HOOKS)

@@ -83,11 +83,13 @@ each with free tracks left. The detailed route closed with no violation in
 21 s. The technology LEF has no antenna rules, so ``check_antennas`` finds
 nothing and no repair is needed.
 
-After the route the stage extracts the wires and mends every end whose hold
-slack in either mode is under 3 ps. On the final layout that took 31
-buffers, and the second route closed with no violation in under a second.
-Setup needs no repair after routing. The signal wire length is 600 mm, with
-698,050 vias.
+After the route the stage extracts the wires and reports every end whose
+slack in either mode is under 3 ps. On the layout of this record the route
+stage still mended those ends itself, with 31 buffers, and the second route
+closed with no violation in under a second. They are now mended by a stage of
+their own, from a list that Python works out (see the record ECO stage after
+routing). Setup needs no repair after routing. The signal wire length is
+600 mm, with 698,050 vias.
 
 Causes and fixes
 ----------------

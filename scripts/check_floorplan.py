@@ -11,6 +11,9 @@ ASPECT = 3.0
 SRAM_MASTER = "fakeram_256x64"
 SRAM_COUNT = 8
 SRAM_CHANNEL_UM = 15.0
+SRAM_PAIR_GAP_UM = 2.0
+PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
+PIN_STRETCH = {"pix_": 0.3, "bs_": 0.4}
 CHAIN_COUNT = 8
 SLVT_LIMIT = 0.32
 TOLERANCE_UM = 0.01
@@ -40,7 +43,7 @@ def statements(text, section):
 
 
 class Design:
-    def __init__(self, text, sram_size):
+    def __init__(self, text, sram_size, tracks):
         units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
         self.dbu = int(units.group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -50,6 +53,7 @@ class Design:
         self.core = (min(x for x, _ in rows) / self.dbu, min(y for _, y in rows) / self.dbu,
                      None, max(y for _, y in rows) / self.dbu + row_height)
         self.sram_size = sram_size
+        self.tracks = tracks
 
         self.cells = {}
         for words in statements(text, "COMPONENTS"):
@@ -62,6 +66,7 @@ class Design:
             self.cells[name] = (master, place)
 
         self.pins = {}
+        self.pin_layers = {}
         for words in statements(text, "PINS"):
             name = unescape(words[0])
             if "SPECIAL" in words:
@@ -69,6 +74,8 @@ class Design:
             for index, word in enumerate(words):
                 if word in ("PLACED", "FIXED", "FIRM"):
                     self.pins[name] = (int(words[index + 2]) / self.dbu, int(words[index + 3]) / self.dbu)
+                if word == "LAYER":
+                    self.pin_layers[name] = words[index + 1]
 
         self.net_pins = {}
         self.pin_net = {}
@@ -196,6 +203,11 @@ def check_srams(design, faults):
         channel = east[0] - (west[0] + width)
         if channel < SRAM_CHANNEL_UM - TOLERANCE_UM:
             faults.append(f"pin channel between {west[1]} and {east[1]} is {channel:.2f} um")
+    for pair in range(1, SRAM_COUNT // 2):
+        west, east = boxes[2 * pair - 1], boxes[2 * pair]
+        gap = east[0] - (west[0] + width)
+        if gap < SRAM_PAIR_GAP_UM - TOLERANCE_UM:
+            faults.append(f"SRAM pairs meet at {west[1]} and {east[1]}, {gap:.3f} um apart")
     for (x_a, name_a, _, _), (x_b, name_b, _, _) in zip(boxes, boxes[1:]):
         if x_b < x_a + width - TOLERANCE_UM:
             faults.append(f"SRAMs {name_a} and {name_b} overlap")
@@ -208,13 +220,29 @@ def edge_of(design, point):
     return min(distances, key=distances.get)
 
 
+def track_index(design, layer, axis, value):
+    offset, pitch = design.tracks[(layer, axis)]
+    steps = (round(value * design.dbu) - round(offset * design.dbu)) / round(pitch * design.dbu)
+    return int(steps) if steps == int(steps) else None
+
+
 def check_pins(design, faults):
     x0, y0, x1, y1 = design.die
     middle_y = (y0 + y1) / 2
     centre_x = (x0 + x1) / 2
     sides = defaultdict(list)
+    on_edge = defaultdict(list)
     for name, point in design.pins.items():
         edge = edge_of(design, point)
+        if edge in PIN_LAYERS:
+            layer = design.pin_layers.get(name)
+            axis, along = ("x", point[0]) if edge == "south" else ("y", point[1])
+            if layer != PIN_LAYERS[edge]:
+                faults.append(f"pin {name} on the {edge} edge is on {layer}, not {PIN_LAYERS[edge]}")
+            elif track_index(design, layer, axis, along) is None:
+                faults.append(f"pin {name} is off the {layer} tracks")
+            else:
+                on_edge[edge].append((track_index(design, layer, axis, along), name))
         if edge == "north":
             faults.append(f"pin {name} is on the north edge")
         if name.startswith("pix_"):
@@ -226,14 +254,20 @@ def check_pins(design, faults):
         if edge != wanted:
             faults.append(f"pin {name} is on the {edge} edge, not the {wanted}")
             continue
-        if wanted in ("west", "east") and abs(point[1] - middle_y) > 0.4 * (y1 - y0):
-            faults.append(f"pin {name} is far from the middle of the {wanted} edge")
+        stretch = next((share for prefix, share in PIN_STRETCH.items() if name.startswith(prefix)), None)
+        if stretch and abs(point[1] - middle_y) > stretch * (y1 - y0):
+            faults.append(f"pin {name} is outside the middle {2 * stretch:.0%} of the {wanted} edge")
         if name in ("clk", "rst_n") and abs(point[0] - centre_x) > 5.0:
             faults.append(f"pin {name} is not at the south centre")
         if name.startswith("cfg_"):
             sides["cfg"].append(point[0] < centre_x)
         if name.startswith("scan_"):
             sides["scan"].append(point[0] < centre_x)
+    for edge, tracks in on_edge.items():
+        tracks.sort()
+        for (track_a, name_a), (track_b, name_b) in zip(tracks, tracks[1:]):
+            if track_b - track_a < 2:
+                faults.append(f"pins {name_a} and {name_b} are on neighbouring tracks")
     for group, west in sides.items():
         if len(set(west)) != 1:
             faults.append(f"{group}_ pins lie on both sides of the south centre")
@@ -319,9 +353,9 @@ def check_thresholds(design, faults):
     return share
 
 
-def check(text, sram_size):
+def check(text, sram_size, tracks):
     faults = []
-    design = Design(text, sram_size)
+    design = Design(text, sram_size, tracks)
     check_outline(design, faults)
     check_srams(design, faults)
     check_pins(design, faults)
@@ -339,17 +373,51 @@ def sram_size():
     return float(width), float(height)
 
 
-def mutations(text):
+def track_grid():
+    """Offset and pitch of the platform's tracks, by layer and axis."""
+    path = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/openRoad/make_tracks.tcl")
+    grid = {}
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            if words[:1] == ["make_tracks"]:
+                options = dict(zip(words[2::2], words[3::2]))
+                for axis in ("x", "y"):
+                    grid.setdefault((words[1], axis), (float(options[f"-{axis}_offset"]),
+                                                       float(options[f"-{axis}_pitch"])))
+    return grid
+
+
+def move_pin(text, name, x=None, y=None):
+    pin = re.search(rf"(- {re.escape(name)} \+ NET .*?(?:PLACED|FIXED) \( )(\d+) (\d+)", text, re.S)
+    moved = f"{pin.group(1)}{pin.group(2) if x is None else x} {pin.group(3) if y is None else y}"
+    return text.replace(pin.group(0), moved, 1)
+
+
+def pin_point(text, name):
+    pin = re.search(rf"- {re.escape(name)} \+ NET .*?(?:PLACED|FIXED) \( (\d+) (\d+)", text, re.S)
+    return int(pin.group(1)), int(pin.group(2))
+
+
+def mutations(text, size, tracks):
     """Bad inputs that the check must reject, each made from the good one."""
+    dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    pitch = round(tracks[(PIN_LAYERS["west"], "y")][1] * dbu)
     die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
     yield "die not 3:1", text.replace(die.group(0), f"DIEAREA ( 0 0 ) ( {int(die.group(1)) + 1000} {die.group(2)} )")
     sram = re.search(rf"(- \S+ {SRAM_MASTER} .*?\) )FN ;", text)
     yield "SRAM turned", text.replace(sram.group(0), sram.group(1) + "N ;", 1)
     flop = re.search(r"(- \S+ )SDFHx1_ASAP7_75t_(\w+)", text)
     yield "flop without scan", text.replace(flop.group(0), flop.group(1) + "DFFHQNx1_ASAP7_75t_" + flop.group(2), 1)
-    pin = re.search(r"(- pix_valid \+ NET pix_valid .*?PLACED \( )(\d+) (\d+)", text, re.S)
-    die_width = int(die.group(1))
-    yield "pixel pin on the east edge", text.replace(pin.group(0), f"{pin.group(1)}{die_width} {pin.group(3)}", 1)
+    yield "pixel pin on the east edge", move_pin(text, "pix_valid", x=int(die.group(1)))
+    _, y = pin_point(text, "pix_valid")
+    yield "pin off its track", move_pin(text, "pix_valid", y=y + pitch // 2)
+    _, y = pin_point(text, "pix_data[0]")
+    yield "pins on neighbouring tracks", move_pin(text, "pix_data[1]", y=y + pitch)
+    west = re.search(rf"- \S+raw_line\\\[1\\\]\S+ {SRAM_MASTER} \+ FIXED \( (\d+) ", text)
+    east = re.search(rf"(- \S+raw_line\\\[2\\\]\S+ {SRAM_MASTER} \+ FIXED \( )(\d+) ", text)
+    touching = int(west.group(1)) + round(size[0] * dbu)
+    yield "SRAM pairs abut", text.replace(east.group(0), f"{east.group(1)}{touching} ", 1)
     link = re.search(r"\( (\S+) SI \)", text)
     yield "chain cut", text.replace(link.group(0), "", 1)
 
@@ -364,16 +432,21 @@ def main():
     with open(args.def_file) as handle:
         text = handle.read()
     size = sram_size()
+    tracks = track_grid()
 
     if args.self_test:
+        faults, _ = check(text, size, tracks)
+        if faults:
+            print(f"the input fails the check itself ({faults[0]}), so no damaged copy can be told apart")
+            return 1
         missed = 0
-        for label, bad in mutations(text):
-            faults, _ = check(bad, size)
+        for label, bad in mutations(text, size, tracks):
+            faults, _ = check(bad, size, tracks)
             print(f"{'caught' if faults else 'MISSED'}: {label}" + (f" ({faults[0]})" if faults else ""))
             missed += not faults
         return 1 if missed else 0
 
-    faults, summary = check(text, size)
+    faults, summary = check(text, size, tracks)
     print(summary)
     for fault in faults:
         print(f"FAIL: {fault}")
