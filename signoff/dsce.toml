@@ -95,3 +95,11 @@ built = "build/views/*.lef"
 [[rebuilt]]
 committed = "views/*.lib"
 built = "build/views/*.lib"
+
+# a clearing write of STATUS that wins over an event in the same cycle; the
+# rule's checker is bound into the register block, which the sign-off's own
+# bench may not reach, so the project's simulator run of the bench shows it
+[[fault]]
+patch = "tests/cases/faults/status_write_wins.patch"
+command = "make tb-simulator TB_RUNS=errors TB_DIR=build/tb-fault"
+says = "STATUS bit 0 cleared by a write that met its event"
