@@ -195,9 +195,11 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	mkdir -p views
 	cp $^ views/
 
+# SIGNOFF_FLAGS=--release applies the release bars
+SIGNOFF_FLAGS ?=
 signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	@status=0; \
-	signoff run -j $(THREADS) signoff/dsce.toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 

@@ -24,13 +24,25 @@ set_load 5 [get_ports {cfg_ack cfg_rdata[*] scan_out[*]}]
 
 source /opt/signoff/sdc.tcl
 
-# every port against the shift clock
+# core ports against the shift clock
 # scan_en is a data input here like the others, not held by case analysis,
 # so its buffer tree must settle within the shift period and the turns from
 # shift to capture and back are timed through the scan muxes
 set outside [at_mean_arrival clk]
-set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 4000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 4000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+set core_inputs [get_ports {pix_* rst_n scan_en scan_in[*]}]
+set core_outputs [get_ports {bs_valid bs_data[*] bs_slice_end scan_out[*]}]
+set_input_delay {*}$outside -max 4000 $core_inputs
+set_input_delay {*}$outside -min 0 $core_inputs
+set_output_delay {*}$outside -max 4000 $core_outputs
+set_output_delay {*}$outside -min 0 $core_outputs
+
+# register port against cfg_clk
+# as in functional mode, so that the capture paths of the register port stay
+# inside the cfg_clk domain
+set cfg_outside [at_mean_arrival cfg_clk]
+set cfg_inputs [get_ports {cfg_rst_n cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
+set cfg_outputs [get_ports {cfg_ack cfg_rdata[*]}]
+set_input_delay {*}$cfg_outside -max 4000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 4000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs

@@ -137,8 +137,8 @@ puts "clone: [llength $candidates] registers qualify"
 
 # copies
 # each group takes the loads of one cluster, and the loads of the other
-# polarity hang on an inverter of its own. Scan inputs stay with the original
-# so the chain order does not change
+# polarity hang on an inverter of its own. A copy first takes its original's
+# scan input, and the chains are stitched anew below
 set clones {}
 foreach candidate $candidates {
     lassign $candidate inst leaves cells

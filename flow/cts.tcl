@@ -30,7 +30,11 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_cluster_size 24
 set clock_cluster_diameter 20
-set clock_max_skew 25
+# the skew bound includes what the builder keeps back for routing, about
+# 50 ps here, so a bound of 25 ps left no room to balance the ungated
+# registers against the gated leaves, and on routed wires u_trial_bp's
+# distance registers launched 83 ps after their capture leaf
+set clock_max_skew 58
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     {*}[tree_skew_options $clock_max_skew]

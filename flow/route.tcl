@@ -30,11 +30,15 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 
 # repair on global routes
-# setup is mended on the failing paths alone. Sizing every cell for slack
+# setup is mended on the failing paths first. Sizing every cell for slack
 # and area at this point changed 13,416 cells for 18 failing ends, sped up
 # paths that met and left 201 ends under the hold margin, against 25 when
-# only the failing paths are changed
+# only the failing paths are changed. Where that leaves ends failing, the
+# whole repair follows
 repair_timing -setup -setup_margin 5 {*}[failing_paths_options]
+if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin 5
+}
 
 # hold on global routes
 # the tree stage padded every end to its margin, so only the ends that now

@@ -89,7 +89,14 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # stitch
+# once placement has put a buffer at the scan_en port, the gates hang behind
+# it, so that the port drives one buffer alone
 set scan_enable [[$block findBTerm scan_en] getNet]
+foreach iterm [$scan_enable getITerms] {
+    if {[string match scan_en_root* [[$iterm getInst] getName]]} {
+        set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
 set core_clock [[$block findBTerm clk] getNet]
 set lockup_master [$db findMaster DLLx1_ASAP7_75t_R]
 set gate_master [$db findMaster AND2x2_ASAP7_75t_R]

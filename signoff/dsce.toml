@@ -53,6 +53,15 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped and stitched in the layout"
 
+# shift mode times scan_en, so the capture paths behind the scan muxes are
+# searched there too, and the register port reset reaches the core's
+# synchronizer from the cfg_clk side
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["shift"]
+reason = "the register port reset passes through a two-flop synchronizer of clk as well as of cfg_clk, the same in shift mode"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_reg_bridge.request_q", "u_reg_bridge.acknowledge_q"]
