@@ -3,7 +3,7 @@ source [file dirname [info script]]/settings.tcl
 # one corner a session, because with several corners loaded a timing model
 # takes the slow clock-to-output for every corner
 set corner $::env(FLOW_CORNER)
-set handoff_dir $flow_dir/handoff
+set handoff_dir $::env(FLOW_HANDOFF_DIR)
 file mkdir $handoff_dir
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
