@@ -2,23 +2,33 @@ Integration notes
 =================
 
 The encoder is delivered as one hard macro, ``dsce``, 290.790 by 96.930 um.
-``make handoff`` builds its views from the final layout into
-``build/flow/handoff``. The abstract and the two timing models are also
+``make handoff`` builds the package below from the final layout into
+``build/handoff/dsce``. The abstract and the two timing models are also
 committed in ``views/`` (``make views``), and the sign-off run compares them
 with the ones built from the layout it checks.
 
-===================  ==========================================================
-view                 contents
-===================  ==========================================================
-``dsce.gds``         the layout, standard cells and SRAM abstracts merged
-``dsce.lef``         abstract with pins and obstructions on M1 to M7
-``dsce_SS.lib``      timing model at SS, 0.63 V, 100 C
-``dsce_FF.lib``      timing model at FF
-``dsce.v``           netlist without fill and tap cells
-``dsce.spef``        extracted parasitics
-``dsce_func.sdc``,   constraints of the two modes
+=====================  ========================================================
+file                   contents
+=====================  ========================================================
+``dsce.gds``           the layout, standard cells and SRAM abstracts merged
+``dsce.lef``           abstract with pins and obstructions on M1 to M7
+``dsce_SS.lib``        timing model at SS, 0.63 V, 100 C
+``dsce_FF.lib``        timing model at FF
+``dsce.v``             netlist without fill and tap cells
+``dsce.spef``          extracted parasitics
+``dsce_func.sdc``,     constraints of the two modes
 ``dsce_shift.sdc``
-===================  ==========================================================
+``stage_timing.rst``   timing of each pipeline stage at SS and FF
+``clones_table.rst``   broadcast registers and their copies, loads and slack
+``model_timing.rst``   timing models against the layout, as below
+``integration.rst``    these notes
+``manifest.txt``       SHA-256 of every other file, and the commit the
+                       package was built from
+=====================  ========================================================
+
+Both constraint files source the port-budget procedures of the sign-off
+tool (``/opt/signoff/sdc.tcl``), which the chip's timing run must provide or
+replace by fixed input and output delays.
 
 Each timing model is written in a session with its corner alone, from the
 constraints without their driving cells, so that neither the slow
@@ -26,19 +36,71 @@ clock-to-output nor the driver of the clock port is counted into the fast
 model. Paths into and out of the SRAMs rest on the SRAM's typical view with
 a 10% derate, so the models' figures there are estimates.
 
+Timing models against the layout
+--------------------------------
+
+Each timing model was compared with the flat timing of the layout at its own
+corner, read from the netlist and the extracted parasitics. Both were timed
+in sessions of their own, with the constraints that the models were written
+from, but with every port delay and the clock uncertainty set to zero, so
+that each figure counts from the clock pin. Setup and hold are the times
+that an input must be stable before and after the clock at the pin, and the
+clock to output is measured from the clock pin. The table gives the worst
+figure of each port group in both views, and the largest difference of any
+single port.
+
+The models' clock-to-output arcs carry no on-chip derate, while their setup
+and hold figures include it. The models were therefore timed with the
+block's cell derates, as the chip's timing run must do. Without them, a
+model's late clock to output falls short of the layout's by the late derate,
+and its early one exceeds the layout's by the early derate.
+
+.. model timing table, written by make handoff
+
+Measured by ``make handoff`` at commit d978274139af with local changes, on
+the layout whose DEF has SHA-256 ``333252308934``.
+
+=================  ======================  ======  ==========  ===========  ===========================
+ports              figure                  corner  model (ps)  layout (ps)  largest bit difference (ps)
+=================  ======================  ======  ==========  ===========  ===========================
+``pix_*``          setup                   SS      -27.8       -27.7        0.1
+``pix_*``          hold                    SS      184.6       184.5        0.2
+``bs_*``           clock to output, late   SS      487.8       487.7        0.4
+``bs_*``           clock to output, early  SS      391.5       391.8        0.5
+``cfg_*`` inputs   setup                   SS      -36.4       -36.4        0.0
+``cfg_*`` inputs   hold                    SS      245.8       245.7        0.1
+``cfg_*`` outputs  clock to output, late   SS      624.8       624.7        0.6
+``cfg_*`` outputs  clock to output, early  SS      452.6       452.9        0.6
+``pix_*``          setup                   FF      -36.2       -36.2        0.1
+``pix_*``          hold                    FF      119.2       119.1        0.1
+``bs_*``           clock to output, late   FF      257.2       257.0        0.5
+``bs_*``           clock to output, early  FF      212.9       212.9        0.2
+``cfg_*`` inputs   setup                   FF      -38.1       -38.1        0.1
+``cfg_*`` inputs   hold                    FF      142.0       142.0        0.0
+``cfg_*`` outputs  clock to output, late   FF      317.5       317.3        0.4
+``cfg_*`` outputs  clock to output, early  FF      243.6       243.7        0.2
+=================  ======================  ======  ==========  ===========  ===========================
+
+None of these paths passes through an SRAM. No path starts or ends at
+``cfg_addr[1:0]``, ``cfg_wdata[31:16]``.
+
+.. end of model timing table
+
 Pins and supplies
 -----------------
 
-``pix_`` pins lie in the middle of the west edge, ``bs_`` pins spread over
-the middle of the east edge, and ``cfg_``, ``scan_``, ``clk`` and ``rst_n``
-along the south edge, with the clock and reset at its centre. Signal pins
+``pix_`` pins are spread in bus order over the middle 60 % of the west edge,
+``bs_`` pins over the middle 80 % of the east edge, and ``cfg_``, ``scan_``,
+``clk`` and ``rst_n`` along the south edge, with the clock and reset at its
+centre. The positions are computed by ``flow/floorplan.py``. Signal pins
 are on M4 and M5, and nothing of the block lies above M7.
 
 The supplies ``VDD`` and ``VSS`` are brought out as M7 straps across the full
 height of the block, 10.8 um apart for each net. The chip's horizontal M8
 straps must cross them and drop vias at every crossing. The static IR
 analysis assumed M8 straps every 20 um, alternating ``VDD`` and ``VSS``, and
-gave 2.0% drop in the block with 4 mW in each SRAM. A wider strap pitch adds
+gave 1.9% drop in the block with 4 mW in each SRAM (an estimate, since the
+SRAM's power is the specification's figure and not a model's). A wider strap pitch adds
 drop, and the block's share must then be budgeted against the chip's.
 
 Link controller
@@ -55,9 +117,10 @@ the slice it holds open, because that slice gets no closing word.
 Clocks and resets
 -----------------
 
-``clk`` reaches the registers about 300 ps after the pin at SS, with 40 ps of
-skew, and ``cfg_clk`` is balanced to it so that the two can be shifted as one
-domain in test. The port budgets of the constraints count from the mean
+``clk`` reaches the registers about 280 ps after the pin at SS, with 60 ps of
+skew (the sign-off's ``clock_latency_ns`` and ``clock_skew_ns``). The
+registers on port paths lie within 41 ps of the mean arrival. ``cfg_clk`` is
+balanced to ``clk`` so that the two can be shifted as one domain in test. The port budgets of the constraints count from the mean
 arrival, so the chip's clock tree must balance its own sinks to the pin and
 not to the registers. Both resets are asynchronous to the block and are
 synchronized inside it. Each must be held low for at least 4 cycles of its
@@ -67,10 +130,15 @@ Test
 ----
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,363
-scan flops in chains 0 to 5 and 1,362 in chains 6 and 7. A scan flop passes
-its data inverted, so a pattern leaves chains 0 to 5 inverted and chains 6
-and 7 as it went in. Chain 0 holds the ``cfg_clk`` flops at its end, behind a
-lockup latch. In shift, ``scan_en`` is 1 and both clocks run at 10 ns from
-the tester, and the scan ports are budgeted at 4 ns. In use, ``scan_en`` must
+scan flops in chain 0 and 1,362 in chains 1 to 7. Each chain takes its flops
+in the order of the clock tree, so the order says nothing about the
+registers' function. A scan flop passes its data inverted, and with the
+inverters on the way a pattern leaves chain 0 inverted and chains 1 to 7 as
+it went in. Chain 0 holds the 65 ``cfg_clk`` flops at its end, behind a
+lockup latch. In shift both clocks run at 10 ns from the tester, and every
+port, ``scan_en`` among them, is budgeted at 4 ns against the mean arrival
+of the clock of its registers. The ``scan_en`` tree reaches its last pin
+about 1.6 ns after the port at SS, so ``scan_en`` may change between two
+shift edges as long as it meets that budget. In use, ``scan_en`` must
 be tied to 0, which also holds every ``scan_out`` at 0 and lets the SRAMs be
 enabled.

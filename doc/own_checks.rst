@@ -1,13 +1,15 @@
 Own checks
 ==========
 
-The sign-off command judges most of the block. Three short checks of the
-project cover what it does not measure: a shift of every scan chain in a
-simulation of the netlist, a four-state simulation that looks for X on the
-control outputs after reset, and a check of the targets of the
-specification, section Targets, that no sign-off item holds. ``make
-own-checks`` runs all three and fails if any of them fails. Each check runs
-even after another has failed, and the last line names the failing ones.
+The sign-off command judges most of the block. Four checks of the project
+cover what it does not measure: a shift of every scan chain in a simulation
+of the netlist, a four-state simulation that looks for X on the control
+outputs after reset, a check of the targets of the specification, section
+Targets, that no sign-off item holds, and a proof that the final routed
+netlist equals the RTL (``make equivalence-final``, described with the other
+proofs in ``tools/README.rst``). ``make own-checks`` runs all four and fails
+if any of them fails. Each check runs even after another has failed, and the
+last line names the failing ones.
 
 ``make signoff`` rebuilds the layout through the final stage of the back end
 (targets ``final`` and ``gds``), runs the sign-off command on
@@ -147,7 +149,11 @@ clone report            present                         ``runs/clones.rst``, req
 ``flow/report_stages.tcl`` loads the database with the slow libraries and
 the functional constraints, reads the parasitics of ``CHECK_SPEF`` or else
 estimates the wires from the placement, and writes one row for each stage
-and unit. Clocks are ideal on the placed database and propagated on any
+and unit. Its first line names the check, the corner, the clocks, the period,
+the database and the parasitics, and the target check refuses a table that
+is not a setup table at SS. The same script, run at SS and at FF in two
+sessions by ``make stage-timing``, also gives the per-stage timing table of
+the hand-off, ``runs/stage_timing.rst``. Clocks are ideal on the placed database and propagated on any
 later one. A register belongs to stage ``NN`` when its name carries ``_sNN_``, and
 a row gives the worst path into the ``D`` pins of that stage's registers in
 that unit: its slack and its delay, which is the data arrival less the clock
@@ -163,47 +169,53 @@ The check fails on any target out of its limit, and also when a file is
 missing, when the stage table lists no loop register for a loop stage, or
 when no source gives a latency figure.
 
-Results on the placed design
-----------------------------
+Results on the final layout
+---------------------------
 
-All three checks pass on ``build/flow/place/dsce_placed.odb`` (60,813 placed
-cells). The whole run takes about 18 s.
+All four checks pass on the final layout built from commit ``6c19eb0``
+(65,152 placed cells), run by ``make own-checks`` after the recorded whole
+sign-off run, whose latency figure the target check reads.
 
 =====  =====  ==========  ===========  ===================================
 chain  flops  inversions  scan_out     lockup latch
 =====  =====  ==========  ===========  ===================================
-0      1,339  1,379       inverted     ``scan_lockup_0``, then 65 cfg_clk
+0      1,363  1,453       inverted     ``scan_lockup_0``, then 65 cfg_clk
                                        flops
-1      1,339  1,457       inverted
-2      1,339  1,467       inverted
-3      1,338  1,582       true
-4      1,338  1,386       true
-5      1,338  1,652       true
-6      1,338  1,382       true
-7      1,338  1,372       true
+1      1,362  1,494       true
+2      1,362  1,660       true
+3      1,362  1,634       true
+4      1,362  1,422       true
+5      1,362  1,608       true
+6      1,362  1,468       true
+7      1,362  1,390       true
 =====  =====  ==========  ===========  ===================================
 
-The X check saw no X on either run and 5 correct words with one slice end.
+The X check saw no X on either run and 16 correct words with one slice end.
 The target check gave:
 
 ===========================  =====================================
 target                       value
 ===========================  =====================================
 outline                      290.790 x 96.930 um
-SLVT share                   23.3 % of 60,813 cells
-starting utilization         52.7 %
-worst stage slack            11.6 ps (s03, ``u_trial_bp``)
-least loop stage delay       663.5 ps, 71 % (s16, ``u_recon``)
+SLVT share                   26.1 % of 65,152 cells
+starting utilization         53.2 %
+worst stage slack at SS      7.9 ps (s11, ``u_trial_bp``)
+least loop stage delay       665.7 ps, 71 % (s16, ``u_recon``)
 loop stage count             14 (s03 to s16)
 latency                      24 cycles
-clone report                 not yet required
+clone report                 present
 ===========================  =====================================
+
+The proof of the final netlist ended with exit 0 in both jobs, in 45 s and
+3 s.
 
 Seen to fail
 ------------
 
-Each check was seen to fail on a bad copy of its input, kept in the build
-folder and not in the repository.
+Each check was seen to fail on a bad copy of its input. The doctored stage
+table is kept in ``tests/cases/stages/`` and fails the target check in the
+model tests (``tests/test_check_targets.py``) on every run. The other bad
+inputs were kept in the build folder and not in the repository.
 
 =======================================  ================  ==================================================
 bad input                                check             first message
@@ -248,6 +260,7 @@ Limits
 * The starting utilization is that of the present netlist in the fixed
   outline, so it moves with synthesis while the outline does not.
 * The clone report is only checked for presence.
-* The stage table with propagated clocks and a SPEF has only been run on the
-  placed database, where its figures mean nothing, because no database with
-  a clock tree existed yet.
+* The latency figure is that of the last block of the ``workload`` run.
+  That every block has the same latency rests on the bench's comparison of
+  the cycle of every word with the model (runs ``workload`` and ``noisy``),
+  not on a figure for each block.

@@ -153,8 +153,10 @@ hold at sign-off, worst      -67.1 ps     3.1 ps
 Open items
 ----------
 
-- The router warns that three pairs of SRAMs abut with their obstructions
-  touching (DRT-9957, first ``u_raw_line[1]`` and ``u_raw_line[2]``). The
-  detailed route has no marker there, but the floorplan leaves no gap
-  between neighbouring pairs.
-- Fill uses the plain filler cells only, so the design has no decap cells.
+Both items that this record left open were closed in the round recorded in
+``runs/frozen_outline.rst``. Neighbouring SRAM pairs now stand 2.052 um
+apart, and the router no longer warns of touching obstructions. The final
+stage fills with the kit's decap cells where they fit and with fillers in
+the rest. The clock tree, hold repair and route figures above are those of
+the layout of commit ``92382d7``. ``runs/scan_hold.rst`` gives the tree
+stage after the scan chains were reordered by clock leaf.

@@ -9,9 +9,12 @@ and inverter tree that crossed most of the 290 um die, so the tree, not the
 logic, set the arrival at the far loads.
 
 The clone stage copies such registers once for each cluster of loads and
-then places the design again from where it stands. The copies take the same
-``D``, ``CLK``, ``SE`` and ``SI`` nets as the original, so they hold the same
-value in functional and in shift mode, and the scan chains keep their order.
+then places the design again from where it stands. A copy takes the ``D``,
+``CLK`` and ``SE`` nets of its original, so the two hold the same value in
+functional mode. In shift mode every copy is a scan cell of its own. The stage
+removes the scan-output gates and buffers and the lockup latch, and then
+stitches all chains anew by location, so every copy joins a chain and the
+chains no longer keep their order from placement.
 
 Selection
 ---------
@@ -40,10 +43,15 @@ block only through the quantization parameter, which is copied.
 Result
 ------
 
-The table is written by the clone stage and copied here by ``make clones``.
-Loads are cell inputs reached through buffers and inverters, and the slack is
-the worst setup slack through the register output at the slow corner, before
-the clock tree.
+``make clones`` writes the table below. The placed figures are copied from
+the clone stage's own table. Loads are cell inputs reached through buffers and
+inverters, the scan input of the next cell in the chain among them, and the
+slack is the worst setup slack through the register output at the slow
+corner, before the clock tree. The routed figures come from
+``flow/report_clones.tcl`` on the final database, timed at the slow corner
+alone with propagated clocks and the extracted wires of the final SPEF.
+Fanout counts the cell inputs on the register's output net itself, and loads
+are counted as in the placed columns.
 
 .. include:: clones_table.rst
 
@@ -51,5 +59,13 @@ In the first full pass, 36 copies moved the worst setup slack before the
 clock tree only from 11.6 ps to 14.2 ps, because the paths that set it lie in the
 block-prediction search and the transform butterflies. They pay off behind the clock tree, where
 the broadcast trees would otherwise add their delay to the skew of the
-transform and search stages. The layout after the rate-control change of
-review finding R11 has 39 copies of 20 registers, as the table shows.
+transform and search stages.
+
+The routed figures are from ``make clones`` on the final layout of release
+1.0 (``runs/frozen_outline.rst``, setup WNS 7.9 ps at SS in the final stage).
+It has 33 copies of 20 registers. Repair has put a buffer tree behind nearly
+every copy, so most drive one to six cell inputs directly, and the loads
+behind each tree are those of placement within one. The least routed slack
+of a copy is 22.8 ps (``u_trial_transform.valid_s10_q`` copy2), and of an
+original 16.8 ps, both above the worst path of the block, so no copy
+limits the clock.

@@ -1,16 +1,16 @@
 name,figure,value
 dsce,bench_cycles_per_block,32
 dsce,bench_latency_cycles,24
-dsce,cell_area_um2,10251.9
+dsce,cell_area_um2,9799.5
 dsce,core_area_um2,27353.5
 dsce,die_area_um2,28186.3
-dsce,excepted_endpoints,305
-dsce,exceptions,11
-dsce,hold_slack_ns,0.004096
+dsce,excepted_endpoints,289
+dsce,exceptions,10
+dsce,hold_slack_ns,0.003061
 dsce,max_delays_ns,4.082
 dsce,period_ns,0.941
-dsce,power_mw,60.4782
-dsce,setup_slack_ns,0.013019
+dsce,power_mw,60.2319
+dsce,setup_slack_ns,0.005707
 dsce,synth_cells,55384
-dsce,timed_endpoints,44726
-dsce,wire_length_um,606704
+dsce,timed_endpoints,55662
+dsce,wire_length_um,601211

@@ -24,9 +24,16 @@ M2 rails, setup ECO        route       19.0       0         4.2        1        
 copies in the chains       route       13.2       0         2.9        6         0      10,131.3
 end limits, closing word   placement   17.9       0         26.7       n/a       n/a    9,561.5
 end limits, closing word   route       8.5        0         3.6        3         0      10,251.9
+frozen outline             placement   12.1       0         27.8       n/a       n/a    9,568.8
+skew bound 25 ps           route       -9.8       -58.7     7.1        19        n/a    n/a
+skew bound 58 ps           clock tree  13.3       0         10.2       n/a       n/a    n/a
+skew bound 58 ps           route       7.9        0         2.8        4         0      9,799.5
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
-row is the layout of the recorded one. The records are in the floorplan,
+row is the layout of the recorded one. The rows from the frozen outline on
+are those of ``runs/frozen_outline.rst``: the route with a skew bound of
+25 ps missed setup on extracted wires and went no further, and the last row
+is the layout of release 1.0. The records are in the floorplan,
 placement, register copies, back-end, sign-off, closure and review-fix files
 of this folder.
