@@ -57,7 +57,7 @@ and its early one exceeds the layout's by the early derate.
 
 .. model timing table, written by make handoff
 
-Measured by ``make handoff`` at commit d978274139af with local changes, on
+Measured by ``make handoff`` at commit 3ecdc15c281d with local changes, on
 the layout whose DEF has SHA-256 ``333252308934``.
 
 =================  ======================  ======  ==========  ===========  ===========================

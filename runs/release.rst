@@ -1,0 +1,116 @@
+Release 1.0 runs
+================
+
+Release 1.0 is the layout built from commit ``6c19eb0``. Two runs apply the
+release bars, under which no item may stay open.
+
+Release run in the project
+--------------------------
+
+In the project's work tree, beside the locked limits, on the layout built
+from ``6c19eb0``::
+
+    signoff run signoff/dsce.toml --release -j 8
+
+It took 36 minutes and ended in ``SIGNOFF PASS dsce: 31 passed``, the lock
+comparison among them. Its lines:
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 57 s
+    PASS  size         2 of 2 items passed, 71 s
+    PASS  grid         7 of 7 items passed, 83 s
+    PASS  structure    7 of 7 items passed, 84 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  macros       7 of 7 items passed, 191 s
+    PASS  crossings    9 of 9 items passed, 248 s
+    PASS  lvs          7 of 7 items passed, 450 s
+    PASS  parasitics   3 of 3 items passed, 737 s
+    PASS  electrical   13 of 13 items passed, 737 s
+    PASS  slack        36 of 36 items passed, 740 s
+    PASS  corners      11 of 11 items passed, 741 s
+    PASS  coverage     3 of 3 items passed, 875 s
+    PASS  bench        16 of 16 items passed, 957 s
+    PASS  routing      6 of 6 items passed, 1384 s
+    PASS  power        4 of 4 items passed, 1569 s
+    PASS  equiv        6 of 6 items passed, 1641 s
+    PASS  exceptions   3 of 3 items passed, 1648 s
+    PASS  constrained  19 of 19 items passed, 1648 s
+    PASS  clocks       16 of 16 items passed, 1649 s
+    PASS  gatesim      24 of 24 items passed, 1649 s
+    PASS  sdc          21 of 21 items passed, 1649 s
+    PASS  ir           2 of 2 items passed, 1803 s
+    PASS  drc          3 of 3 items passed, 1854 s
+    PASS  mutants      2 of 2 items passed, 1923 s
+    PASS  rtl          7 of 7 items passed, 2003 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 168 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce: 31 passed; not applicable: frozen, antenna, levels
+
+Rebuild from a clean checkout
+-----------------------------
+
+A fresh clone of commit ``3ecdc15`` with an empty ``build/`` ran::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It rebuilt the layout from synthesis to GDS, ran the whole sign-off with the
+release bars and then the project's own checks, in 2,511 s on a machine of
+15 cores (8 threads for the sign-off and the layout stages, 8 for the route).
+The flow stages took 464 s (synthesis 53 s, route 148 s, ECO 62 s), and the
+sign-off about 36 minutes. The final stage gave the same figures as the
+layout of ``6c19eb0`` (65,152 cells, setup 7.9 ps, hold 8.0 ps and 2.8 ps in
+shift mode), and the sign-off's ``record`` check found every main figure
+within 2 % of ``runs/signoff.csv``. The clone has no lock folder beside it,
+so ``lock`` had nothing to compare there. The sign-off's lines:
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 62 s
+    PASS  size         2 of 2 items passed, 75 s
+    PASS  grid         7 of 7 items passed, 85 s
+    PASS  structure    7 of 7 items passed, 90 s
+    PASS  design       14 of 14 items passed, 118 s
+    PASS  crossings    9 of 9 items passed, 241 s
+    PASS  lvs          7 of 7 items passed, 436 s
+    PASS  bench        16 of 16 items passed, 550 s
+    PASS  electrical   13 of 13 items passed, 714 s
+    PASS  parasitics   3 of 3 items passed, 723 s
+    PASS  slack        36 of 36 items passed, 728 s
+    PASS  corners      11 of 11 items passed, 728 s
+    PASS  macros       7 of 7 items passed, 845 s
+    PASS  coverage     3 of 3 items passed, 848 s
+    PASS  equiv        6 of 6 items passed, 912 s
+    PASS  routing      6 of 6 items passed, 1278 s
+    PASS  power        4 of 4 items passed, 1319 s
+    PASS  exceptions   3 of 3 items passed, 1470 s
+    PASS  gatesim      24 of 24 items passed, 1470 s
+    PASS  clocks       16 of 16 items passed, 1470 s
+    PASS  constrained  19 of 19 items passed, 1470 s
+    PASS  sdc          21 of 21 items passed, 1471 s
+    PASS  ir           2 of 2 items passed, 1642 s
+    PASS  rtl          7 of 7 items passed, 1666 s
+    PASS  drc          3 of 3 items passed, 1769 s
+    PASS  mutants      2 of 2 items passed, 1826 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 99 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The own checks ended with ``own checks: passed``.
+
+``make handoff THREADS=4`` in the same clone then built the package in
+``build/handoff/dsce/`` in 250 s. Its manifest names commit ``3ecdc15`` and
+lists the three files that the build itself rewrites
+(``doc/integration.rst``, ``runs/stage_timing.rst``, ``runs/routed.png``,
+each only in its line naming the commit or in the picture's metadata). The
+final DEF had the same SHA-256 (``333252308934``) as the one built in the
+project's work tree, and the timing models matched the layout to within
+0.6 ps at every port bit, as in ``doc/integration.rst``.

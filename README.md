@@ -79,8 +79,12 @@ set to the nearest, 16 positions (`runs/first_synthesis.rst`). How the
   is proved in two jobs, with each register copy joined to its original, so
   the proof holds from every power-up in which a copy equals its register
   (`tools/README.rst`, Equivalence).
-- Hold at the fast corner holds by 3.1 ps in shift mode and 5.6 ps in functional mode, on register data paths. Paths into and out of the
-  SRAMs rest on the typical view with a 10% derate.
+- Hold at the fast corner holds by 3.1 ps in shift mode and 5.6 ps in
+  functional mode, on register data paths. Paths into and out of the SRAMs
+  rest on the typical view with a 10% derate.
+- The registers on port paths lie within 41.0 ps of the mean clock arrival,
+  against the sign-off's bound of 5% of the period (47 ps), since the tree's
+  skew bound was raised to 58 ps (`runs/frozen_outline.rst`).
 - The margins are thin and the layout is sensitive to small changes: eight
   moved pins in the clone stage once turned +8.2 ps of setup into -9.8 ps
   before the tree's skew bound was corrected (`runs/frozen_outline.rst`).
@@ -101,9 +105,9 @@ set to the nearest, 16 positions (`runs/first_synthesis.rst`). How the
 | version | 1.0 |
 | commit of the layout and its figures | `6c19eb0` |
 | sign-off | `signoff run signoff/dsce.toml --record` on the layout of `6c19eb0`: `SIGNOFF PASS dsce: 30 passed`, 36 min on 8 cores (`runs/signoff_pass.txt`, `runs/signoff.csv`) |
-| release run | @REL_RELEASE@ |
-| rebuild from a clean checkout | @REL_CLEAN@ |
-| hand-off package | `make handoff`, into `build/handoff/dsce/`, with a manifest of checksums and the commit (`doc/integration.rst`) |
+| release run | `signoff run signoff/dsce.toml --release` in the project, with the locked limits compared: `SIGNOFF PASS dsce: 31 passed`, 36 min on 8 cores (`runs/release.rst`) |
+| rebuild from a clean checkout | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `3ecdc15` with an empty `build/`: the same layout, `SIGNOFF PASS dsce: 30 passed` with every recorded figure within 2%, own checks passed, 2,511 s in all (`runs/release.rst`) |
+| hand-off package | `make handoff` in the same clone, 250 s, into `build/handoff/dsce/`, with a manifest of checksums and the commit (`doc/integration.rst`) |
 
 Closed in this release: every target of the specification above, the
 items of the frozen-outline review (`runs/frozen_outline.rst`), the per-stage
