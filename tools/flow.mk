@@ -45,6 +45,9 @@ export FLOW_TOOL_HOOKS := tools/hooks/layout.tcl
 $(CLONED) $(CLONE_TABLE) &: $(FLOW)/hash/clone.sha
 	$(call run_logged,$(LAYOUT_RUN) flow/clone.tcl,clone)
 
+$(SPARES) $(SPARE_PLAN) &: $(FLOW)/hash/spares.sha
+	$(call run_logged,$(LAYOUT_RUN) flow/spares.tcl,spares)
+
 $(CTS): $(FLOW)/hash/cts.sha
 	$(call run_logged,$(LAYOUT_RUN) flow/cts.tcl,cts)
 
@@ -80,3 +83,7 @@ $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(HANDOFF)/dsc
 	      $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
 	      || { tail -30 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 	done
+
+# the rehearsal's detailed route runs on 8 threads, as the route stage's
+$(REHEARSAL) $(REHEARSAL_DEF) &: $(FINAL) flow/rehearsal.tcl flow/corners.tcl flow/settings.tcl
+	$(call run_logged,laypnr -threads 8 -exit flow/rehearsal.tcl,rehearsal)
