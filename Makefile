@@ -19,6 +19,8 @@ SHIFT_SUMMARY := $(FLOW)/place/reports/shift/summary.rpt
 PICTURE := runs/placed.png
 CLONED := $(FLOW)/clone/dsce_clone.odb
 CLONE_TABLE := $(FLOW)/clone/clones.rst
+SPARES := $(FLOW)/spares/dsce_spares.odb
+SPARE_PLAN := $(FLOW)/spares/plan.json
 CTS := $(FLOW)/cts/dsce_cts.odb
 ROUTED := $(FLOW)/route/dsce_routed.odb
 ECO_ENDS := $(FLOW)/route/reports/eco_ends.csv
@@ -30,6 +32,9 @@ FINAL_DEF := $(FLOW)/finish/dsce_final.def
 FINAL_NETLIST := $(FLOW)/finish/dsce_final.v
 GDS := $(FLOW)/gds/dsce.gds
 ROUTED_PICTURE := runs/routed.png
+REHEARSAL := $(FLOW)/rehearsal/dsce_rehearsal.odb
+REHEARSAL_DEF := $(FLOW)/rehearsal/dsce_rehearsal.def
+REHEARSAL_GDS := $(FLOW)/rehearsal/dsce_rehearsal.gds
 
 # own checks take the final layout once the back end writes it
 OWN_DIR := build/own
@@ -54,7 +59,7 @@ export FLOW_OUTLINE := $(OUTLINE)
 export FLOW_PLACEMENT := $(PLACEMENT)
 
 .PHONY: all synth floorplan place report picture ci-flow early outline FORCE
-.PHONY: clone cts route eco finish gds picture-routed clones handoff
+.PHONY: clone spares cts route eco finish gds picture-routed clones handoff
 all: place
 
 # a stage reruns only when the content of its inputs changes, because it
@@ -76,7 +81,8 @@ $(eval $(call inputs_hash,report,$(PLACED) flow/report.tcl flow/settings.tcl $(F
 $(eval $(call inputs_hash,report_shift,$(PLACED) flow/report.tcl flow/settings.tcl $(SHIFT_SDC)))
 $(eval $(call inputs_hash,picture,$(PLACED_DEF) flow/picture.tcl))
 $(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,cts,$(CLONED) flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,spares,$(CLONED) flow/spares.tcl flow/spares.py flow/settings.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,cts,$(SPARES) flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
 $(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,eco,$(ROUTED) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
@@ -92,6 +98,7 @@ place: $(PLACED)
 report: $(PLACE_SUMMARY) $(SHIFT_SUMMARY)
 picture: $(PICTURE)
 clone: $(CLONED)
+spares: $(SPARES)
 cts: $(CTS)
 route: $(ROUTED)
 eco: $(ECO)
@@ -166,7 +173,7 @@ ci: function ci-flow equivalence-placed early
 .PHONY: own-checks check-targets signoff
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-xcheck check-targets equivalence-final; do \
+	for check in scan-shift reset-xcheck check-targets equivalence-final check-spares; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "own checks: passed"; else echo "own checks: failed:$$failed"; exit 1; fi
@@ -246,7 +253,7 @@ runs/clones_table.rst: $(REPORTS)/clones_table.rst
 PACKAGE := build/handoff/dsce
 MODEL_COMPARE := build/handoff/compare
 FINAL_SPEF := $(FINAL_DEF:.def=.spef)
-PACKAGE_NOTES := runs/stage_timing.rst runs/clones_table.rst doc/integration.rst
+PACKAGE_NOTES := runs/stage_timing.rst runs/clones_table.rst runs/spare_groups.rst doc/integration.rst
 MODEL_SESSION := timeout 900 openroad -no_splash -threads $(THREADS) -exit scripts/model_timing.tcl
 
 $(MODEL_COMPARE)/wrapper.v: $(FINAL_NETLIST) scripts/model_timing.py
@@ -278,7 +285,7 @@ $(MODEL_COMPARE)/model_timing.rst: $(foreach corner,SS FF,$(MODEL_COMPARE)/layou
 # the folder is made afresh, so a file left from an earlier package never
 # reaches the manifest
 handoff: $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(MODEL_COMPARE)/model_timing.rst \
-    $(FINAL_NETLIST) $(GDS) stage-timing clones
+    $(FINAL_NETLIST) $(GDS) stage-timing clones check-spares
 	rm -rf $(PACKAGE)
 	mkdir -p $(PACKAGE)
 	cp $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(GDS) $(PACKAGE)/
@@ -346,3 +353,47 @@ cell-growth-selftest:
 	@! $(CELL_GROWTH) --def tests/cases/cell_growth/unknown.def --netlist tests/cases/cell_growth/small.v \
 	    > $(CELLS_DIR)/unknown.log 2>&1
 	@grep -H 'unclassified instances: 1, such as opt_buffer_3' $(CELLS_DIR)/unknown.log
+
+# congestion of the placed design before and after the spare cells, from a
+# global route of the clone and spares stages' databases, beside the route
+# stage's own first global route
+CONGESTION_LOGS ?= placed=$(REPORTS)/congestion_clone.log placed+spares=$(REPORTS)/congestion_spares.log \
+    route=$(LOGS)/route.log
+.PHONY: congestion
+$(REPORTS)/congestion_clone.log: $(CLONED)
+$(REPORTS)/congestion_spares.log: $(SPARES)
+$(REPORTS)/congestion_%.log: flow/report_congestion.tcl
+	@mkdir -p $(@D)
+	FLOW_STAGE=$* FLOW_STAGE_BASE=dsce_$* FLOW_CONGESTION_REPORT=$(REPORTS)/congestion_$*.rpt \
+	    $(LAYOUT_RUN) flow/report_congestion.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
+	@mv $@.new $@
+
+congestion: $(REPORTS)/congestion_clone.log $(REPORTS)/congestion_spares.log $(ROUTED)
+	python3 scripts/congestion_table.py $(addprefix --log ,$(CONGESTION_LOGS)) --output $(REPORTS)/congestion.rst
+	@cat $(REPORTS)/congestion.rst
+
+# spare groups of the final layout: contents, ties, open outputs and reach,
+# with the table of groups that the hand-off carries
+.PHONY: check-spares
+check-spares: $(FINAL_DEF) scripts/check_spares.py
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --summary $(REPORTS)/spare_groups.rst.new
+	@mkdir -p $(REPORTS)
+	@mv $(REPORTS)/spare_groups.rst.new runs/spare_groups.rst
+
+# metal-only rehearsal on the final database: one spare buffer's input joins
+# a functional net, the two nets are routed again, and the sign-off's frozen
+# check compares the result with the final database. It does not ship
+.PHONY: rehearsal rehearsal-frozen
+$(REHEARSAL_GDS): $(REHEARSAL_DEF) flow/gds.py
+	cd $(dir $(REHEARSAL_DEF)) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py $(notdir $(REHEARSAL_DEF)) $(CURDIR)/$@ \
+	    > $(CURDIR)/$(LOGS)/rehearsal_gds.log 2>&1 || { tail -20 $(CURDIR)/$(LOGS)/rehearsal_gds.log; exit 1; }
+
+rehearsal: $(REHEARSAL_GDS)
+
+rehearsal-frozen: rehearsal
+	signoff run -j $(THREADS) signoff/dsce_rehearsal.toml --only frozen --out build/signoff/rehearsal
+
+# power of the spare cells, from the last whole sign-off run
+.PHONY: spare-power
+spare-power:
+	python3 scripts/spare_leakage.py build/signoff/dsce/power/instances.tsv --output runs/spare_power.rst

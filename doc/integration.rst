@@ -20,6 +20,7 @@ file                   contents
 ``dsce_shift.sdc``
 ``stage_timing.rst``   timing of each pipeline stage at SS and FF
 ``clones_table.rst``   broadcast registers and their copies, loads and slack
+``spare_groups.rst``   spare cells by cell, and every spare group's place
 ``model_timing.rst``   timing models against the layout, as below
 ``integration.rst``    these notes
 ``manifest.txt``       SHA-256 of every other file, and the commit the
@@ -142,3 +143,37 @@ about 1.6 ns after the port at SS, so ``scan_en`` may change between two
 shift edges as long as it meets that budget. In use, ``scan_en`` must
 be tied to 0, which also holds every ``scan_out`` at 0 and lets the SRAMs be
 enabled.
+
+Spare cells
+-----------
+
+The base layers carry 70 groups of spare cells for metal-only fixes, named
+``spare_<group>_<role>``. Sixty-six groups stand on a staggered grid over the
+standard-cell rows, so that no point of the rows lies more than 20 um from
+a group, two beside the register block and bridge in the south-west corner
+(``spare_regs0``, ``spare_regs1``), and two beside rate control
+(``spare_rc0``, ``spare_rc1``). ``spare_groups.rst`` gives each group's
+place.
+
+=========================  =====  =====
+cell                       group  block
+=========================  =====  =====
+``SDFHx1_ASAP7_75t_R``     2      140
+``NAND2x1_ASAP7_75t_L``    3      210
+``NOR2x1_ASAP7_75t_L``     2      140
+``INVx1_ASAP7_75t_L``      2      140
+``AOI21x1_ASAP7_75t_L``    1      70
+``OAI21x1_ASAP7_75t_L``    1      70
+``AOI22x1_ASAP7_75t_L``    1      70
+``OAI22x1_ASAP7_75t_L``    1      70
+``BUFx2_ASAP7_75t_L``      2      140
+``TIELOx1_ASAP7_75t_L``    1      70
+``TIEHIx1_ASAP7_75t_L``    1      70
+all                        17     1,190
+=========================  =====  =====
+
+Every spare input but a flop's clock is tied low within its group and every
+output is open, so the spares do nothing in either mode. The spare flops are
+clocked from the nearest leaf of ``clk``, hold 0 and are in no scan chain.
+The netlist lists them like any other cell, and the chip's checks must
+accept unloaded outputs on ``spare_*`` cells.

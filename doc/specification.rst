@@ -194,6 +194,85 @@ vertical straps that carry the block's supply pins. Nothing of the block goes
 above M7. The static IR analysis feeds each rail at the crossings of the
 chip's M8 straps with the M7 pins and counts 4 mW for each SRAM.
 
+Spare cells
+~~~~~~~~~~~
+
+The base layers hold groups of spare cells, so that a functional fix found
+after tape-out can be made in the metal layers alone. One group is sized for
+one small fix of the kinds that land in control logic: the next-state
+function of a two-bit register with its enable, one bit of a register
+read-back multiplexer, or a hold fix of two buffers.
+
+=========  ==========================  =====  ===========================================
+role       cell                        count  use
+=========  ==========================  =====  ===========================================
+flop       ``SDFHx1_ASAP7_75t_R``      2      state bits, the registers' own scan flop
+nand       ``NAND2x1_ASAP7_75t_L``     3      next-state terms, merging a read-back bit
+nor        ``NOR2x1_ASAP7_75t_L``      2      next-state terms
+inv        ``INVx1_ASAP7_75t_L``       2      polarity
+aoi21      ``AOI21x1_ASAP7_75t_L``     1      enable or hold term of a next state
+oai21      ``OAI21x1_ASAP7_75t_L``     1      enable or hold term of a next state
+aoi22      ``AOI22x1_ASAP7_75t_L``     1      two-way read-back multiplexer bit
+oai22      ``OAI22x1_ASAP7_75t_L``     1      two-way multiplexer of the other polarity
+buf        ``BUFx2_ASAP7_75t_L``       2      hold fix, or a long wire of the fix
+tielo      ``TIELOx1_ASAP7_75t_L``     1      holds every spare input of the group low
+tiehi      ``TIEHIx1_ASAP7_75t_L``     1      a constant one for the fix, output open
+=========  ==========================  =====  ===========================================
+
+A group holds 17 cells and 2.01 um2. The gates are LVT because a fix has to
+meet 941 ps on a path that was closed without it, and a metal-only change
+cannot swap a threshold later. SLVT is left out, since it counts against the
+32% bar and leaks most. The flops are the registers' RVT scan flop.
+
+Every input of a group's cells but the flops' clock hangs on the group's
+tie-low cell (net ``<group>_lo``), so each gate has a defined output and no
+input floats. Every output is left open. The gates and tie cells are marked
+``dont_touch``, so that repair neither resizes nor removes them. The flops'
+clock pins join the nearest leaf of ungated ``clk`` registers once the clock
+tree stands, so a fix needs no clock wire, and the flops are ``dont_touch``
+from then on. They are not sinks of the tree builder, because as sinks they
+changed its clustering and cost the worst path 29 ps at global route. The
+flops stay outside the scan chains, with ``SE``, ``SI`` and ``D`` tied low: a
+chain through them would carry shift wiring and hold repair for cells that do
+nothing, and a fix that puts a spare flop to use can join it to one of the
+seven shorter chains with the same metal change, which keeps the chains
+within one flop of each other.
+
+The groups stand on a staggered grid, which is the sparsest regular grid for
+a Manhattan reach. Diamonds of radius 20 um tile the plane with their
+centres 40 um apart in x on rows 20 um apart, every other row shifted by
+20 um, so no point of the standard-cell rows lies more than 20 um from a
+group. The positions are computed after global placement from the rows, the
+SRAMs with their halo and any blockage. The grid's offset is chosen for the
+fewest groups, a point that falls on an SRAM moves to the nearest legal
+site, and gaps left by such moves get a group of their own. The plan keeps
+0.5 um of the reach back for legalization and for the cells' extent around
+the group's point. Each 15 um channel between SRAM pairs is 42 um high and
+needs two groups, so the band under the SRAM row takes more groups than the
+open south part. Two further groups stand beside the register block and
+bridge, and two beside rate control, at the centres of their registers,
+where control fixes are most likely.
+
+=======================  ======  ======  ==========
+groups                   count   cells   area (um2)
+=======================  ======  ======  ==========
+grid                     66      1,122   132.8
+register block, bridge   2       34      4.0
+rate control             2       34      4.0
+all                      70      1,190   140.8
+=======================  ======  ======  ==========
+
+The spares take 1.4% of the placed cell area. They fill free sites inside
+the frozen outline, so the die-area goal holds. A group is named by its
+kind and number (``spare_g00`` to ``spare_g65``, ``spare_regs0``,
+``spare_regs1``, ``spare_rc0``, ``spare_rc1``), each cell by its group and
+role (``spare_g07_aoi22``), so every spare matches ``spare_*``.
+
+To use a gate, its inputs leave the tie net for the functional nets and its
+output is connected. To use a flop, ``D`` and ``QN`` are connected and its
+clock is already on the tree. A fix that needs a constant one takes it from
+the group's tie-high cell.
+
 Size
 ----
 

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage clone dsce_clone
+load_corner_stage spares dsce_spares
 read_sdc $::env(FLOW_SDC)
 set_parasitics
 set_dont_use $dont_use_cells
@@ -103,6 +103,37 @@ foreach {pin source_net} $sram_clock_pins {
     puts "cts: [[$pin getInst] getName] beside [$nearest getName], fed from [$feed getName]"
 }
 detailed_placement
+
+# spare flops on the register tree
+# each spare flop's clock pin joins the nearest leaf of ungated clk
+# registers once the tree stands. As sinks of the tree builder they changed
+# its clustering, and the paths from u_trial_bp's distance registers into
+# its gated stage lost 29 ps at global route
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_flop* [$inst getName]]} { lappend spare_flops $inst }
+}
+foreach flop $spare_flops {
+    lassign [$flop getLocation] x y
+    set nearest ""
+    set nearest_distance 1e30
+    foreach entry $leaf_buffers {
+        lassign $entry driver leaf_port
+        if {$leaf_port ne "clk"} continue
+        lassign [$driver getLocation] driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $distance
+        }
+    }
+    if {$nearest eq ""} { error "no clk leaf near [$flop getName]" }
+    [$flop findITerm CLK] connect [[$nearest findITerm Y] getNet]
+}
+if {[llength $spare_flops]} {
+    set_dont_touch [get_cells [lmap flop $spare_flops { $flop getName }]]
+}
+puts "cts: [llength $spare_flops] spare flops on clk leaves"
 
 # SRAM clocks ahead of their writers
 # the SRAM needs 50 ps of hold at its inputs, more than a register's clock
@@ -207,6 +238,102 @@ write_stage_summary $flow_dir/cts/reports/tree
 set setup_margin 10
 set hold_margin 10
 repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# launch registers clocked ahead
+# in the builds with spare cells the failing paths at global route started
+# at a few ungated registers on slow leaves, such as
+# u_trial_bp.dist_line_q[1], and ended behind the gated stage s12, whose
+# branch arrives about 100 ps earlier. The estimate here reads them about
+# 20 ps better than global routing. After setup repair, the register that
+# launches the worst path under the target gets a buffer of its own beside
+# it, fed from one tree level above its leaf and then higher, as long as
+# setup into it keeps its floor and hold behind it the repair margin at
+# both corners
+set early_clock_cell BUFx4_ASAP7_75t_L
+set early_target 30
+set early_floor 60
+set early_steps 12
+proc register_slack {cell pin delay corners} {
+    set pins [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]
+    set direction [expr {$pin eq "CLK" ? "-from" : "-to"}]
+    set worst 1e9
+    foreach corner $corners {
+        set path [lindex [find_timing_paths $direction $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
+        if {$path ne ""} { set worst [expr {min($worst, [get_property $path slack])}] }
+    }
+    return $worst
+}
+estimate_parasitics -placement
+set early_buffers 0
+for {set step 0} {$step < $early_steps} {incr step} {
+    set worst_path ""
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
+        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
+            set worst_path $path
+        }
+    }
+    if {$worst_path eq "" || [get_property $worst_path slack] >= $early_target} break
+    set start [get_property $worst_path startpoint]
+    if {[catch {get_property $start lib_pin_name} start_pin] || $start_pin ni {CLK QN}} break
+    set cell [get_cells -of_objects $start]
+    set flop [sta::sta_to_db_inst $cell]
+    if {![string match SDFH* [[$flop getMaster] getName]]} break
+    set clock_pin [$flop findITerm CLK]
+    set leaf [net_driver [$clock_pin getNet]]
+    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} break
+
+    # a new buffer fed from above the leaf, or the register's own buffer
+    # fed one level higher
+    set leaf_input [[$leaf findITerm A] getNet]
+    set created [expr {![string match early_clock_buffer_* [$leaf getName]]}]
+    if {$created} {
+        incr early_buffers
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_cell] early_clock_buffer_$early_buffers]
+        set net [odb::dbNet_create $block early_clock_$early_buffers]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $leaf_input
+        [$buffer findITerm Y] connect $net
+        set old_net [$clock_pin getNet]
+        $clock_pin disconnect
+        $clock_pin connect $net
+        lassign [$flop getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+    } else {
+        set upper_driver [net_driver $leaf_input]
+        if {$upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]]} break
+        set buffer $leaf
+        [$buffer findITerm A] disconnect
+        [$buffer findITerm A] connect [[$upper_driver findITerm A] getNet]
+    }
+    estimate_parasitics -placement
+    set setup_into [register_slack $cell D max slow]
+    set hold_behind [register_slack $cell CLK min {slow fast}]
+    if {$setup_into < $early_floor || $hold_behind < $hold_margin} {
+        if {$created} {
+            $clock_pin disconnect
+            $clock_pin connect $old_net
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $net
+            incr early_buffers -1
+        } else {
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect $leaf_input
+        }
+        estimate_parasitics -placement
+        puts [format "cts: %s stays, setup into it would be %.1f ps and hold behind it %.1f ps" \
+            [get_full_name $cell] $setup_into $hold_behind]
+        break
+    }
+    puts [format "cts: %s clocked through %s from %s, worst path %.1f ps before, setup into it %.1f ps, hold behind it %.1f ps" \
+        [get_full_name $cell] [$buffer getName] [[[$buffer findITerm A] getNet] getName] \
+        [get_property $worst_path slack] $setup_into $hold_behind]
+}
+detailed_placement
+
+detailed_placement
+estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -15,7 +15,6 @@ LIST_COLUMNS = ["kind", "target", "cell", "count", "slack", "scene"]
 
 # cells of the ECO
 HOLD_CELL = "BUFx2_ASAP7_75t_R"
-SETUP_BUFFER = "BUFx4_ASAP7_75t_L"
 
 # The delay of a hold cell is read from the kit's Liberty tables at 10 ps of
 # input slew and 1.44 fF of load, which is the next cell's pin and a few
@@ -154,8 +153,10 @@ def cell_names(liberty_dir):
 
 # setup moves
 # the slowest gate of the path gets the next drive of its family, or else the
-# next faster threshold. A gate with neither, or a path with no gate, gets a
-# buffer ahead of the end, which takes the end off the rest of its net's load
+# next faster threshold. An end whose slowest gate has neither is left as it
+# is: a buffer ahead of it only adds its own delay where the end's net has
+# one or two loads, and on the layout with spare cells it took
+# u_trial_bp.bp_dist_s12[15] from +0.28 to -29.0 ps
 def stronger_cell(cell, names, dont_use):
     found = DRIVE.match(cell)
     if not found:
@@ -208,8 +209,8 @@ def plan_hold(rows, margin, fast_delay, slow_delay):
 
 def plan_setup(rows, names, dont_use):
     changes = []
+    skipped = []
     sized = set()
-    buffered = set()
     for row in sorted((row for row in rows if row["check"] == "setup"), key=lambda row: row["slack"]):
         instance = row["stage_pin"].rpartition("/")[0]
         if instance in sized:
@@ -218,10 +219,10 @@ def plan_setup(rows, names, dont_use):
         if cell:
             sized.add(instance)
             changes.append(["size", instance, cell, 1, row["slack"], row["scene"]])
-        elif row["endpoint"] not in buffered:
-            buffered.add(row["endpoint"])
-            changes.append(["buffer", row["endpoint"], SETUP_BUFFER, 1, row["slack"], row["scene"]])
-    return changes
+        else:
+            skipped.append(f"{row['endpoint']} left at {row['slack']:.2f} ps, its slowest gate "
+                           f"{row['stage_cell']} has no faster size")
+    return changes, skipped
 
 
 def write_list(path, ends, changes, notes):
@@ -248,14 +249,16 @@ def main():
     try:
         margin, rows = read_ends(args.ends)
         dont_use = read_dont_use(args.settings)
-        for cell in (HOLD_CELL, SETUP_BUFFER):
+        for cell in (HOLD_CELL,):
             if not usable(cell, dont_use):
                 raise EcoError(f"{cell} is a dont-use cell")
         fast_delay = min(cell_delays(args.liberty_dir, "FF", HOLD_CELL))
         slow_delay = max(cell_delays(args.liberty_dir, "SS", HOLD_CELL))
         changes, skipped = plan_hold(rows, margin, fast_delay, slow_delay)
         if any(row["check"] == "setup" for row in rows):
-            changes += plan_setup(rows, cell_names(args.liberty_dir), dont_use)
+            setup_changes, setup_skipped = plan_setup(rows, cell_names(args.liberty_dir), dont_use)
+            changes += setup_changes
+            skipped += setup_skipped
     except EcoError as error:
         print(f"eco.py: {error}", file=sys.stderr)
         return 1

@@ -2,8 +2,9 @@ source [file dirname [info script]]/scan_procs.tcl
 
 set block [ord::get_db_block]
 
+# spare flops stand outside the chains
 proc is_scan_flop {inst} {
-    string match SDFHx1_* [[$inst getMaster] getName]
+    expr {[string match SDFHx1_* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]}
 }
 
 # register or port that feeds a pin, past buffers and inverters

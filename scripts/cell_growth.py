@@ -25,9 +25,11 @@ PHYSICAL = [
 
 # logic cells go by the names that the layout steps give them
 NAME_RULES = [
+    ("spare cells", r"^spare_(g\d+|regs\d+|rc\d+)_[a-z]+\d*$", "``spare_*``"),
     ("ECO cells", r"^eco_", "``eco_*``"),
     ("clock tree", r"^clkbuf_(leaf_)?\d", "``clkbuf_*`` from the tree builder"),
     ("clock tree", r"^cfg_clk_delay_\d+$", "``cfg_clk_delay_*``"),
+    ("clock tree", r"^early_clock_buffer_\d+$", "``early_clock_buffer_*``"),
     ("port buffers", r"^(input|output)\d+$", "``input*``, ``output*``"),
     ("port buffers", r"^scan_en_root\d*$", "``scan_en_root*``"),
     ("port buffers", r"^scan_out_buffer_\d+$", "``scan_out_buffer_*``"),
@@ -54,7 +56,7 @@ CONTEXT_NAMES = {
 
 PLACED_CLASSES = [
     "synthesized logic", "register copies", "scan cells added in layout", "port buffers",
-    "clock tree", "setup repair", "design-rule repair", "hold repair", "tie cells", "ECO cells",
+    "clock tree", "setup repair", "design-rule repair", "hold repair", "tie cells", "ECO cells", "spare cells",
 ]
 OTHER_CLASSES = ["SRAM macros", "taps", "fill", "decap"]
 
