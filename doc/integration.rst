@@ -147,8 +147,8 @@ enabled.
 Spare cells
 -----------
 
-The base layers carry 70 groups of spare cells for metal-only fixes, named
-``spare_<group>_<role>``. Sixty-six groups stand on a staggered grid over the
+The base layers carry 58 groups of spare cells for metal-only fixes, named
+``spare_<group>_<role>``. Fifty-four groups stand on a staggered grid over the
 standard-cell rows, so that no point of the rows lies more than 20 um from
 a group, two beside the register block and bridge in the south-west corner
 (``spare_regs0``, ``spare_regs1``), and two beside rate control
@@ -158,18 +158,18 @@ place.
 =========================  =====  =====
 cell                       group  block
 =========================  =====  =====
-``SDFHx1_ASAP7_75t_R``     2      140
-``NAND2x1_ASAP7_75t_L``    3      210
-``NOR2x1_ASAP7_75t_L``     2      140
-``INVx1_ASAP7_75t_L``      2      140
-``AOI21x1_ASAP7_75t_L``    1      70
-``OAI21x1_ASAP7_75t_L``    1      70
-``AOI22x1_ASAP7_75t_L``    1      70
-``OAI22x1_ASAP7_75t_L``    1      70
-``BUFx2_ASAP7_75t_L``      2      140
-``TIELOx1_ASAP7_75t_L``    1      70
-``TIEHIx1_ASAP7_75t_L``    1      70
-all                        17     1,190
+``SDFHx1_ASAP7_75t_R``     2      116
+``NAND2x1_ASAP7_75t_L``    3      174
+``NOR2x1_ASAP7_75t_L``     2      116
+``INVx1_ASAP7_75t_L``      2      116
+``AOI21x1_ASAP7_75t_L``    1      58
+``OAI21x1_ASAP7_75t_L``    1      58
+``AOI22x1_ASAP7_75t_L``    1      58
+``OAI22x1_ASAP7_75t_L``    1      58
+``BUFx2_ASAP7_75t_L``      2      116
+``TIELOx1_ASAP7_75t_L``    1      58
+``TIEHIx1_ASAP7_75t_L``    1      58
+all                        17     986
 =========================  =====  =====
 
 Every spare input but a flop's clock is tied low within its group and every

@@ -247,7 +247,8 @@ SRAMs with their halo and any blockage. The grid's offset is chosen for the
 fewest groups, a point that falls on an SRAM moves to the nearest legal
 site, and gaps left by such moves get a group of their own. The plan keeps
 0.5 um of the reach back for legalization and for the cells' extent around
-the group's point. Each 15 um channel between SRAM pairs is 42 um high and
+the group's point, and the search itself keeps a further 0.6 um back,
+because it samples every fourth row only. Each 15 um channel between SRAM pairs is 42 um high and
 needs two groups, so the band under the SRAM row takes more groups than the
 open south part. Two further groups stand beside the register block and
 bridge, and two beside rate control, at the centres of their registers,
@@ -256,15 +257,15 @@ where control fixes are most likely.
 =======================  ======  ======  ==========
 groups                   count   cells   area (um2)
 =======================  ======  ======  ==========
-grid                     66      1,122   132.8
+grid                     54      918     108.7
 register block, bridge   2       34      4.0
 rate control             2       34      4.0
-all                      70      1,190   140.8
+all                      58      986     116.7
 =======================  ======  ======  ==========
 
-The spares take 1.4% of the placed cell area. They fill free sites inside
+The spares take 1.2% of the placed cell area. They fill free sites inside
 the frozen outline, so the die-area goal holds. A group is named by its
-kind and number (``spare_g00`` to ``spare_g65``, ``spare_regs0``,
+kind and number (``spare_g00`` to ``spare_g53``, ``spare_regs0``,
 ``spare_regs1``, ``spare_rc0``, ``spare_rc1``), each cell by its group and
 role (``spare_g07_aoi22``), so every spare matches ``spare_*``.
 

@@ -244,16 +244,17 @@ repair_timing -setup -setup_margin $setup_margin
 # in the builds with spare cells the failing paths at global route started
 # at a few ungated registers on slow leaves, such as
 # u_trial_bp.dist_line_q[1], and ended behind the gated stage s12, whose
-# branch arrives about 100 ps earlier. The estimate here reads them about
-# 20 ps better than global routing. After setup repair, the register that
+# branch arrives about 100 ps earlier. The estimate here reads them 20 to
+# 25 ps better than global routing. After setup repair, the register that
 # launches the worst path under the target gets a buffer of its own beside
-# it, fed from one tree level above its leaf and then higher, as long as
-# setup into it keeps its floor and hold behind it the repair margin at
-# both corners
+# it, fed from one tree level above its leaf, and then from higher levels
+# until its paths reach the target. A step stands only if the register's
+# paths gain, setup into it keeps its floor and hold behind it the repair
+# margin at both corners. The next register is taken after that
 set early_clock_cell BUFx4_ASAP7_75t_L
-set early_target 30
+set early_target 40
 set early_floor 60
-set early_steps 12
+set early_registers 24
 proc register_slack {cell pin delay corners} {
     set pins [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]
     set direction [expr {$pin eq "CLK" ? "-from" : "-to"}]
@@ -264,74 +265,85 @@ proc register_slack {cell pin delay corners} {
     }
     return $worst
 }
+proc launching_register {path} {
+    set start [get_property $path startpoint]
+    if {[catch {get_property $start lib_pin_name} pin] || $pin ni {CLK QN}} { return "" }
+    set cell [get_cells -of_objects $start]
+    if {![string match SDFH* [get_property [get_lib_cells -of_objects $cell] name]]} { return "" }
+    return $cell
+}
 estimate_parasitics -placement
 set early_buffers 0
-for {set step 0} {$step < $early_steps} {incr step} {
-    set worst_path ""
-    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1] {
-        if {$worst_path eq "" || [get_property $path slack] < [get_property $worst_path slack]} {
-            set worst_path $path
+set settled {}
+for {set step 0} {$step < $early_registers} {incr step} {
+    set cell ""
+    foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
+            -slack_max $early_target -sort_by_slack] {
+        set candidate [launching_register $path]
+        if {$candidate ne "" && [get_full_name $candidate] ni $settled} {
+            set cell $candidate
+            break
         }
     }
-    if {$worst_path eq "" || [get_property $worst_path slack] >= $early_target} break
-    set start [get_property $worst_path startpoint]
-    if {[catch {get_property $start lib_pin_name} start_pin] || $start_pin ni {CLK QN}} break
-    set cell [get_cells -of_objects $start]
+    if {$cell eq ""} break
+    set name [get_full_name $cell]
+    lappend settled $name
     set flop [sta::sta_to_db_inst $cell]
-    if {![string match SDFH* [[$flop getMaster] getName]]} break
     set clock_pin [$flop findITerm CLK]
-    set leaf [net_driver [$clock_pin getNet]]
-    if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} break
 
-    # a new buffer fed from above the leaf, or the register's own buffer
-    # fed one level higher
-    set leaf_input [[$leaf findITerm A] getNet]
-    set created [expr {![string match early_clock_buffer_* [$leaf getName]]}]
-    if {$created} {
-        incr early_buffers
-        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_cell] early_clock_buffer_$early_buffers]
-        set net [odb::dbNet_create $block early_clock_$early_buffers]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect $leaf_input
-        [$buffer findITerm Y] connect $net
-        set old_net [$clock_pin getNet]
-        $clock_pin disconnect
-        $clock_pin connect $net
-        lassign [$flop getLocation] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-    } else {
-        set upper_driver [net_driver $leaf_input]
-        if {$upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]]} break
-        set buffer $leaf
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect [[$upper_driver findITerm A] getNet]
-    }
-    estimate_parasitics -placement
-    set setup_into [register_slack $cell D max slow]
-    set hold_behind [register_slack $cell CLK min {slow fast}]
-    if {$setup_into < $early_floor || $hold_behind < $hold_margin} {
+    # a new buffer fed from above the leaf, then the register's own buffer
+    # fed from one level higher at a time
+    set launch_before [register_slack $cell CLK max slow]
+    while {$launch_before < $early_target} {
+        set leaf [net_driver [$clock_pin getNet]]
+        if {$leaf eq "" || ![regexp {^BUF} [[$leaf getMaster] getName]]} break
+        set leaf_input [[$leaf findITerm A] getNet]
+        set created [expr {![string match early_clock_buffer_* [$leaf getName]]}]
         if {$created} {
-            $clock_pin disconnect
-            $clock_pin connect $old_net
-            odb::dbInst_destroy $buffer
-            odb::dbNet_destroy $net
-            incr early_buffers -1
-        } else {
-            [$buffer findITerm A] disconnect
+            incr early_buffers
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $early_clock_cell] early_clock_buffer_$early_buffers]
+            set net [odb::dbNet_create $block early_clock_$early_buffers]
+            $net setSigType CLOCK
             [$buffer findITerm A] connect $leaf_input
+            [$buffer findITerm Y] connect $net
+            set old_net [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $net
+            lassign [$flop getLocation] x y
+            $buffer setLocation $x $y
+            $buffer setPlacementStatus PLACED
+        } else {
+            set upper_driver [net_driver $leaf_input]
+            if {$upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]]} break
+            set buffer $leaf
+            [$buffer findITerm A] disconnect
+            [$buffer findITerm A] connect [[$upper_driver findITerm A] getNet]
         }
         estimate_parasitics -placement
-        puts [format "cts: %s stays, setup into it would be %.1f ps and hold behind it %.1f ps" \
-            [get_full_name $cell] $setup_into $hold_behind]
-        break
+        set launch_after [register_slack $cell CLK max slow]
+        set setup_into [register_slack $cell D max slow]
+        set hold_behind [register_slack $cell CLK min {slow fast}]
+        if {$launch_after <= $launch_before || $setup_into < $early_floor || $hold_behind < $hold_margin} {
+            if {$created} {
+                $clock_pin disconnect
+                $clock_pin connect $old_net
+                odb::dbInst_destroy $buffer
+                odb::dbNet_destroy $net
+                incr early_buffers -1
+            } else {
+                [$buffer findITerm A] disconnect
+                [$buffer findITerm A] connect $leaf_input
+            }
+            estimate_parasitics -placement
+            puts [format "cts: %s stops, its paths would be %.1f ps, setup into it %.1f ps, hold behind it %.1f ps" \
+                $name $launch_after $setup_into $hold_behind]
+            break
+        }
+        puts [format "cts: %s clocked through %s from %s, its paths %.1f to %.1f ps, setup into it %.1f ps, hold behind it %.1f ps" \
+            $name [$buffer getName] [[[$buffer findITerm A] getNet] getName] $launch_before $launch_after $setup_into $hold_behind]
+        set launch_before $launch_after
     }
-    puts [format "cts: %s clocked through %s from %s, worst path %.1f ps before, setup into it %.1f ps, hold behind it %.1f ps" \
-        [get_full_name $cell] [$buffer getName] [[[$buffer findITerm A] getNet] getName] \
-        [get_property $worst_path slack] $setup_into $hold_behind]
 }
-detailed_placement
-
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin

@@ -32,6 +32,9 @@ RADIUS = 20.0
 # the plan keeps half a micron back for the legaliser and for the cell
 # outlines around each planned point
 PLAN_RADIUS = RADIUS - 0.5
+# the search runs on every fourth row with a further 0.6 um back, so that
+# the full mesh finds no hole between the rows searched
+SEARCH_RADIUS = PLAN_RADIUS - 0.6
 SAMPLE_STEP = 0.5
 OFFSET_STEP = 2.0
 # a group takes about 7.5 um of row, set out over two rows, so its centre
@@ -115,33 +118,24 @@ def staggered_grid(core, offset_x, offset_y):
     return numpy.array(nodes)
 
 
-def fill_holes(points, sites, groups):
+def fill_holes(points, sites, groups, radius):
     groups = list(groups)
     while True:
-        covered = nearest_distance(points, groups) <= PLAN_RADIUS
+        covered = nearest_distance(points, groups) <= radius
         if covered.all():
             return groups
+
         # of the sites that reach the first hole, the one reaching most holes
         holes = points[~covered]
-        reach = sites[distances(holes[:1], sites)[0] <= PLAN_RADIUS]
+        reach = sites[distances(holes[:1], sites)[0] <= radius]
         if not len(reach):
             raise PlanError(f"no site within reach of ({holes[0][0]:.2f}, {holes[0][1]:.2f}) um")
-        gain = (distances(holes, reach) <= PLAN_RADIUS).sum(axis=0)
+        gain = (distances(holes, reach) <= radius).sum(axis=0)
         groups.append(reach[numpy.argmax(gain)])
 
 
-def grid_for_offset(core, points, sites, offset_x, offset_y):
-    nodes = staggered_grid(core, offset_x, offset_y)
-
-    # nodes that reach the rows, moved onto a legal site
-    reach = numpy.array([nearest_distance(points, node).min() <= PLAN_RADIUS for node in nodes])
-    groups = [nearest_site(node, sites) for node in nodes[reach]]
-
-    # holes left where a node moved off a macro
-    groups = fill_holes(points, sites, groups)
-
-    # groups that add nothing
-    cover = distances(points, groups) <= PLAN_RADIUS
+def prune(points, groups, radius):
+    cover = distances(points, groups) <= radius
     count = cover.sum(axis=1)
     keep = []
     for index in range(len(groups)):
@@ -150,6 +144,18 @@ def grid_for_offset(core, points, sites, offset_x, offset_y):
         else:
             keep.append(groups[index])
     return keep
+
+
+def grid_for_offset(core, points, sites, offset_x, offset_y):
+    nodes = staggered_grid(core, offset_x, offset_y)
+
+    # nodes that reach the rows, moved onto a legal site
+    reach = numpy.array([nearest_distance(points, node).min() <= SEARCH_RADIUS for node in nodes])
+    groups = [nearest_site(node, sites) for node in nodes[reach]]
+
+    # holes left where a node moved off a macro, then groups that add nothing
+    groups = fill_holes(points, sites, groups, SEARCH_RADIUS)
+    return prune(points, groups, SEARCH_RADIUS)
 
 
 def kmeans(points, count):
@@ -206,7 +212,8 @@ def plan(layout):
 
     # the fine mesh, between the rows searched
     fine = row_samples(rows, SAMPLE_STEP)
-    grid = fill_holes(fine, coarse_sites, grid)
+    grid = fill_holes(fine, coarse_sites, grid, PLAN_RADIUS)
+    grid = prune(fine, grid, PLAN_RADIUS)
     worst = worst_distance(fine, grid)
     if worst > PLAN_RADIUS:
         raise PlanError(f"grid leaves a point {worst:.2f} um from a group")
