@@ -7,13 +7,12 @@ name = "dsce-rehearsal"
 [files]
 synth = "build/flow/synth/dsce.v"
 def = "build/flow/rehearsal/dsce_rehearsal.def"
-odb = "build/flow/rehearsal/dsce_rehearsal.odb"
 gds = "build/flow/rehearsal/dsce_rehearsal.gds"
 
 [[macro]]
 name = "fakeram_256x64"
 
 [frozen]
-start = "build/flow/finish/dsce_final.odb"
+start = "build/flow/finish/dsce_final.def"
 keep = ["base_layers", "ports", "pins", "outline"]
 reason = "a metal-only change keeps every cell, fill cell, port and pin where the release put it"
