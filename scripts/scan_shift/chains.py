@@ -14,6 +14,8 @@ SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
 CLOCK_GATE = re.compile(r"^ICG")
 SCAN_GATE = re.compile(r"^AND2x")
+SPARE_FLOP = re.compile(r"^spare_\w+_flop\d+$")
+TIE_LOW = re.compile(r"^TIELO")
 
 
 def unescape(name):
@@ -186,9 +188,17 @@ def main():
     on_chains = set()
     for chain in traced:
         on_chains.update(chain["members"])
-    if len(traced) == CHAIN_COUNT and scan_flops - on_chains:
-        faults.append(f"{len(scan_flops - on_chains)} scan flops are on no chain, "
-                      f"such as {sorted(scan_flops - on_chains)[0]}")
+    # spare flops stand outside the chains, with scan enable and scan input
+    # held low by a tie cell
+    spares = set()
+    for cell in sorted(scan_flops - on_chains):
+        tied = all(TIE_LOW.match(netlist.master.get(netlist.driver.get(netlist.net(cell, pin), ("",))[0], ""))
+                   for pin in ("SE", "SI"))
+        if SPARE_FLOP.match(cell) and tied:
+            spares.add(cell)
+    unchained = scan_flops - on_chains - spares
+    if len(traced) == CHAIN_COUNT and unchained:
+        faults.append(f"{len(unchained)} scan flops are on no chain, such as {sorted(unchained)[0]}")
     lengths = [chain["flops"] for chain in traced]
     if lengths and max(lengths) - min(lengths) > 1:
         faults.append(f"chain lengths {min(lengths)} to {max(lengths)} differ by more than one flop")
@@ -210,7 +220,8 @@ def main():
 
     for fault in faults:
         print(f"FAIL: {fault}")
-    print(f"scan chains: {len(scan_flops)} scan flops, " + ("failed" if faults else "traced"))
+    print(f"scan chains: {len(scan_flops)} scan flops, {len(spares)} of them spares outside the chains, "
+          + ("failed" if faults else "traced"))
     return 1 if faults else 0
 
 
