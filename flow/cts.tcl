@@ -206,6 +206,93 @@ foreach sram [$block getInsts] {
 source [file dirname [info script]]/scan_reorder.tcl
 detailed_placement
 
+# port registers near the mean arrival
+# the sign-off holds every register on a port path within 5% of the period
+# (47 ps) of the mean clock arrival at each corner. In the first build with
+# spare cells the packer's output registers at the east edge arrived up to
+# 63 ps after the mean at SS. A leaf whose port registers arrive more than
+# 30 ps late is fed from one level higher in the tree, unless one of them
+# would then arrive more than 30 ps early. The arrivals are measured by the
+# procedure that the constraints take their mean from
+set clock_tree_built 1
+set port_skew_target 30
+set port_cells [concat \
+    [get_fanin -to [get_ports {bs_valid bs_data[*] bs_slice_end}] -startpoints_only -only_cells] \
+    [get_fanout -from [get_ports {pix_*}] -endpoints_only -only_cells]]
+set port_registers {}
+foreach cell $port_cells {
+    set inst [sta::sta_to_db_inst $cell]
+    if {[string match SDFH* [[$inst getMaster] getName]]} { lappend port_registers $inst }
+}
+proc port_offsets {registers} {
+    set wanted {}
+    foreach inst $registers {
+        dict set wanted [get_full_name [get_pins -of_objects [get_cells [$inst getName]] -filter "lib_pin_name == CLK"]] $inst
+    }
+    set offsets {}
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set mean [::clock_arrival::mean $pins]
+        dict for {sink time} $pins {
+            set sink_name [get_full_name $sink]
+            if {![dict exists $wanted $sink_name]} continue
+            set inst [dict get $wanted $sink_name]
+            set offset [expr {$time - $mean}]
+            if {[dict exists $offsets $inst]} {
+                lassign [dict get $offsets $inst] early late
+                dict set offsets $inst [list [expr {min($early, $offset)}] [expr {max($late, $offset)}]]
+            } else {
+                dict set offsets $inst [list $offset $offset]
+            }
+        }
+    }
+    return $offsets
+}
+estimate_parasitics -placement
+for {set round 0} {$round < 4} {incr round} {
+    set offsets [port_offsets $port_registers]
+    set late_leaves {}
+    dict for {inst range} $offsets {
+        if {[lindex $range 1] <= $port_skew_target} continue
+        set leaf [net_driver [[$inst findITerm CLK] getNet]]
+        if {$leaf ne "" && [regexp {^BUF} [[$leaf getMaster] getName]] && $leaf ni $late_leaves} {
+            lappend late_leaves $leaf
+        }
+    }
+    if {![llength $late_leaves]} break
+    set moved {}
+    foreach leaf $late_leaves {
+        set leaf_input [[$leaf findITerm A] getNet]
+        set upper_driver [net_driver $leaf_input]
+        if {$upper_driver eq "" || ![regexp {^BUF} [[$upper_driver getMaster] getName]]} continue
+        [$leaf findITerm A] disconnect
+        [$leaf findITerm A] connect [[$upper_driver findITerm A] getNet]
+        lappend moved $leaf $leaf_input
+    }
+    if {![llength $moved]} break
+    estimate_parasitics -placement
+    set offsets [port_offsets $port_registers]
+    set kept 0
+    foreach {leaf leaf_input} $moved {
+        set too_early 0
+        foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+            set inst [$iterm getInst]
+            if {[dict exists $offsets $inst] && [lindex [dict get $offsets $inst] 0] < -$port_skew_target} { set too_early 1 }
+        }
+        if {$too_early} {
+            [$leaf findITerm A] disconnect
+            [$leaf findITerm A] connect $leaf_input
+        } else {
+            incr kept
+            puts "cts: [$leaf getName] fed from [[[$leaf findITerm A] getNet] getName] for its port registers"
+        }
+    }
+    estimate_parasitics -placement
+    if {!$kept} break
+}
+set worst_late 0
+dict for {inst range} [port_offsets $port_registers] { set worst_late [expr {max($worst_late, [lindex $range 1])}] }
+puts [format "cts: %d port registers, the latest %.1f ps after the mean" [llength $port_registers] $worst_late]
+
 # register port tree delayed to the core tree
 # shift mode times both clocks as one domain, and the cfg_clk tree is half as
 # deep as the clk tree, so buffers at its root bring its mean arrival within
@@ -274,7 +361,7 @@ proc launching_register {path} {
 }
 estimate_parasitics -placement
 set early_buffers 0
-set settled {}
+set settled [lmap inst $port_registers { get_full_name [get_cells [$inst getName]] }]
 for {set step 0} {$step < $early_registers} {incr step} {
     set cell ""
     foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 -endpoint_path_count 1 \
