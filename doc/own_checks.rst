@@ -1,14 +1,15 @@
 Own checks
 ==========
 
-The sign-off command judges most of the block. Four checks of the project
+The sign-off command judges most of the block. Five checks of the project
 cover what it does not measure: a shift of every scan chain in a simulation
 of the netlist, a four-state simulation that looks for X on the control
 outputs after reset, a check of the targets of the specification, section
-Targets, that no sign-off item holds, and a proof that the final routed
+Targets, that no sign-off item holds, a proof that the final routed
 netlist equals the RTL (``make equivalence-final``, described with the other
-proofs in ``tools/README.rst``). ``make own-checks`` runs all four and fails
-if any of them fails. Each check runs even after another has failed, and the
+proofs in ``tools/README.rst``), and a check of the spare cells against the
+floorplan chapter, section Spare cells (``make check-spares``).
+``make own-checks`` runs all five and fails if any of them fails. Each check runs even after another has failed, and the
 last line names the failing ones.
 
 ``make signoff`` rebuilds the layout through the final stage of the back end
@@ -78,13 +79,29 @@ inverted where the chain inverts, where ``L`` is the length of the chain.
 The check fails when:
 
 * a chain breaks, loops, or ends anywhere but ``scan_out[i]``;
-* a scan flop is on no chain;
+* a scan flop is on no chain, unless it is a spare flop (``spare_*_flop*``)
+  whose ``SE`` and ``SI`` are driven by a tie-low cell;
 * two chains differ in length by more than one flop;
 * a chain enters the ``cfg_clk`` flops without a lockup latch, or the latch
   is clocked by anything but ``clk``;
 * any compared bit of ``scan_out`` is wrong or X;
 * the simulation exits with an error, gives no ``SCAN PASS`` line or runs
   longer than 900 s.
+
+Spare cells
+-----------
+
+``scripts/check_spares.py`` reads the final DEF and fails when a group lacks
+a role of the specification's table or has a cell of the wrong master, when
+any other cell is named ``spare_*``, when a spare input is on another net
+than its group's tie-low net or that net reaches outside the group, when a
+gate or tie-high output is connected, when a flop's clock is open, or when a
+point of the standard-cell rows lies more than 20 um (Manhattan) from the
+mean of a group's cell centres. The four extra groups must lie within 15 um
+of the median of the register block's and bridge's instances and within
+30 um of rate control's. It also writes ``runs/spare_groups.rst``, the
+count of each spare cell and the place of every group, which the hand-off
+package carries.
 
 X after reset
 -------------
@@ -172,49 +189,57 @@ when no source gives a latency figure.
 Results on the final layout
 ---------------------------
 
-All four checks pass on the final layout built from commit ``6c19eb0``
-(65,152 placed cells), run by ``make own-checks`` after the recorded whole
-sign-off run, whose latency figure the target check reads.
+All five checks pass on the final layout built from commit ``367b2e1``
+(66,132 placed cells, release 1.1), run by ``make own-checks`` after the
+recorded whole sign-off run, whose latency figure the target check reads.
 
 =====  =====  ==========  ===========  ===================================
 chain  flops  inversions  scan_out     lockup latch
 =====  =====  ==========  ===========  ===================================
-0      1,363  1,453       inverted     ``scan_lockup_0``, then 65 cfg_clk
+0      1,363  1,475       inverted     ``scan_lockup_0``, then 65 cfg_clk
                                        flops
-1      1,362  1,494       true
-2      1,362  1,660       true
-3      1,362  1,634       true
-4      1,362  1,422       true
-5      1,362  1,608       true
-6      1,362  1,468       true
-7      1,362  1,390       true
+1      1,362  1,524       true
+2      1,362  1,664       true
+3      1,362  1,656       true
+4      1,362  1,426       true
+5      1,362  1,604       true
+6      1,362  1,452       true
+7      1,362  1,388       true
 =====  =====  ==========  ===========  ===================================
 
-The X check saw no X on either run and 16 correct words with one slice end.
-The target check gave:
+The 116 spare flops stand outside the chains with ``SE`` and ``SI`` tied
+low. The X check saw no X on either run and 16 correct words with one slice
+end. The target check gave:
 
 ===========================  =====================================
 target                       value
 ===========================  =====================================
 outline                      290.790 x 96.930 um
-SLVT share                   26.1 % of 65,152 cells
+SLVT share                   24.8 % of 66,132 cells
 starting utilization         53.2 %
-worst stage slack at SS      7.9 ps (s11, ``u_trial_bp``)
-least loop stage delay       665.7 ps, 71 % (s16, ``u_recon``)
+worst stage slack at SS      12.3 ps (s05, ``u_trial_pattern``)
+least loop stage delay       670.5 ps, 71 % (s16, ``u_recon``)
 loop stage count             14 (s03 to s16)
 latency                      24 cycles
 clone report                 present
 ===========================  =====================================
 
-The proof of the final netlist ended with exit 0 in both jobs, in 45 s and
-3 s.
+The proof of the final netlist ended with exit 0 in both jobs, in 37 s and
+3 s. The spare check found 58 groups, 986 cells and 116.7 um2, with the
+worst point of the rows 19.2 um from a group.
 
 Seen to fail
 ------------
 
 Each check was seen to fail on a bad copy of its input. The doctored stage
 table is kept in ``tests/cases/stages/`` and fails the target check in the
-model tests (``tests/test_check_targets.py``) on every run. The other bad
+model tests (``tests/test_check_targets.py``) on every run. The spare check's
+bad layouts are edits of the small layout in ``tests/cases/spares/``
+(``tests/test_check_spares.py``: a group removed, a gate output or input on
+a functional net, a missing role, an unknown ``spare_`` cell, a flop in a
+scan chain and more), and the chain trace's are small netlists written by
+``tests/test_scan_chains.py`` (a spare flop with a live scan enable, a
+register on no chain). Both run with the model tests. The other bad
 inputs were kept in the build folder and not in the repository.
 
 =======================================  ================  ==================================================

@@ -28,8 +28,12 @@ slew and 1.44 fF of load, the smaller edge at FF (14.4 ps) for the count and
 the larger at SS (29.3 ps) to price the chain against the end's setup slack.
 A chain that the setup slack cannot carry is shortened where hold still
 meets, and stops the stage where it would miss.
-A setup end has its slowest gate sized up, or moved to a faster threshold,
-and gets a ``BUFx4_ASAP7_75t_L`` ahead of it where neither exists.
+A setup end has its slowest gate sized up, or moved to a faster threshold.
+Where neither exists, the end is left as it is and the list says so. The
+first version put a ``BUFx4_ASAP7_75t_L`` ahead of such an end, but on the
+layouts with spare cells that took ``u_trial_bp.bp_dist_s12[15]`` from
++0.28 ps to -29.0 ps on a net with one other load, as it had done to a
+scratch end below, so the move was dropped (``runs/spares.rst``).
 
 ``flow/eco.tcl`` loads the routed database and applies the list with
 ``insert_buffer`` and ``replace_cell``. A new cell is named

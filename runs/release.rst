@@ -1,11 +1,18 @@
-Release 1.0 runs
-================
+Release runs
+============
 
-Release 1.0 is the layout built from commit ``6c19eb0``. Two runs apply the
-release bars, under which no item may stay open.
+Each release is one layout, signed off by a whole run with ``--record`` and
+then by two runs that apply the release bars, under which no item may stay
+open: one in the project beside the locked limits, and ``make signoff`` in a
+fresh clone with an empty ``build/``.
+
+Release 1.0
+-----------
+
+Release 1.0 is the layout built from commit ``6c19eb0``.
 
 Release run in the project
---------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the project's work tree, beside the locked limits, on the layout built
 from ``6c19eb0``::
@@ -52,7 +59,7 @@ comparison among them. Its lines:
     SIGNOFF PASS dsce: 31 passed; not applicable: frozen, antenna, levels
 
 Rebuild from a clean checkout
------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A fresh clone of commit ``3ecdc15`` with an empty ``build/`` ran::
 

@@ -1,16 +1,16 @@
 name,figure,value
 dsce,bench_cycles_per_block,32
 dsce,bench_latency_cycles,24
-dsce,cell_area_um2,9799.5
+dsce,cell_area_um2,9899
 dsce,core_area_um2,27353.5
 dsce,die_area_um2,28186.3
 dsce,excepted_endpoints,289
 dsce,exceptions,10
-dsce,hold_slack_ns,0.003061
+dsce,hold_slack_ns,0.002732
 dsce,max_delays_ns,4.082
 dsce,period_ns,0.941
-dsce,power_mw,60.2319
-dsce,setup_slack_ns,0.005707
+dsce,power_mw,60.3959
+dsce,setup_slack_ns,0.01969
 dsce,synth_cells,55384
 dsce,timed_endpoints,55662
-dsce,wire_length_um,601211
+dsce,wire_length_um,604629

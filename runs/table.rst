@@ -28,12 +28,23 @@ frozen outline             placement   12.1       0         27.8       n/a      
 skew bound 25 ps           route       -9.8       -58.7     7.1        19        n/a    n/a
 skew bound 58 ps           clock tree  13.3       0         10.2       n/a       n/a    n/a
 skew bound 58 ps           route       7.9        0         2.8        4         0      9,799.5
+spares, flops as sinks     global      -36.8      -380.2    -3.0       n/a       n/a    n/a
+spares, flops as sinks     route       -23.7      -143.6    7.2        0         n/a    n/a
+spares, flops on leaves    global      -32.9      -293.9    -2.5       n/a       n/a    n/a
+early clocks, 6 steps      route       0.3        0         7.1        n/a       n/a    n/a
+early clocks, 12 steps     route       12.6       0         6.3        n/a       0      n/a
+58 groups, 12 steps        route       -3.0       -3.0      4.8        n/a       n/a    n/a
+58 groups, 24 steps        route       -0.7       -0.7      5.2        n/a       n/a    n/a
+58 groups, climb to 40 ps  clock tree  21.5       0         10.0       n/a       n/a    n/a
+58 groups, climb to 40 ps  route       8.5        0         5.4        1         0      AREA11
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
 row is the layout of the recorded one. The rows from the frozen outline on
 are those of ``runs/frozen_outline.rst``: the route with a skew bound of
 25 ps missed setup on extracted wires and went no further, and the last row
-is the layout of release 1.0. The records are in the floorplan,
+is the layout of release 1.0. The rows with spare cells are those of
+``runs/spares.rst``, and the last is the layout of release 1.1. A "global"
+row gives the slacks of the first global route. The records are in the floorplan,
 placement, register copies, back-end, sign-off, closure and review-fix files
 of this folder.

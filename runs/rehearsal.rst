@@ -1,0 +1,76 @@
+Metal-only rehearsal
+====================
+
+The rehearsal shows on the release 1.1 layout that a spare cell can be put
+to use in the metal layers alone. It is a scripted stage outside
+``make signoff`` (``make rehearsal``, ``flow/rehearsal.tcl``) and does not
+ship. It starts from the final database of the layout built from commit
+``6495e57``, the layout of the recorded 1.1 sign-off run.
+
+The change
+----------
+
+The stage takes the register block's first spare buffer,
+``spare_regs0_buf0``, and joins its input to the nearest functional net
+that has at least 150 ps of setup slack and 40 ps of hold slack at its
+driver and at most six pins. That is ``_030561_``, 1.0 um away, the write
+data bit that feeds ``rc_buffer_size_q[6]``, ``rc_init_fullness_q[6]`` and
+``slice_height_q[5]`` of ``u_regs``. The buffer's output stays open, so the
+function does not change. The buffer and the tie net lose their
+``dont_touch`` for the edit and get it back after it. The wires of the two
+nets whose pins changed (``_030561_`` and ``spare_regs0_lo``) are taken off,
+and both are routed again by an incremental global route and detailed
+route. No cell is added, moved or resized and the fill stays in place.
+
+=======================================  ===========  ==========
+figure                                   before       after
+=======================================  ===========  ==========
+setup slack at the net's driver, SS      341.3 ps     333.7 ps
+hold slack at the net's driver, FF       40.0 ps      42.0 ps
+worst setup, SS (func)                   8.3 ps       8.3 ps
+worst hold, FF (func)                    5.4 ps       5.4 ps
+worst hold, FF (shift)                   3.1 ps       3.1 ps
+router DRC markers, antenna violations   0, 0         0, 0
+=======================================  ===========  ==========
+
+The stage ran in 43 s on 8 threads (``build/flow/rehearsal/reports/rehearsal.rpt``),
+with the slacks timed on freshly extracted wires. The "before" column is the
+final layout's timing.
+
+The sign-off's frozen check
+---------------------------
+
+``make rehearsal-frozen`` runs ``signoff run signoff/dsce_rehearsal.toml
+--only frozen`` with the final DEF of the release as the start and
+``base_layers``, ``ports``, ``pins`` and ``outline`` kept. It took 199 s:
+
+::
+
+    PASS  frozen       4 of 4 items passed, 199 s
+    SIGNOFF PARTIAL dsce-rehearsal (not signed off): 1 passed; not run: ...
+
+Its figures are ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
+``cells_moved`` 0 and ``nets_rerouted`` 2, and every kept item reports
+0 changes. Only wires changed. The frozen check starts from the DEF, because
+the sign-off's OpenROAD cannot read the layout tool's database (section
+Notes of the tool notes). The rehearsal was checked by the frozen check
+alone; the other sign-off checks were not run on it.
+
+Using a spare flop
+------------------
+
+A spare flop's clock pin is already on the nearest leaf of ungated ``clk``,
+and that leaf's load was timed in the release, so a fix needs no clock wire
+and leaves the tree as it is. To use one, the fix joins ``D`` to the
+next-state net (built from the group's gates) and ``QN`` to its loads, after
+taking ``D`` off the tie net and lifting the flop's ``dont_touch``. The flop
+then works in functional mode, but it holds ``SE`` and ``SI`` low, so it is
+not scanned. To scan it, ``SE`` joins the nearest leaf net of the
+``scan_en`` tree, and one link of one of chains 1 to 7 is broken so that the
+flop sits between two chain flops on nearby leaves: the earlier flop's
+``QN`` goes to the spare's ``SI`` and the spare's ``QN`` to the later flop's
+``SI``. That keeps the chains within one flop of each other, flips the
+polarity of the chain's output, which the scan shift simulation takes from
+the netlist, and needs hold in shift mode on the two new links. A reset
+cannot be added by metal alone, because the scan flop has none, so a fix
+that needs a reset must build it into ``D`` with a spare gate.
