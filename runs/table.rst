@@ -36,7 +36,9 @@ early clocks, 12 steps     route       12.6       0         6.3        n/a      
 58 groups, 12 steps        route       -3.0       -3.0      4.8        n/a       n/a    n/a
 58 groups, 24 steps        route       -0.7       -0.7      5.2        n/a       n/a    n/a
 58 groups, climb to 40 ps  clock tree  21.5       0         10.0       n/a       n/a    n/a
-58 groups, climb to 40 ps  route       8.5        0         5.4        1         0      AREA11
+58 groups, climb to 40 ps  route       8.5        0         5.4        1         0      n/a
+port registers' leaves     clock tree  25.6       0         10.1       n/a       n/a    n/a
+port registers' leaves     route       12.3       0         3.4        0         0      9,899.0
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
@@ -44,7 +46,8 @@ row is the layout of the recorded one. The rows from the frozen outline on
 are those of ``runs/frozen_outline.rst``: the route with a skew bound of
 25 ps missed setup on extracted wires and went no further, and the last row
 is the layout of release 1.0. The rows with spare cells are those of
-``runs/spares.rst``, and the last is the layout of release 1.1. A "global"
-row gives the slacks of the first global route. The records are in the floorplan,
+``runs/spares.rst``, and the last is the layout of release 1.1, whose hold
+is that after the ECO stage (-1.2 ps before it). A "global" row gives the
+slacks of the first global route. The records are in the floorplan,
 placement, register copies, back-end, sign-off, closure and review-fix files
 of this folder.
