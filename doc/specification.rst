@@ -144,6 +144,15 @@ cells in ``dsce_clock_gate``, one gate for each stage enable, with
 ``scan_en`` on the test enable, so a stage is clocked only in the cycles in
 which a block passes it.
 
+The tree is balanced within 58 ps, which does not hold every register to the
+mean arrival. Two steps after the tree set the skew where it matters. A leaf
+whose port registers arrive more than 30 ps after the mean is fed from a
+higher level, because the port budgets count from the mean and the sign-off
+holds port registers within 5% of the period of it. The registers that launch
+the worst paths into the gated stages, whose branches arrive early, get a
+clock buffer of their own fed from above their leaf, which is useful skew
+bounded by setup into the register and hold behind it.
+
 No flop has an asynchronous reset, because no ASAP7 scan flop has one. Each
 reset passes through a two-flop synchronizer of each clock that it serves,
 and the synchronized reset clears the registers synchronously.
@@ -160,7 +169,8 @@ Scan
 ----
 
 All flops are scan flops (SDFH, whose only output is QN, so the chains
-invert). Eight chains differ in length by one flop at most. The few
+invert). Eight chains differ in length by one flop at most. The spare flops stand
+outside the chains (section Spare cells). The few
 ``cfg_clk`` flops end one chain behind a lockup latch, and no chain ends on a
 synchronizer's first stage. Flops are swapped after the floorplan and
 stitched by location after the first global placement. In mode ``shift``,
