@@ -83,8 +83,10 @@ def main():
         left, top = point(x, y)
         colour = "#d62728" if re.fullmatch(r"spare_g\d+", group) else "#2ca02c"
         lines += [f'fill "{colour}"', f"rectangle {left - 6:.1f},{top - 4:.1f} {left + 6:.1f},{top + 4:.1f}"]
-    lines += ["fill none", "stroke black", f"rectangle 0,0 {width - 1},{height - 1}", "stroke none"]
 
+    # the reach of the edge groups is cut at the die
+    lines += ["fill white", f"rectangle {width},0 {width + 200},{height + LEGEND_HEIGHT}",
+              f"rectangle 0,{height} {width},{height + LEGEND_HEIGHT}"]
     legend = [("grid group", "#d62728"), ("group beside the register block or rate control", "#2ca02c"),
               ("20 um reach", "#4a90d9"), ("rows", "#e4e4e4"), ("SRAMs", "#505050")]
     lines += ['font "DejaVu-Sans"', "font-size 13"]
@@ -93,6 +95,7 @@ def main():
         lines += [f'fill "{colour}"', f"rectangle {x},{height + 12} {x + 16},{height + 26}",
                   "fill black", f'text {x + 22},{height + 24} "{label}"']
         x += 40 + 8 * len(label)
+    lines += ["fill none", "stroke black", f"rectangle 0,0 {width - 1},{height - 1}", "stroke none"]
     Path(args.picture).write_text("\n".join(lines) + "\n")
 
 
