@@ -240,8 +240,9 @@ input floats. Every output is left open. The gates and tie cells are marked
 ``dont_touch``, so that repair neither resizes nor removes them. The flops'
 clock pins join the nearest leaf of ungated ``clk`` registers once the clock
 tree stands, so a fix needs no clock wire, and the flops are ``dont_touch``
-from then on. They are not sinks of the tree builder, because as sinks they
-changed its clustering and cost the worst path 29 ps at global route. The
+from then on. They are joined after the tree rather than given to the tree
+builder as sinks, so that the tree is built for the design's own registers
+and each spare adds only one pin to a leaf. The
 flops stay outside the scan chains, with ``SE``, ``SI`` and ``D`` tied low: a
 chain through them would carry shift wiring and hold repair for cells that do
 nothing, and a fix that puts a spare flop to use can join it to one of the

@@ -6,6 +6,64 @@ then by two runs that apply the release bars, under which no item may stay
 open: one in the project beside the locked limits, and ``make signoff`` in a
 fresh clone with an empty ``build/``.
 
+Release 1.1
+-----------
+
+Release 1.1 is the layout built from commit ``367b2e1``: release 1.0 with
+spare cells in the base layers (``runs/spares.rst``). The whole sign-off run
+with ``--record`` on it ended in ``SIGNOFF PASS dsce: 30 passed`` in 31
+minutes (``runs/signoff_pass.txt``).
+
+Release run in the project
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the project's work tree at commit ``367b2e1``, with the recorded run's
+figures in ``runs/signoff.csv`` (committed next, in ``1bdb7b1``), beside the
+locked limits, on the layout built from ``367b2e1``::
+
+    signoff run signoff/dsce.toml --release -j 8 --out build/signoff/release
+
+It took 1,890 s and ended in ``SIGNOFF PASS dsce: 31 passed``, the lock
+comparison and the record among them. Its lines:
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         2 of 2 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 66 s
+    PASS  size         2 of 2 items passed, 82 s
+    PASS  grid         7 of 7 items passed, 90 s
+    PASS  structure    7 of 7 items passed, 96 s
+    PASS  design       14 of 14 items passed, 106 s
+    PASS  crossings    9 of 9 items passed, 402 s
+    PASS  lvs          7 of 7 items passed, 443 s
+    PASS  parasitics   3 of 3 items passed, 630 s
+    PASS  electrical   13 of 13 items passed, 630 s
+    PASS  slack        36 of 36 items passed, 633 s
+    PASS  corners      11 of 11 items passed, 633 s
+    PASS  macros       7 of 7 items passed, 665 s
+    PASS  bench        16 of 16 items passed, 674 s
+    PASS  coverage     3 of 3 items passed, 847 s
+    PASS  equiv        6 of 6 items passed, 866 s
+    PASS  power        4 of 4 items passed, 1046 s
+    PASS  rtl          7 of 7 items passed, 1177 s
+    PASS  exceptions   3 of 3 items passed, 1363 s
+    PASS  constrained  19 of 19 items passed, 1363 s
+    PASS  clocks       16 of 16 items passed, 1363 s
+    PASS  sdc          21 of 21 items passed, 1363 s
+    PASS  routing      6 of 6 items passed, 1368 s
+    PASS  gatesim      24 of 24 items passed, 1368 s
+    PASS  ir           2 of 2 items passed, 1431 s
+    PASS  drc          3 of 3 items passed, 1610 s
+    PASS  mutants      2 of 2 items passed, 1680 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 195 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce: 31 passed; not applicable: frozen, antenna, levels
+
+CLEAN_REBUILD
+
 Release 1.0
 -----------
 
