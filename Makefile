@@ -376,8 +376,8 @@ congestion: $(REPORTS)/congestion_clone.log $(REPORTS)/congestion_spares.log $(R
 # with the table of groups that the hand-off carries
 .PHONY: check-spares
 check-spares: $(FINAL_DEF) scripts/check_spares.py
-	python3 scripts/check_spares.py --def $(CHECK_DEF) --summary $(REPORTS)/spare_groups.rst.new
 	@mkdir -p $(REPORTS)
+	python3 scripts/check_spares.py --def $(CHECK_DEF) --summary $(REPORTS)/spare_groups.rst.new
 	@mv $(REPORTS)/spare_groups.rst.new runs/spare_groups.rst
 
 # metal-only rehearsal on the final database: one spare buffer's input joins
