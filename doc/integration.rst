@@ -58,28 +58,28 @@ and its early one exceeds the layout's by the early derate.
 
 .. model timing table, written by make handoff
 
-Measured by ``make handoff`` at commit 3ecdc15c281d with local changes, on
-the layout whose DEF has SHA-256 ``333252308934``.
+Measured by ``make handoff`` at commit 7d46f207ca1e with local changes, on
+the layout whose DEF has SHA-256 ``212fe8f90612``.
 
 =================  ======================  ======  ==========  ===========  ===========================
 ports              figure                  corner  model (ps)  layout (ps)  largest bit difference (ps)
 =================  ======================  ======  ==========  ===========  ===========================
-``pix_*``          setup                   SS      -27.8       -27.7        0.1
-``pix_*``          hold                    SS      184.6       184.5        0.2
-``bs_*``           clock to output, late   SS      487.8       487.7        0.4
-``bs_*``           clock to output, early  SS      391.5       391.8        0.5
-``cfg_*`` inputs   setup                   SS      -36.4       -36.4        0.0
-``cfg_*`` inputs   hold                    SS      245.8       245.7        0.1
-``cfg_*`` outputs  clock to output, late   SS      624.8       624.7        0.6
-``cfg_*`` outputs  clock to output, early  SS      452.6       452.9        0.6
-``pix_*``          setup                   FF      -36.2       -36.2        0.1
-``pix_*``          hold                    FF      119.2       119.1        0.1
-``bs_*``           clock to output, late   FF      257.2       257.0        0.5
-``bs_*``           clock to output, early  FF      212.9       212.9        0.2
-``cfg_*`` inputs   setup                   FF      -38.1       -38.1        0.1
-``cfg_*`` inputs   hold                    FF      142.0       142.0        0.0
-``cfg_*`` outputs  clock to output, late   FF      317.5       317.3        0.4
-``cfg_*`` outputs  clock to output, early  FF      243.6       243.7        0.2
+``pix_*``          setup                   SS      -30.7       -30.6        0.2
+``pix_*``          hold                    SS      207.2       207.1        0.2
+``bs_*``           clock to output, late   SS      508.1       508.1        0.7
+``bs_*``           clock to output, early  SS      402.4       402.4        0.3
+``cfg_*`` inputs   setup                   SS      -37.2       -37.2        0.1
+``cfg_*`` inputs   hold                    SS      245.6       245.5        0.1
+``cfg_*`` outputs  clock to output, late   SS      636.4       636.3        0.6
+``cfg_*`` outputs  clock to output, early  SS      451.6       451.7        0.5
+``pix_*``          setup                   FF      -39.8       -39.7        0.1
+``pix_*``          hold                    FF      132.2       132.1        0.1
+``bs_*``           clock to output, late   FF      281.1       280.8        0.6
+``bs_*``           clock to output, early  FF      224.6       224.5        0.2
+``cfg_*`` inputs   setup                   FF      -38.5       -38.5        0.0
+``cfg_*`` inputs   hold                    FF      142.2       142.2        0.1
+``cfg_*`` outputs  clock to output, late   FF      323.1       322.9        0.3
+``cfg_*`` outputs  clock to output, early  FF      242.2       242.3        0.2
 =================  ======================  ======  ==========  ===========  ===========================
 
 None of these paths passes through an SRAM. No path starts or ends at
@@ -118,9 +118,11 @@ the slice it holds open, because that slice gets no closing word.
 Clocks and resets
 -----------------
 
-``clk`` reaches the registers about 280 ps after the pin at SS, with 60 ps of
-skew (the sign-off's ``clock_latency_ns`` and ``clock_skew_ns``). The
-registers on port paths lie within 41 ps of the mean arrival. ``cfg_clk`` is
+``clk`` reaches the registers about 280 ps after the pin at SS, with 138 ps of
+skew (the sign-off's ``clock_latency_ns`` and ``clock_skew_ns``), most of it
+set on purpose: the registers that launch the worst paths into the gated
+stages are clocked up to three tree levels ahead. The registers on port
+paths lie within 33 ps of the mean arrival. ``cfg_clk`` is
 balanced to ``clk`` so that the two can be shifted as one domain in test. The port budgets of the constraints count from the mean
 arrival, so the chip's clock tree must balance its own sinks to the pin and
 not to the registers. Both resets are asynchronous to the block and are

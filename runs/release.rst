@@ -62,7 +62,73 @@ comparison and the record among them. Its lines:
     PASS  record       17 of 17 items passed, 0 s
     SIGNOFF PASS dsce: 31 passed; not applicable: frozen, antenna, levels
 
-CLEAN_REBUILD
+Rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``4cbe257`` with an empty ``build/`` ran
+``make signoff SIGNOFF_FLAGS=--release THREADS=8``. It rebuilt a final DEF
+with the same SHA-256 as the project's (``212fe8f90612``) and the sign-off
+passed with 30 checks, but the own checks failed: the spare check wrote its
+table into ``build/reports/``, which a clean checkout does not have yet.
+Commit ``7d46f20`` makes the folder first, and a fresh clone of it ran::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It rebuilt the layout from synthesis to GDS, ran the whole sign-off with the
+release bars and then the project's own checks, in 2,009 s on a machine of
+15 cores. The flow stages took 371 s (synthesis 42 s, spares 62 s, clock
+tree 81 s, route 63 s), and the final DEF had the same SHA-256 again. The
+sign-off's ``record`` check found every main figure within 2 % of
+``runs/signoff.csv``, and the own checks ended with ``own checks: passed``.
+The clone has no lock folder beside it, so ``lock`` had nothing to compare
+there. The sign-off's lines:
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   lock         there is no ../shared/lock, so nothing was compared
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 55 s
+    PASS  size         2 of 2 items passed, 64 s
+    PASS  grid         7 of 7 items passed, 73 s
+    PASS  structure    7 of 7 items passed, 76 s
+    PASS  design       14 of 14 items passed, 104 s
+    PASS  crossings    9 of 9 items passed, 163 s
+    PASS  parasitics   3 of 3 items passed, 313 s
+    PASS  electrical   13 of 13 items passed, 314 s
+    PASS  slack        36 of 36 items passed, 319 s
+    PASS  corners      11 of 11 items passed, 322 s
+    PASS  lvs          7 of 7 items passed, 382 s
+    PASS  macros       7 of 7 items passed, 479 s
+    PASS  equiv        6 of 6 items passed, 651 s
+    PASS  routing      6 of 6 items passed, 811 s
+    PASS  bench        16 of 16 items passed, 811 s
+    PASS  coverage     3 of 3 items passed, 888 s
+    PASS  exceptions   3 of 3 items passed, 944 s
+    PASS  constrained  19 of 19 items passed, 945 s
+    PASS  clocks       16 of 16 items passed, 945 s
+    PASS  sdc          21 of 21 items passed, 945 s
+    PASS  gatesim      24 of 24 items passed, 1097 s
+    PASS  rtl          7 of 7 items passed, 1224 s
+    PASS  power        4 of 4 items passed, 1283 s
+    PASS  drc          3 of 3 items passed, 1302 s
+    PASS  mutants      2 of 2 items passed, 1382 s
+    PASS  ir           2 of 2 items passed, 1421 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       3 of 3 items passed, 101 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce: 30 passed; not applicable: lock, frozen, antenna, levels
+
+``make handoff THREADS=4`` in the same clone then built the 1.1 package in
+``build/handoff/dsce/`` in 221 s: 13 files with the spare table
+(``runs/spare_groups.rst``) beside the integration notes, whose section
+Spare cells gives where the spares are and how many of each cell. Its
+manifest names commit ``7d46f20`` and lists the four files that the build
+itself rewrites (``doc/integration.rst`` and ``runs/stage_timing.rst`` in
+their lines naming the commit and the model table, ``runs/clones_table.rst``
+and ``runs/routed.png``). The model table and the register copy table it
+wrote are committed as they came, and the timing models matched the layout
+to within 0.7 ps at every port bit.
 
 Release 1.0
 -----------

@@ -14,58 +14,78 @@ edge in four face-to-face pairs.
 
 ## Status
 
-Release 1.0 (see Release below). The whole sign-off run on the layout built
-from commit `6c19eb0` ended in `SIGNOFF PASS dsce: 30 passed` in both modes at every
-corner (excerpt in `runs/signoff_pass.txt`, figures in `runs/signoff.csv`),
-and the project's own checks pass on the same layout.
+Release 1.1 (see Release below). The whole sign-off run on the layout built
+from commit `367b2e1` ended in `SIGNOFF PASS dsce: 30 passed` in both modes
+at every corner (excerpt in `runs/signoff_pass.txt`, figures in
+`runs/signoff.csv`), and the project's own checks pass on the same layout.
 
-This round kept the outline that was frozen at RTL freeze, which the locked
-limits now hold as a goal, and closed the items of a physical design review
-of the earlier layout (`runs/frozen_outline.rst`): hold buffers at their
-cause (scan chains reordered by clock leaf, SRAMs clocked ahead of their
-writers), `scan_en` timed in shift mode, SRAM and pin positions and the last
-fixes written in Python, spaced SRAM pairs, decap fill, and a proof that the
-final routed netlist equals the RTL.
+Release 1.1 adds spare cells in the base layers for metal-only fixes after
+tape-out: 58 groups of 17 cells on a 20 um staggered grid and beside the
+register block and rate control, placed after global placement, with their
+inputs tied, outputs open and flops clocked from the nearest leaf of `clk`
+(specification, floorplan chapter, section Spare cells; `runs/spares.rst`,
+`runs/spares.png`). A metal-only rehearsal on the release database joined
+one spare buffer to a functional net, and the sign-off's frozen check found
+only wires changed (`runs/rehearsal.rst`). The function and the RTL are
+those of release 1.0.
 
 Figures that rest on the SRAM's typical-only Liberty view (paths into and out
 of the SRAMs, power and IR drop) are estimates.
 
 ## Targets and results
 
-Figures of the whole sign-off run on the layout of `6c19eb0`, and of
-the project's own checks and reports on the same layout.
+Figures of the whole sign-off run on the layout of `367b2e1`, and of the
+project's own checks and reports on the same layout.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 30 checks | whole run, `runs/signoff_pass.txt` |
 | die area (outline frozen at RTL freeze) | at most 28,186.3 um2 | 28,186.27 um2, 290.790 x 96.930 um | whole run, `goals` |
-| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +5.7 ps | whole run, `slack` |
-| hold, FF, 8 ps uncertainty | >= 0 | +3.1 ps (shift), +5.6 ps (func) | whole run, `slack` |
+| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +19.7 ps | whole run, `slack` |
+| hold, FF, 8 ps uncertainty | >= 0 | +2.7 ps (func and shift) | whole run, `slack` |
 | throughput (bench `cycles_per_block`) | 32 cycles a block | 32 | bench run `workload` |
 | latency (bench `latency_cycles`) | at most 28 | 24 | bench run `workload` |
-| static IR drop, 4 mW per SRAM | under 3% per rail | 1.91% (13.3 mV) | whole run, `ir` |
+| static IR drop, 4 mW per SRAM | under 3% per rail | 1.86% (13.0 mV, VSS) | whole run, `ir` |
 | layers | M1 to M7 | signals M2 to M7, grid to M7 | whole run, `routing` |
 | DRC, LVS, router check | clean | 0, pass, 0 | whole run, `drc`, `lvs`, `routing` |
-| SLVT share of cells | at most 32% | 26.1% | `make own-checks` |
-| loop stages, each at least 65% of the period | at most 16 | 14 (s03 to s16), shortest 71% (s16) | `make stage-timing`, `runs/stage_timing.rst` |
+| SLVT share of cells | at most 32% | 24.8% | `make own-checks` |
+| loop stages, each at least 65% of the period | at most 16 | 14 (s03 to s16), shortest 71% (s16) | `make own-checks`, `runs/stage_timing.rst` |
 | starting utilization, outline | 53%, exactly 3:1 | 53.2%, 290.790 x 96.930 um | `make own-checks`, `runs/floorplan.rst` |
 | scan | 8 chains within one flop | 1,363 in chain 0, 1,362 in chains 1 to 7, shifted through | `make own-checks` |
+| spare cells within reach | no point of the rows over 20 um from a group | 58 groups, 986 cells, 116.7 um2 (1.2% of cell area), worst point 19.2 um | `make check-spares`, `runs/spare_groups.rst` |
 | coverage, lines and branches | 90% | 99.5%, 99.2% | whole run, `coverage` |
 | mutants | 85% all, 70% control | 90%, 95% | whole run, `mutants` |
-| clock slew at registers, port skew | (sign-off bars) | 25.4 ps, 41.0 ps | whole run, `clocks` |
-| placed cells | about 50,000 planned | 65,152 | whole run, `placement` |
-| hold buffers | (no limit) | 808 (6,507 before), 38.0 uW | `make hold-buffers`, `runs/hold_buffers.rst` |
+| clock slew at registers, port skew | (sign-off bars) | 48.6 ps (bound 60), 32.6 ps in func at SS (bound 47) | whole run, `clocks` |
+| placed cells | about 50,000 planned | 66,132, of them 986 spares | whole run, `placement` |
+| hold buffers | (no limit) | 877 (808 in 1.0), 44.2 uW; 84 of them at SRAM inputs, 3 in 1.0 | `make hold-buffers`, `runs/hold_buffers.rst` |
 | setup at placement, ideal clocks | no worse than -47 ps | +12.1 ps | `make report`, `runs/table.rst` |
-| power, workload at 941 ps | (no limit) | 60.2 mW, 56.0 in SRAMs | whole run, `power` |
+| power, workload at 941 ps | (no limit) | 60.4 mW, 56.0 in SRAMs; spares 0.15 mW (0.61 uW leakage) | whole run, `power`; `runs/spare_power.rst` |
 
 The planned size of 50,000 placed cells was corrected after the first
 synthesis: every legal block-prediction size lies above it, and the search is
 set to the nearest, 16 positions (`runs/first_synthesis.rst`). How the
 55,384 synthesized cells grew to the placed count is tabled by class in
-`runs/cell_growth.rst`.
+`runs/cell_growth.rst`, with the spares as a class of their own. The port
+skew figure that the sign-off reports overall (60.9 ps) is that of mode
+shift, whose bound is 500 ps.
 
 ## Open points and known weaknesses
 
+- Hold at the fast corner holds by 2.7 ps in both modes, on register data
+  paths, and setup by 19.7 ps. Paths into and out of the SRAMs rest on the
+  typical view with a 10% derate.
+- The layout is sensitive to small changes. Adding the spares moved the
+  clock tree, and six builds missed setup or port skew before the clock
+  stage clocked the worst launch registers ahead (38 steps on 24 registers)
+  and fed the leaves of late port registers from higher up
+  (`runs/spares.rst`). The skew among all `clk` registers is therefore
+  138 ps by design, against 60 ps in 1.0.
+- The spare flops are clocked, so they cost about 0.15 mW of clock pin
+  power, and their clock pins give the worst clock slew of the block
+  (48.6 ps against 60). They stand outside the scan chains, so a fix that
+  uses one must also rejoin a chain to keep it scanned (`runs/rehearsal.rst`).
+- No spare cell has been used for a functional fix yet. The rehearsal ran
+  only the sign-off's frozen check on its result.
 - The rule that an event wins over a clearing write of `STATUS` is checked
   by a checker bound into the register block, in the project's own bench
   runs (`make tb`) and by the sign-off's faults check through the
@@ -79,15 +99,6 @@ set to the nearest, 16 positions (`runs/first_synthesis.rst`). How the
   is proved in two jobs, with each register copy joined to its original, so
   the proof holds from every power-up in which a copy equals its register
   (`tools/README.rst`, Equivalence).
-- Hold at the fast corner holds by 3.1 ps in shift mode and 5.6 ps in
-  functional mode, on register data paths. Paths into and out of the SRAMs
-  rest on the typical view with a 10% derate.
-- The registers on port paths lie within 41.0 ps of the mean clock arrival,
-  against the sign-off's bound of 5% of the period (47 ps), since the tree's
-  skew bound was raised to 58 ps (`runs/frozen_outline.rst`).
-- The margins are thin and the layout is sensitive to small changes: eight
-  moved pins in the clone stage once turned +8.2 ps of setup into -9.8 ps
-  before the tree's skew bound was corrected (`runs/frozen_outline.rst`).
 - The `scan_en` tree takes about 1.6 ns at SS to reach its last pin, within
   the 10 ns shift period (`runs/scan_enable.rst`).
 - The fullness that rate control keeps is a per-block model, so the link
@@ -100,22 +111,23 @@ set to the nearest, 16 positions (`runs/first_synthesis.rst`). How the
 
 ## Release
 
-| | |
-|---|---|
-| version | 1.0 |
-| commit of the layout and its figures | `6c19eb0` |
-| sign-off | `signoff run signoff/dsce.toml --record` on the layout of `6c19eb0`: `SIGNOFF PASS dsce: 30 passed`, 36 min on 8 cores (`runs/signoff_pass.txt`, `runs/signoff.csv`) |
-| release run | `signoff run signoff/dsce.toml --release` in the project, with the locked limits compared: `SIGNOFF PASS dsce: 31 passed`, 36 min on 8 cores (`runs/release.rst`) |
-| rebuild from a clean checkout | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `3ecdc15` with an empty `build/`: the same layout, `SIGNOFF PASS dsce: 30 passed` with every recorded figure within 2%, own checks passed, 2,511 s in all (`runs/release.rst`) |
-| hand-off package | `make handoff` in the same clone, 250 s, into `build/handoff/dsce/`, with a manifest of checksums and the commit (`doc/integration.rst`) |
+| | 1.0 | 1.1 |
+|---|---|---|
+| layout commit | `6c19eb0`, still buildable from that commit | `367b2e1` |
+| change | closure at the frozen outline, hand-off package | 58 groups of spare cells in the base layers; clock stage clocks the worst launch registers ahead and feeds late port registers' leaves higher; ECO planner without the setup buffer move. Same RTL and outline. |
+| sign-off | `signoff run signoff/dsce.toml --record`: `SIGNOFF PASS dsce: 30 passed`, 36 min on 8 cores | the same: `SIGNOFF PASS dsce: 30 passed`, 31 min on 8 cores (`runs/signoff_pass.txt`, `runs/signoff.csv`) |
+| release run | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 36 min | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 1,890 s (`runs/release.rst`) |
+| rebuild from a clean checkout | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `3ecdc15`: the same layout, `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,511 s | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `7d46f20` with an empty `build/`: the same final DEF (SHA-256 `212fe8f90612`), `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,009 s; the clone of `4cbe257` before it failed the spare check on a missing report folder (`runs/release.rst`) |
+| hand-off package | `make handoff`, 250 s | `make handoff THREADS=4` in the same clone, 221 s, into `build/handoff/dsce/` with the spare table; timing models within 0.7 ps of the layout at every port bit (`doc/integration.rst`) |
+| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst`, `runs/rehearsal.rst` |
 
-Closed in this release: every target of the specification above, the
-items of the frozen-outline review (`runs/frozen_outline.rst`), the per-stage
-timing table (`runs/stage_timing.rst`), the broadcast register report with
-routed figures (`runs/clones_table.rst`), the hand-off package with the timing
-models compared against the layout (`doc/integration.rst`), the placement
-picture by unit (`runs/units.png`, `runs/floorplan.rst`) and the checker of
-the `STATUS` rule. What stays open is listed under Open points above, each
+Closed in release 1.1: the spare plan in the specification, the spare stage
+with positions computed in Python, the cost of the spares (congestion in
+`runs/spare_congestion.rst`, timing and power above, cell growth), their
+function checks (final-netlist proof, scan shift, LVS and structure with the
+spares in), the metal-only rehearsal, and the hand-off package with the spare
+table (`doc/integration.rst`, section Spare cells). Every target of the
+specification holds. What stays open is listed under Open points above, each
 with its reason. Nothing is on a pending list.
 
 ## Layout of the repository
@@ -126,12 +138,12 @@ with its reason. Nothing is on a pending list.
 | `rtl/` | SystemVerilog, one module per file, top `dsce` |
 | `tb/` | self-checking top-level testbench |
 | `model/` | bit-exact reference model and the vector generator |
-| `tests/` | model tests; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, and in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on |
+| `tests/` | model tests and the tests of the project's own checks; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
 | `views/` | abstract and timing models of the final layout, written by `make views` |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, clock tree and scan reorder, route, ECO (list in Python), finish, GDS, report and picture scripts |
+| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, metal-only rehearsal, report and picture scripts |
 | `tools/` | everything that names a particular tool: make include, synthesis script, equivalence job, hooks, versions |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration, locked limits, and the rehearsal's configuration with its frozen table |
 | `scripts/` | the project's own checks and the scripts of its reports and hand-off package |
 | `runs/` | run table, records and sign-off excerpts |
 
@@ -143,7 +155,7 @@ the sign-off function checks (`lock`, `design`, `bench`, `coverage`,
 equivalence of the placed netlist against the RTL, and the early sign-off
 run on the placed design. `make signoff` rebuilds the design to GDS, runs
 the whole sign-off and the own checks (scan shift, X after reset, targets,
-equivalence of the final netlist); `make signoff SIGNOFF_FLAGS=--release`
+equivalence of the final netlist, spare cells); `make signoff SIGNOFF_FLAGS=--release`
 applies the release bars. `make handoff` builds the hand-off package for
 chip integration (`doc/integration.rst`). `make views` copies the abstract
 and the timing models into `views/`, and the sign-off fails when the
@@ -153,8 +165,13 @@ Reports of the final layout, each written by a committed script: `make
 stage-timing` (`runs/stage_timing.rst`), `make clones`
 (`runs/clones_table.rst`), `make cell-growth` (`runs/cell_growth.rst`),
 `make hold-buffers` (`runs/hold_buffers.rst`, after a whole sign-off run,
-whose power it reads), `make scan-enable` and `make picture-units`
-(`runs/units.png`).
+whose power it reads), `make scan-enable`, `make picture-units`
+(`runs/units.png`), `make picture-spares` (`runs/spares.png`), `make
+congestion` (`runs/spare_congestion.rst`) and `make spare-power`
+(`runs/spare_power.rst`, after a whole sign-off run). `make rehearsal`
+makes the metal-only rehearsal on the final database, and `make
+rehearsal-frozen` runs the sign-off's frozen check on it; neither is part of
+`make signoff`.
 
 Required tools: the `signoff` command (the project's sign-off), Verilator,
 OpenROAD, KLayout, Python 3 with NumPy and pytest, and the synthesis, layout,
