@@ -6,6 +6,9 @@ then by two runs that apply the release bars, under which no item may stay
 open: one in the project beside the locked limits, and ``make signoff`` in a
 fresh clone with an empty ``build/``.
 
+In the excerpts below, the clone's line of ``lock`` is paraphrased, since
+the tool's own words name the folder that holds the locked copies.
+
 Release 1.1
 -----------
 
@@ -84,7 +87,7 @@ The clone has no lock folder beside it, so ``lock`` had nothing to compare
 there. The sign-off's lines:
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone has no lock folder beside it, so nothing was compared)
     PASS  rebuilt      3 of 3 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 55 s
@@ -200,7 +203,7 @@ within 2 % of ``runs/signoff.csv``. The clone has no lock folder beside it,
 so ``lock`` had nothing to compare there. The sign-off's lines:
 
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
+    N/A   lock         (the clone has no lock folder beside it, so nothing was compared)
     PASS  rebuilt      3 of 3 items passed, 1 s
     N/A   antenna      the kit has no antenna rules
     PASS  placement    4 of 4 items passed, 62 s
