@@ -16,8 +16,9 @@ positions of the placed design to a file, ``flow/spares.py`` computes the
 group positions from it, and the stage places the cells, ties their inputs,
 marks gates and ties ``dont_touch``, legalizes and fixes them. The clock
 stage joins each spare flop's clock pin to the nearest leaf of ungated
-``clk`` registers once the tree is built. The layout, from commit
-``6495e57``, is the one the whole sign-off run below checked.
+``clk`` registers once the tree is built. The release layout is built from
+commit ``367b2e1``. An earlier layout, from ``6495e57``, failed its whole
+sign-off run on port skew, as below.
 
 Runs
 ----
@@ -58,9 +59,11 @@ level higher at a time until its paths reach 40 ps. A step stands only if
 the register's paths gain, setup into it keeps 60 ps and hold behind it
 keeps the repair margin of 10 ps at both corners. The target is 30 ps above
 the repair margin because the estimate at the tree stage read these paths
-20 to 25 ps better than global routing. In the final build 24 registers were
-taken and 38 steps stood (``early_clock_buffer_*``). ``dist_line_q[1]``
-climbed three levels, from -28.4 ps to +61.3 ps on the estimate.
+20 to 25 ps better than global routing. In the release build 19 registers
+took 33 steps (``early_clock_buffer_*``), and 15 more were left as they
+were because a step would have broken one of the bounds.
+``dist_line_q[1]`` climbed three levels, from -38.1 ps to +55.6 ps on the
+estimate.
 
 The whole sign-off run on that layout (commit ``6495e57``) passed 29 checks
 and failed ``clocks``:
@@ -108,11 +111,13 @@ run         M2 %     M4 %     total %   overflow    tightest %  wire (um)
 1.0 placed  25.58    40.88    25.81     4           116         709,376
 1.1 placed  25.62    40.99    25.84     1           117         710,516
 1.0 route   27.78    42.22    27.22     8           117         735,002
-1.1 route   27.76    42.13    27.28     1           117         739,013
+1.1 route   27.63    42.12    27.20     0           119         736,671
 ==========  =======  =======  ========  ==========  ==========  =========
 
 The spares add 1,140 um of wire at placement, their tie nets, and leave the
-usage of every layer within 0.2 points.
+usage of every layer within 0.2 points. The routed design has 0.2% more
+wire, and its tightest area reads 119% of what detailed routing can fill
+against 117%, which detailed routing cleared.
 
 Timing, power and cells, from the recorded whole sign-off runs of the two
 releases (``runs/signoff_pass.txt``; 1.0 from its record) and the reports of

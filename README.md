@@ -76,7 +76,7 @@ shift, whose bound is 500 ps.
   typical view with a 10% derate.
 - The layout is sensitive to small changes. Adding the spares moved the
   clock tree, and six builds missed setup or port skew before the clock
-  stage clocked the worst launch registers ahead (38 steps on 24 registers)
+  stage clocked the worst launch registers ahead (33 steps on 19 registers)
   and fed the leaves of late port registers from higher up
   (`runs/spares.rst`). The skew among all `clk` registers is therefore
   138 ps by design, against 60 ps in 1.0.
