@@ -36,6 +36,26 @@ REHEARSAL := $(FLOW)/rehearsal/dsce_rehearsal.odb
 REHEARSAL_DEF := $(FLOW)/rehearsal/dsce_rehearsal.def
 REHEARSAL_GDS := $(FLOW)/rehearsal/dsce_rehearsal.gds
 
+# release 1.2, the metal-only change: patched sources, their synthesis and
+# the layout made from the 1.1 final database
+ECO_SRC := build/eco/src
+ECO_STAMP := $(ECO_SRC)/applied.sha
+ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(RTL))
+ECO_TB_DIR := build/eco/tb
+ECO_NETLIST := build/eco/synth/dsce.v
+METAL_ECO := $(FLOW)/metal_eco
+METAL_ECO_PLAN := $(METAL_ECO)/plan.json
+METAL_ECO_DB := $(METAL_ECO)/dsce_metal_eco.odb
+METAL_ECO_DEF := $(METAL_ECO)/dsce_metal_eco.def
+METAL_ECO_NETLIST := $(METAL_ECO)/dsce_metal_eco.v
+METAL_ECO_GDS := $(METAL_ECO)/dsce_metal_eco.gds
+METAL_ECO_SPEF := $(METAL_ECO)/dsce_metal_eco.spef
+# a flow folder whose finish stage holds the 1.2 layout, for the view writer,
+# which reads the final database there
+ECO_VIEW_DIR := build/eco/view
+ECO_HANDOFF := build/handoff-eco/models
+
 # own checks take the final layout once the back end writes it
 OWN_DIR := build/own
 CHECK_DB ?= $(firstword $(wildcard $(FLOW)/finish/*.odb) $(PLACED))
@@ -159,29 +179,37 @@ $(ROUTED_PICTURE): $(FLOW)/hash/picture_routed.sha
 	convert $(FLOW)/finish/routed.png -colors 16 $@
 
 # function checks of the sign-off, with the model's own tests first
-.PHONY: model-tests function ci
+.PHONY: model-tests function function-eco ci
 model-tests:
 	python3 -m pytest -q tests
 
 function: model-tests
 	signoff run -j 8 signoff/dsce.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
-ci: function ci-flow equivalence-placed early
+# release 1.2: the patched bench on the patched RTL, and its coverage
+function-eco: $(ECO_STAMP)
+	signoff run -j 8 signoff/dsce_eco.toml --only design,bench,coverage --out build/signoff/function-eco
+
+ci: function function-eco ci-flow equivalence-placed early
 
 # targets that the sign-off run does not measure; every check runs even
 # after another has failed
 .PHONY: own-checks check-targets signoff
+OWN_CHECKS ?= scan-shift reset-xcheck check-targets equivalence-final check-spares
+TB_WORKLOAD_LOG ?= build/tb/verilator-runs/workload.log
+CHECK_REQUIRE_CLONES ?= $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
+
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-xcheck check-targets equivalence-final check-spares; do \
+	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "own checks: passed"; else echo "own checks: failed:$$failed"; exit 1; fi
 
 check-targets: $(CHECK_STAGES)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES) --outline $(OUTLINE) \
-	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
-	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
+	    --area $(AREA) --latency $(SIGNOFF_REPORT) $(TB_WORKLOAD_LOG) \
+	    --clones runs/clones.rst $(CHECK_REQUIRE_CLONES)
 
 # the timing models and the abstract are committed in views/ without the
 # writer's own header line, and the sign-off holds them to a fresh build
@@ -204,10 +232,13 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES))
+# both releases: 1.1 from the sources, and 1.2 made on its final database
+signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(ECO_STAMP) $(ECO_NETLIST) $(METAL_ECO_GDS)
 	@status=0; \
 	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce_eco.toml || status=1; \
+	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
 # reports of the final layout: stage timing, each corner in a session of its
@@ -295,6 +326,55 @@ handoff: $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(MOD
 	cp $(PACKAGE_NOTES) $(MODEL_COMPARE)/model_timing.rst $(PACKAGE)/
 	python3 scripts/handoff_manifest.py $(PACKAGE)
 
+# the 1.2 package, from the layout of the metal-only change, beside the 1.1
+# one. The model table is that of the 1.2 views against the 1.2 layout
+ECO_PACKAGE := build/handoff-eco/dsce
+ECO_MODEL_COMPARE := build/handoff-eco/compare
+ECO_PACKAGE_NOTES := runs/clones_table.rst runs/spare_groups.rst doc/integration.rst doc/release_1_2.rst runs/metal_eco.rst
+
+$(ECO_VIEW_DIR)/finish/dsce_final.odb: $(METAL_ECO_DB) $(METAL_ECO_SPEF)
+	@mkdir -p $(@D)
+	cp $(METAL_ECO_DB) $@
+	cp $(METAL_ECO_SPEF) $(@D)/dsce_final.spef
+
+$(ECO_MODEL_COMPARE)/wrapper.v: $(METAL_ECO_NETLIST) scripts/model_timing.py
+	@mkdir -p $(@D)
+	python3 scripts/model_timing.py wrapper $< $@
+
+$(ECO_MODEL_COMPARE)/layout_%.txt: $(METAL_ECO_NETLIST) $(METAL_ECO_SPEF) $(ECO_HANDOFF)/dsce_model.sdc scripts/model_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model_timing.tcl, 1.2 layout at $* > $(@D)/layout_$*.log"
+	@MODEL_CORNER=$* MODEL_VIEW=layout MODEL_NETLIST=$(METAL_ECO_NETLIST) MODEL_SPEF=$(METAL_ECO_SPEF) \
+	    MODEL_SDC=$(ECO_HANDOFF)/dsce_model.sdc MODEL_OUT=$@.new $(MODEL_SESSION) > $(@D)/layout_$*.log 2>&1 \
+	    || { tail -20 $(@D)/layout_$*.log; exit 1; }
+	@mv $@.new $@
+
+$(ECO_MODEL_COMPARE)/model_%.txt: $(ECO_HANDOFF)/dsce_%.lib $(ECO_HANDOFF)/dsce.lef $(ECO_HANDOFF)/dsce_model.sdc \
+    $(ECO_MODEL_COMPARE)/wrapper.v scripts/model_timing.tcl
+	@mkdir -p $(@D)
+	@echo "model_timing.tcl, 1.2 model at $* > $(@D)/model_$*.log"
+	@MODEL_CORNER=$* MODEL_VIEW=model MODEL_LIBERTY=$< MODEL_LEF=$(ECO_HANDOFF)/dsce.lef \
+	    MODEL_WRAPPER=$(ECO_MODEL_COMPARE)/wrapper.v MODEL_SDC=$(ECO_HANDOFF)/dsce_model.sdc MODEL_OUT=$@.new \
+	    $(MODEL_SESSION) > $(@D)/model_$*.log 2>&1 || { tail -20 $(@D)/model_$*.log; exit 1; }
+	@mv $@.new $@
+
+$(ECO_MODEL_COMPARE)/model_timing.rst: $(foreach corner,SS FF,$(ECO_MODEL_COMPARE)/layout_$(corner).txt \
+    $(ECO_MODEL_COMPARE)/model_$(corner).txt) scripts/model_timing.py
+	python3 scripts/model_timing.py table $(ECO_MODEL_COMPARE) --layout $(METAL_ECO_DEF) --output $@
+
+.PHONY: handoff-eco
+handoff-eco: $(ECO_HANDOFF)/dsce_SS.lib $(ECO_HANDOFF)/dsce_FF.lib $(ECO_HANDOFF)/dsce.lef \
+    $(ECO_MODEL_COMPARE)/model_timing.rst $(METAL_ECO_NETLIST) $(METAL_ECO_GDS) check-spares-eco
+	rm -rf $(ECO_PACKAGE)
+	mkdir -p $(ECO_PACKAGE)
+	cp $(ECO_HANDOFF)/dsce_SS.lib $(ECO_HANDOFF)/dsce_FF.lib $(ECO_HANDOFF)/dsce.lef $(ECO_PACKAGE)/
+	cp $(METAL_ECO_GDS) $(ECO_PACKAGE)/dsce.gds
+	cp $(METAL_ECO_NETLIST) $(ECO_PACKAGE)/dsce.v
+	cp $(METAL_ECO_SPEF) $(ECO_PACKAGE)/dsce.spef
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(ECO_PACKAGE_NOTES) $(ECO_PACKAGE)/
+	cp $(ECO_MODEL_COMPARE)/model_timing.rst $(REPORTS)/spares_eco.txt $(ECO_PACKAGE)/
+	python3 scripts/handoff_manifest.py $(ECO_PACKAGE)
+
 # placement coloured by unit, with a table of each unit's centroid and extent
 UNIT_PICTURE := build/pictures
 PLATFORM_LEF := $(FLOW_HOME)/platforms/asap7/lef
@@ -379,6 +459,58 @@ check-spares: $(FINAL_DEF) scripts/check_spares.py
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --summary $(REPORTS)/spare_groups.rst.new
 	@mv $(REPORTS)/spare_groups.rst.new runs/spare_groups.rst
+
+# release 1.2: the skipped-slice status bit. The patches in eco/ are applied
+# to a copy of rtl/ and tb/ under build/, which the bench, synthesis and the
+# release's sign-off configuration read; rtl/ and tb/ stay those of 1.1
+$(eval $(call inputs_hash,eco_src,$(RTL) $(wildcard tb/*.sv tb/models/*.v) $(ECO_PATCHES)))
+
+$(ECO_STAMP): $(FLOW)/hash/eco_src.sha
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+.PHONY: eco-src eco-tb
+eco-src: $(ECO_STAMP)
+
+# the patched bench on the patched RTL, in both simulators
+eco-tb: $(ECO_STAMP)
+	$(MAKE) --no-print-directory tb TB_PREFIX=$(ECO_SRC)/ TB_DIR=$(ECO_TB_DIR)
+
+# the plan of the metal-only change: nets found by function, spares chosen
+$(eval $(call inputs_hash,metal_eco_plan,$(FINAL_NETLIST) $(FINAL_DEF) flow/metal_eco.py flow/eco_netlist.py scripts/scan_shift/chains.py))
+
+$(METAL_ECO)/plan.tcl $(METAL_ECO_PLAN) &: $(FLOW)/hash/metal_eco_plan.sha
+	@mkdir -p $(METAL_ECO)
+	python3 flow/metal_eco.py --netlist $(FINAL_NETLIST) --def $(FINAL_DEF) --platform $(FLOW_HOME)/platforms/asap7 \
+	    --json $(METAL_ECO_PLAN) --tcl $(METAL_ECO)/plan.tcl > $(METAL_ECO)/plan.log || { cat $(METAL_ECO)/plan.log; exit 1; }
+	@cat $(METAL_ECO)/plan.log
+
+$(METAL_ECO_GDS): $(METAL_ECO_DEF) flow/gds.py
+	cd $(dir $(METAL_ECO_DEF)) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py $(notdir $(METAL_ECO_DEF)) $(CURDIR)/$@ \
+	    > $(CURDIR)/$(LOGS)/metal_eco_gds.log 2>&1 || { tail -20 $(CURDIR)/$(LOGS)/metal_eco_gds.log; exit 1; }
+
+.PHONY: metal-eco-plan metal-eco
+metal-eco-plan: $(METAL_ECO)/plan.tcl
+metal-eco: $(METAL_ECO_GDS)
+
+$(METAL_ECO_SPEF): $(METAL_ECO_DB)
+
+# the project's own checks on the 1.2 layout, as on 1.1, with the spare
+# check counting the spares that the change uses
+.PHONY: own-checks-eco check-spares-eco
+own-checks-eco:
+	@$(MAKE) --no-print-directory own-checks CHECK_DB=$(METAL_ECO_DB) OWN_DIR=build/own-eco \
+	    XCHECK_RTL="$(ECO_RTL)" SIGNOFF_REPORT=build/signoff/dsce-eco/report.json \
+	    TB_WORKLOAD_LOG=$(ECO_TB_DIR)/verilator-runs/workload.log CHECK_REQUIRE_CLONES=--require-clones \
+	    OWN_CHECKS="scan-shift reset-xcheck check-targets equivalence-eco check-spares-eco"
+
+check-spares-eco: $(METAL_ECO_DEF) scripts/check_spares.py
+	@mkdir -p $(REPORTS)
+	@python3 scripts/check_spares.py --def $(METAL_ECO_DEF) --used $(METAL_ECO)/used.json > $(REPORTS)/spares_eco.txt; \
+	    status=$$?; cat $(REPORTS)/spares_eco.txt; exit $$status
 
 # metal-only rehearsal on the final database: one spare buffer's input joins
 # a functional net, the two nets are routed again, and the sign-off's frozen

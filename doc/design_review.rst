@@ -8,6 +8,11 @@ back. Bench runs are those of the top-level testbench (``+test=NAME``).
 Findings R11 to R14 came later, from reading the plan against the
 requirements once more, and each was then run on the design as it stood.
 
+Findings R15 onward came from reading the requirements of release 1.2, the
+interface change and the ECO plan before the patch was made. Each was worked
+through the 1.1 RTL with the RTL patch applied, or through the 1.1 netlist,
+and its covering test or run is the one intended for that release.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 22 9 26 26
@@ -154,3 +159,194 @@ requirements once more, and each was then run on the design as it stood.
        it.
      - Bench runs ``errors`` (closing word after each error and after early
        slice starts) and ``core_reset`` (no closing word after a reset).
+   * - R15
+     - The 1.1 bench on the patched RTL. Run ``b2b`` plays a slice with
+       ``ENABLE`` 0 and then expects ``STATUS`` to read 0, which now reads
+       0x4. The rules checker bound into the register block takes a two-bit
+       ``status_q``, so bit 2 is cut off and its event-over-write rule is
+       never checked. No bench patch stands beside the RTL patch, so no run
+       checks the edges that the chapter Interface, section Skipped
+       slices, promises.
+     - serious
+     - A bench patch beside the RTL patch. ``b2b`` expects bit 2 after the
+       disabled slice and clears it. A new run ``skipped`` takes one slice
+       start for each case of that section: ``ENABLE`` 0 with reads at
+       ``e + 1`` and ``e + 2``, clearing writes at ``e``, ``e + 1`` and
+       ``e + 2``, ``CTRL`` writes at ``e`` and ``e + 1`` in both directions,
+       starts at ``m + 1`` and ``m + 2`` with a write that waited through
+       the reset, a start while ``cfg_rst_n`` is low, and an early start
+       with ``ENABLE`` 0 and 1. The rules checker grows to three bits and
+       takes ``slice_skipped``.
+     - Bench runs ``skipped`` and ``b2b`` on the patched copy.
+   * - R16
+     - The plan finds ``status_write`` by its values on 4,096 vectors with
+       the register outputs free. It is the product of 15 register terms
+       (four access qualifiers, ``write_q`` and ten address bits) and is
+       true on one vector in 32,768, so in about 88% of draws it is 0 on
+       every vector and equals any constant net, a spare tie-low net among
+       them. Wired to such a net, ``SLICE_SKIPPED`` would never clear.
+       ``reg_addr == STATUS`` is true on about four vectors, too few to tell
+       it from a partial decode.
+     - serious
+     - Vectors are biased towards the rare terms (address bits towards
+       0x007, access qualifiers towards 1). A function that is constant on
+       the vectors stops the script, and tie and spare nets are never
+       candidates. Each net taken is checked against the cone of
+       ``status_q[0]``'s ``D`` in the 1.1 netlist, where ``status_write`` is
+       ``_039506_`` and the full ten-bit decode is ``_018298_``.
+     - Equivalence check of the 1.2 netlist against the synthesized patched
+       copy. The ECO plan's log lists every net it took.
+   * - R17
+     - The register block lies on chain 0, which already holds 1,363 flops.
+       The link of chains 1 to 7 nearest to ``spare_regs1`` is on chain 1,
+       between ``u_trial_transform.rounded_s08_q[67]`` and ``[91]``, on a
+       leaf behind the clock gate ``u_gate_s08``, which passes the clock in
+       shift. At FF that leaf is reached at about 146 ps and the spare's
+       ungated leaf ``clknet_leaf_48_clk`` at about 179 ps, so the link into
+       the spare pays 33 ps of skew with only the earlier flop's clock to
+       output to cover it.
+     - minor
+     - The plan chooses the link by clock arrival as well as by distance,
+       preferring one whose earlier flop is reached no earlier than the
+       spare, and keeps a spare ``BUFx2`` of the same group for the spare's
+       ``SI``. Both new links are timed in both modes at FF after routing.
+     - Timing reports in modes ``shift`` and ``func`` at FF on the spare's
+       ``SI`` and the later flop's ``SI``. Scan shift simulation.
+   * - R18
+     - The plan joins the earlier chain flop's ``QN`` to the spare's ``SI``.
+       In 1,388 of the 10,889 links a cell (a long-link ``BUFx2``, a hold
+       buffer or an inverter) sits between that ``QN`` and the next ``SI``,
+       and it would be left driving nothing while the new wire loads a
+       functional output. On the chain 1 link above, the ``QN`` of
+       ``rounded_s08_q[67]`` also feeds two gates of the transform.
+     - minor
+     - The spare's ``SI`` takes the net that fed the later flop's ``SI``, as
+       the scan reorder of the tree stage does, so a buffer on the link
+       stays in front of the spare. Links whose earlier ``QN`` carries a path
+       with little setup slack are not chosen.
+     - Scan shift simulation. Timing report in mode ``func`` at SS on the
+       earlier flop's paths.
+   * - R19
+     - The chapter Interface, section Skipped slices, lets ``e`` be any
+       edge at which the core is out of reset, and section Resets counts edges ``n`` and ``n + 1`` as
+       such. With ``ENABLE`` 0, a slice start at ``n`` sets the bit at
+       ``n + 1`` and the reset clears it at ``n + 2``, and a start at
+       ``n + 1`` never sets it because the reset wins at ``n + 2``. No read
+       can be performed in between, so the read at ``e + 2`` returns 0 and
+       the bit is not set by every skipped slice, as the section claims. A
+       simulation of the patched RTL shows both.
+     - minor
+     - The section gains a case for the first edges of a core reset (a
+       slice start at ``n`` or ``n + 1`` leaves the bit at 0), and its read
+       rule returns the bit set until a clearing write or a core reset.
+     - Bench run ``core_reset`` with a disabled slice start at ``n`` and at
+       ``n + 1``, and ``STATUS`` read as 0 after the reset.
+   * - R20
+     - The chapter Interface, section Skipped slices, says that no clearing
+       write can be performed while ``cfg_rst_n`` is low. The ``clk`` side sees that reset through
+       its own two-flop synchronizer, so an access that the ``clk`` domain
+       has already seen is still performed at the first two ``clk`` edges
+       that sample ``cfg_rst_n`` low. A clearing write whose request was
+       sampled just before the reset can clear the bit after ``cfg_rst_n``
+       fell.
+     - minor
+     - The text says that an access can still be performed at those two
+       edges and at none after them until the register port leaves reset,
+       in line with section Resets, where an access already performed stays
+       performed.
+     - Bench run ``cfg_reset`` with a clearing write whose request reaches
+       the ``clk`` domain as ``cfg_rst_n`` falls, and a skipped slice during
+       the reset.
+   * - R21
+     - The plan counts the used spares with the spare check, but that check
+       fails whenever a spare input is off its group's tie net or a gate
+       output is connected, which is what the ECO does to seven gates and a
+       flop, and to any spare ``BUFx2`` taken for hold.
+     - minor
+     - The spare check reads the ECO's list of used spares, hold buffers
+       included, requires every pin of those to be connected and off the
+       tie net, keeps the old rules for the rest and reports the count for
+       each master. The chapter Own checks, section Spare cells, follows.
+     - Spare check on the 1.2 DEF with the ECO's list.
+   * - R22
+     - The 1.2 sign-off configuration must read the patched copy, but the
+       project's design file lists the 1.1 sources, so an RTL check and
+       bench read from it would compare the 1.2 layout with 1.1. The fault
+       patch ``status_write_wins`` no longer applies to the patched copy,
+       because its context line is the one that the RTL patch changes, so
+       the mutation test of the event-over-write rule drops out, and bit 2
+       never had one.
+     - minor
+     - The 1.2 configuration names a design file of its own that lists the
+       patched RTL and bench, and carries the faults of 1.1, with
+       ``status_write_wins`` made again on the patched copy so that a
+       clearing write wins on all three bits.
+     - Sign-off of the 1.2 configuration, with its bench, RTL check and
+       fault items.
+   * - R23
+     - After the ECO, chain 1 holds 1,363 flops and its output leaves
+       inverted, and one spare flop is in a chain with its outputs loaded.
+       The chapter Integration still gives 1,362 flops and a true output for
+       chains 1 to 7 and spare flops in no chain with open outputs, and the
+       specification's section Spare cells says the same of the flops. Scan
+       patterns written from the 1.1 text fail on chain 1.
+     - minor
+     - The plan lists those texts among its changes, with the figures taken
+       from the chain table of the 1.2 netlist.
+     - Chain table of the scan shift simulation, compared with the chapter
+       Integration.
+   * - R24
+     - The spare keeps its name ``spare_regs1_flop1``, because a rename
+       would fail the frozen check of the base layers, so the equivalence
+       checker cannot pair it with ``u_regs.status_q[2]`` by name. It has
+       only ``QN``, no reset pin, and its ``SE`` is on ``scan_en``.
+     - note
+     - None beyond the plan. The checker pairs renamed registers by
+       function. The flop stores the bit true, because the last spare
+       inverter drives ``D`` with the next state, the same as the
+       synthesized register, and the core reset sits in ``D`` as the RTL's
+       synchronous reset does. The checker holds ``scan_en`` at 0, which
+       selects ``D``. The last inverter must stay, because a flop that
+       stored the complement would ask the checker for an inverted
+       register.
+     - Equivalence check with no unproved point for ``u_regs.status_q[2]``.
+   * - R25
+     - The new logic reads ``u_reg_bridge.wdata_q[2]`` and ``addr_q`` from
+       ``cfg_clk`` into a ``clk`` flop that bears another name than the RTL
+       register.
+     - note
+     - None. The qualified crossing names those registers at the source.
+       ``wdata_q[2]`` meets ``status_write`` in one AOI21 ahead of the flop,
+       as ``wdata_q[0]`` does in 1.1 (``_087058_``), and the read term
+       reaches ``read_data_q[2]``, whose clock gate follows from the access.
+       The functional constraints bound every path from ``cfg_clk`` to
+       ``clk`` by clock, so the new end is held to one core period.
+     - Crossing check of the 1.2 netlist in mode ``func``. Timing report in
+       mode ``func`` at SS.
+   * - R26
+     - The spare flop has no reset pin and holds X from power-up until its
+       ``D`` takes the reset.
+     - note
+     - None in the design. ``D`` is 0 from edge ``n + 2``, as for bits 0
+       and 1, and no read is performed before ``m + 2``. The reset X-check
+       reads only ``BLOCK_COUNT``, so it gains a read of ``STATUS`` after
+       the reset and at its end, which fails on X or on any set bit.
+     - Reset X-check on the 1.2 netlist.
+   * - R27
+     - The bench reads the unmapped addresses, ``STATUS``'s alias 0x03C
+       among them, only while every status bit is 0, so a read decode of
+       the new term that missed an address bit would pass.
+     - note
+     - Run ``skipped`` reads the single-bit aliases of ``STATUS`` while
+       ``SLICE_SKIPPED`` is set.
+     - Bench run ``skipped``. Equivalence check.
+   * - R28
+     - The chapter Interface, section Pixel input, says that a pixel one
+       cycle after another sets ``RATE_ERROR`` whichever of them were
+       accepted, while section Skipped slices says that an early slice start
+       with ``ENABLE`` 0 sets none. The RTL does the latter, because
+       ``rate_error`` needs a slice being coded.
+     - note
+     - Section Pixel input limits the rule to pixels of a slice being coded.
+     - Bench run ``skipped``, whose early start with ``ENABLE`` 0 reads
+       ``RATE_ERROR`` as 0.

@@ -55,7 +55,9 @@ address  name                  access  reset         fields
 0x014    ``RC_INIT_FULLNESS``  RW      2048          [15:0] initial fullness
 0x018    ``RC_QP_SHIFT``       RW      8             [3:0]
 0x01C    ``STATUS``            W1C     0             [0] ``RATE_ERROR``,
-                                                     [1] ``LINE_ERROR``
+                                                     [1] ``LINE_ERROR``,
+                                                     [2] ``SLICE_SKIPPED``
+                                                     (from release 1.2)
 0x020    ``BLOCK_COUNT``       RO      0             blocks coded since reset,
                                                      wrapping at 2**32
 =======  ====================  ======  ============  ============================
@@ -76,7 +78,71 @@ gives no word, no error and no count.
 
 A status bit is set by its event and cleared by writing 1 to it. When an
 event and a clearing write meet in the same ``clk`` cycle, the bit stays set.
+A core reset clears every status bit; ``cfg_rst_n`` changes none.
 ``BLOCK_COUNT`` rises by one for each coded block, in cycle 14 of that block.
+
+Skipped slices
+--------------
+
+``SLICE_SKIPPED`` (``STATUS`` bit 2) is present from release 1.2; in
+releases 1.0 and 1.1 the bit reads as zero and ignores writes. It tells a
+driver that a slice was not coded because ``ENABLE`` was 0, which otherwise
+leaves no trace.
+
+An access is performed at the ``clk`` edge at which it takes effect: a
+write's register holds the new value from that edge on, and a read takes
+the value that the register held just before it. Let ``e`` be a ``clk``
+edge that samples a pixel with ``pix_valid`` and ``pix_slice_start`` high
+while the core is out of reset, and let a write of ``CTRL`` be performed at
+edge ``w``. The slice that starts at ``e`` takes ``ENABLE`` as ``CTRL``
+holds it after edge ``e``: the new value if ``w`` is at or before ``e``, the
+old one if ``w`` is after ``e``. If that value is 0, the slice is not coded
+and ``SLICE_SKIPPED`` is set at edge ``e + 1``. A register read performed
+at edge ``e + 2`` or later returns the bit set, until a clearing write or a
+core reset. If the value is 1, the bit is not changed. The bit therefore agrees with whether the slice is coded in
+every case, including a ``CTRL`` write performed at the edge that samples
+the slice's first pixel.
+
+Where the event meets something else:
+
+- A clearing write of ``STATUS`` (bit 2 written as 1) performed at edge
+  ``e + 1``, the edge that sets the bit: the bit stays set. A clearing
+  write at ``e + 2`` or later clears it; one at ``e`` or earlier is
+  followed by the setting at ``e + 1``.
+- A ``CTRL`` write performed at edge ``e``: the slice takes the new
+  ``ENABLE``, as above, and the bit is set exactly when the new value is 0.
+  A write at ``e + 1`` or later acts on the next slice only.
+- A core reset that begins: a slice start sampled at edge ``n`` sets the
+  bit at ``n + 1``, and the reset clears it again at ``n + 2``; one sampled
+  at ``n + 1`` would set it at ``n + 2``, where the reset clears it first.
+  Neither can be read, because no access is performed from ``n + 2`` until
+  the reset ends, so the driver sees only that the reset cleared
+  ``STATUS``.
+- A core reset that ends: a pixel sampled at edge ``m + 1`` is ignored, so
+  a slice start there starts nothing and sets nothing. A slice start at ``m + 2`` is
+  the first that can be seen. ``ENABLE`` then has its reset value 1, and the
+  slice is coded with the bit left at 0, unless a write of ``CTRL`` that
+  waited through the reset is performed at edge ``m + 2`` (the first edge
+  at which an access can be performed) and writes ``ENABLE`` as 0: the slice
+  is then skipped and the bit set at ``m + 3``.
+- A slice start while ``cfg_rst_n`` is low: the register contents, ``ENABLE``
+  and the status bits are not changed by that reset, so the slice is coded
+  or skipped as ``ENABLE`` says, and the bit is set for a skipped slice as
+  at any other time. The ``clk`` side sees that reset through its own
+  two-flop synchronizer, so an access already seen there can still be
+  performed at the first two ``clk`` edges that sample ``cfg_rst_n`` low
+  (section Resets). After that, no access is performed, and so no clearing
+  write, until the reset ends.
+- A slice start whose pixel comes one cycle after another pixel: the pixel
+  is dropped, and the start still ends the slice in progress and starts a
+  new one. With ``ENABLE`` 1 the new slice sets ``RATE_ERROR`` and forms no
+  block until the next ``pix_slice_start`` (section Pixel input), and
+  ``SLICE_SKIPPED`` is not set. With ``ENABLE`` 0 the new slice is not coded,
+  sets no ``RATE_ERROR`` (a slice that is not coded raises no error), and
+  sets ``SLICE_SKIPPED``.
+
+The bit is set by every slice that gives no word and no count because of
+``ENABLE``, and by no other.
 
 Pixel input
 -----------
@@ -88,8 +154,8 @@ order, each opened by ``pix_line_start``, and a slice holds ``H`` lines of
 ``W`` pixels.
 
 Pixels must be at least 2 cycles apart. A pixel sampled at the edge after
-another pixel is dropped and sets ``RATE_ERROR``, whichever of them were
-accepted. A line that ends short (a ``pix_line_start`` after fewer than
+another pixel is dropped, and sets ``RATE_ERROR`` when it belongs to a slice
+being coded, whichever of them were accepted. A line that ends short (a ``pix_line_start`` after fewer than
 ``W`` pixels), runs long (a pixel after the ``W``-th without
 ``pix_line_start``), or comes after the ``H``-th line sets ``LINE_ERROR``.
 So does a ``pix_slice_start`` that comes before the coded slice in progress

@@ -103,6 +103,12 @@ of the median of the register block's and bridge's instances and within
 count of each spare cell and the place of every group, which the hand-off
 package carries.
 
+On a layout with a metal-only change, ``--used`` names the spares that the
+change took into the logic (``make check-spares-eco`` gives it the list that
+the 1.2 stage writes). Each of those must have every pin connected and none
+on its tie net, and every other spare is held to the rules above. The check
+then also prints the count of used and free cells of each master.
+
 X after reset
 -------------
 
@@ -116,8 +122,9 @@ Both resets are low from time zero, with the clocks of the main testbench
 after 8 ``clk`` edges and ``cfg_rst_n`` after 5 ``cfg_clk`` edges, and the
 inputs stay idle at zero for 100 cycles. The settings of
 ``tests/cases/small_a.mem`` are then written through the register port and
-its pixels are played at their offsets. The testbench waits for the
-slice-end word, idles for another 100 cycles and reads ``BLOCK_COUNT``.
+its pixels are played at their offsets. ``STATUS`` is read once the resets
+have ended, before the settings. The testbench waits for the slice-end word,
+idles for another 100 cycles and reads ``BLOCK_COUNT`` and ``STATUS``.
 
 ``bs_valid``, ``bs_slice_end`` and ``scan_out`` are sampled on every falling
 edge of ``clk`` from edge 3, where the core reset held from time zero has
@@ -127,6 +134,8 @@ edge 3 of that clock. The check fails when:
 * any of these outputs is X or Z in a sample;
 * the number of words or slice ends differs from the case file, a word
   differs from its vector, or ``BLOCK_COUNT`` does not read 8;
+* either read of ``STATUS`` is not exactly 0, which also catches a status
+  bit held by a flop without a reset pin that leaves reset as X;
 * ``cfg_ack`` does not rise or fall within 50 ``cfg_clk`` cycles;
 * the simulation exits with an error, gives no ``XCHECK PASS`` line or runs
   longer than 900 s.

@@ -170,7 +170,7 @@ Scan
 
 All flops are scan flops (SDFH, whose only output is QN, so the chains
 invert). Eight chains differ in length by one flop at most. The spare flops stand
-outside the chains (section Spare cells). The few
+outside the chains until a fix puts one to use (section Spare cells). The few
 ``cfg_clk`` flops end one chain behind a lockup latch, and no chain ends on a
 synchronizer's first stage. Flops are swapped after the floorplan and
 stitched by location after the first global placement. In mode ``shift``,
@@ -284,6 +284,11 @@ To use a gate, its inputs leave the tie net for the functional nets and its
 output is connected. To use a flop, ``D`` and ``QN`` are connected and its
 clock is already on the tree. A fix that needs a constant one takes it from
 the group's tie-high cell.
+
+Release 1.2 is such a fix. It takes seven gates, one flop and one buffer
+from ``spare_regs1`` and ``spare_g01`` for ``STATUS`` bit 2 and joins the
+flop to chain 1, which then holds 1,363 flops as chain 0 does (chapter
+Release 1.2: skipped-slice status bit). The other 977 spares stay free.
 
 Size
 ----

@@ -3,6 +3,7 @@
 
 import argparse
 import collections
+import json
 import os
 import re
 import statistics
@@ -296,7 +297,7 @@ def kind_of(group):
     return EXTRA_GROUPS[group][0] if group in EXTRA_GROUPS else GRID_KIND
 
 
-def check(layout, sizes, radius):
+def check(layout, sizes, radius, used=frozenset()):
     failures = []
 
     # naming and contents
@@ -345,6 +346,15 @@ def check(layout, sizes, radius):
                 continue
             instance = f"{group}_{role}"
             tied, open_pins, connected = PINS[master]
+            # a spare taken into the logic by a metal change has every pin in use
+            if instance in used:
+                for pin in tied + open_pins + connected:
+                    net = layout.pin_net.get((instance, pin))
+                    if net is None:
+                        failures.append(f"{instance}: used, but {pin} is unconnected")
+                    elif tie_net is not None and net == tie_net:
+                        failures.append(f"{instance}: used, but {pin} is still on the tie net of {group}")
+                continue
             for pin in tied:
                 net = layout.pin_net.get((instance, pin))
                 if net is None:
@@ -407,8 +417,11 @@ def check(layout, sizes, radius):
             failures.append(f"{master}: no SIZE in the LEF files")
         area = sum(sizes[master][0] * sizes[master][1] for master in masters if master in sizes)
 
+    for instance in sorted(used - set(layout.spares)):
+        failures.append(f"{instance}: listed as used, but no such spare cell")
+    used_masters = collections.Counter(layout.spares[name][0] for name in used if name in layout.spares)
     figures = {"groups": len(groups), "cells": len(masters), "area": area, "worst": worst, "positions": positions,
-               "masters": collections.Counter(masters), "sizes": sizes}
+               "masters": collections.Counter(masters), "sizes": sizes, "used": used_masters}
     return failures, figures
 
 
@@ -449,6 +462,8 @@ def main():
     parser.add_argument("--radius", type=float, default=RADIUS_UM,
                         help="largest Manhattan distance in um from a row point to a group")
     parser.add_argument("--summary", help="reStructuredText table of the group positions")
+    parser.add_argument("--used", help="plan of a metal-only change (JSON with 'flop' and 'cells'): "
+                        "the spares that it takes into the logic")
     parser.add_argument("--lef", action="append",
                         help="LEF with the spare masters, instead of the ASAP7 libraries under FLOW_HOME")
     args = parser.parse_args()
@@ -473,8 +488,17 @@ def main():
         failures.append(f"{args.def_file}: {error}")
         layout = None
 
+    used = set()
+    if args.used:
+        try:
+            with open(args.used) as handle:
+                plan = json.load(handle)
+            used = {plan["flop"], *plan["cells"].values()}
+        except (OSError, ValueError, KeyError, TypeError) as error:
+            failures.append(f"{args.used}: {error!r}")
+
     if layout is not None:
-        found, figures = check(layout, sizes, args.radius)
+        found, figures = check(layout, sizes, args.radius, frozenset(used))
         failures += found
     if failures:
         for failure in failures:
@@ -485,6 +509,12 @@ def main():
     (x, y), distance, _ = figures["worst"]
     print(f"spares: {figures['groups']} groups, {figures['cells']} cells, {figures['area']:.1f} um2, "
           f"worst point {distance:.1f} um from a group at ({x:.2f}, {y:.2f}) um")
+    if args.used:
+        used_count = sum(figures["used"].values())
+        print(f"spares used: {used_count}, free: {figures['cells'] - used_count}")
+        for master in sorted(figures["masters"]):
+            print(f"  {master:<22} used {figures['used'].get(master, 0):>3}, "
+                  f"free {figures['masters'][master] - figures['used'].get(master, 0):>3}")
     if args.summary:
         write_summary(args.summary, args.def_file, figures)
     return 0

@@ -1,3 +1,4 @@
+import json
 import os
 import pathlib
 import re
@@ -246,3 +247,48 @@ def test_no_lef_without_flow_home():
     result = run(GOOD_DEF, lef=(), env=env)
     assert result.returncode == 1
     assert failures(result) == ["lef: FLOW_HOME is not set and no --lef is given"]
+
+
+# spares used by a metal-only change
+
+def used_plan(directory, flop, *cells):
+    path = directory / "plan.json"
+    path.write_text(json.dumps({"flop": flop, "cells": {f"gate{index}": cell for index, cell in enumerate(cells)}}))
+    return path
+
+
+def test_used_inverter_passes(tmp_path):
+    edited = derive(tmp_path, ("( spare_g00_inv0 A ) ", ""),
+                    ("( _000411_ A )", "( _000411_ A ) ( spare_g00_inv0 A )"),
+                    ("END NETS", "    - eco_net ( spare_g00_inv0 Y ) ;\nEND NETS"))
+    result = run(edited, "--used", str(used_plan(tmp_path, "spare_g00_flop0")))
+    assert failures(result) == [
+        "spare_g00_flop0: used, but D is still on the tie net of spare_g00",
+        "spare_g00_flop0: used, but SE is still on the tie net of spare_g00",
+        "spare_g00_flop0: used, but SI is still on the tie net of spare_g00",
+        "spare_g00_flop0: used, but QN is unconnected",
+        "spare_g00_inv0: input A is on net _000412_, not on the tie net of spare_g00",
+        "spare_g00_inv0: output Y is on net eco_net",
+    ]
+    result = run(edited, "--used", str(used_plan(tmp_path, "spare_g00_flop0", "spare_g00_inv0")))
+    assert not any(line.startswith("spare_g00_inv0") for line in failures(result))
+
+
+def test_used_gate_left_tied(tmp_path):
+    result = run(GOOD_DEF, "--used", str(used_plan(tmp_path, "spare_g01_flop0", "spare_g01_inv1")))
+    assert result.returncode == 1
+    assert "spare_g01_inv1: used, but A is still on the tie net of spare_g01" in failures(result)
+    assert "spare_g01_inv1: used, but Y is unconnected" in failures(result)
+
+
+def test_used_cell_that_is_no_spare(tmp_path):
+    result = run(GOOD_DEF, "--used", str(used_plan(tmp_path, "spare_g09_flop0")))
+    assert failures(result) == ["spare_g09_flop0: listed as used, but no such spare cell"]
+
+
+def test_unreadable_plan(tmp_path):
+    path = tmp_path / "plan.json"
+    path.write_text("{")
+    result = run(GOOD_DEF, "--used", str(path))
+    assert result.returncode == 1
+    assert failures(result)[0].startswith(f"{path}: JSONDecodeError")

@@ -14,6 +14,7 @@ module reset_xcheck_tb;
   localparam logic [11:0] ADDR_RC_INIT_FULLNESS = 12'h014;
   localparam logic [11:0] ADDR_RC_QP_SHIFT = 12'h018;
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h020;
+  localparam logic [11:0] ADDR_STATUS = 12'h01C;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -140,6 +141,7 @@ module reset_xcheck_tb;
     logic [127:0] header;
     logic [127:0] entry;
     logic [31:0] count;
+    logic [31:0] status;
     int width;
     int height;
     longint start;
@@ -166,6 +168,11 @@ module reset_xcheck_tb;
     @(negedge cfg_clk);
     cfg_rst_n = 1'b1;
     repeat (IDLE_CYCLES) @(negedge clk);
+
+    // every status bit leaves reset at 0, also one that no reset pin clears
+    reg_read(ADDR_STATUS, status);
+    if (status !== '0)
+      $fatal(1, "XCHECK FAIL: STATUS reads %h after reset", status);
 
     // settings of the case, then its pixels at their offsets
     reg_write(ADDR_SLICE_WIDTH, width);
@@ -196,6 +203,7 @@ module reset_xcheck_tb;
       @(negedge clk);
     repeat (IDLE_CYCLES) @(negedge clk);
     reg_read(ADDR_BLOCK_COUNT, count);
+    reg_read(ADDR_STATUS, status);
 
     $display("XCHECK %0d words, %0d slice ends, BLOCK_COUNT %0d, %0d X samples", words, slice_ends, count,
              x_count);
@@ -204,6 +212,8 @@ module reset_xcheck_tb;
              expected_words);
     if (count !== width / 8 * height / 2)
       $fatal(1, "XCHECK FAIL: BLOCK_COUNT reads %h", count);
+    if (status !== '0)
+      $fatal(1, "XCHECK FAIL: STATUS reads %h after a clean slice", status);
     if (x_count)
       $fatal(1, "XCHECK FAIL: %0d samples with X on a control output", x_count);
     $display("XCHECK PASS");
