@@ -9,9 +9,10 @@ Findings R11 to R14 came later, from reading the plan against the
 requirements once more, and each was then run on the design as it stood.
 
 Findings R15 onward came from reading the requirements of release 1.2, the
-interface change and the ECO plan before the patch was made. Each was worked
-through the 1.1 RTL with the RTL patch applied, or through the 1.1 netlist,
-and its covering test or run is the one intended for that release.
+interface change, the RTL patch and the ECO plan before the bench patch and
+the layout change were final. Each was worked through the 1.1 RTL with the
+RTL patch applied, or through the 1.1 netlist, and the last column names the
+test or run of release 1.2 that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -168,16 +169,17 @@ and its covering test or run is the one intended for that release.
        checks the edges that the chapter Interface, section Skipped
        slices, promises.
      - serious
-     - A bench patch beside the RTL patch. ``b2b`` expects bit 2 after the
-       disabled slice and clears it. A new run ``skipped`` takes one slice
-       start for each case of that section: ``ENABLE`` 0 with reads at
-       ``e + 1`` and ``e + 2``, clearing writes at ``e``, ``e + 1`` and
-       ``e + 2``, ``CTRL`` writes at ``e`` and ``e + 1`` in both directions,
-       starts at ``m + 1`` and ``m + 2`` with a write that waited through
-       the reset, a start while ``cfg_rst_n`` is low, and an early start
-       with ``ENABLE`` 0 and 1. The rules checker grows to three bits and
-       takes ``slice_skipped``.
-     - Bench runs ``skipped`` and ``b2b`` on the patched copy.
+     - A bench patch beside the RTL patch (``eco/tb.patch``). The bench
+       already has the twelve runs that the sign-off allows, so the cases
+       of that section are folded into them: ``b2b`` expects bit 2 after the
+       disabled slice; ``regs`` sweeps a ``CTRL`` write and a clearing write
+       across the slice's first pixel; ``core_reset`` and ``cfg_reset`` take
+       the reset cases; ``errors`` the early starts with ``ENABLE`` 0 and 1.
+       A scoreboard checks bit 2 on every ``STATUS`` read of every run. The
+       rules checker grows to three bits.
+     - Bench runs ``b2b``, ``regs``, ``core_reset``, ``cfg_reset`` and
+       ``errors`` on the patched copy (chapter Release 1.2, section The
+       bench).
    * - R16
      - The plan finds ``status_write`` by its values on 4,096 vectors with
        the register outputs free. It is the product of 15 register terms
@@ -188,14 +190,15 @@ and its covering test or run is the one intended for that release.
        ``reg_addr == STATUS`` is true on about four vectors, too few to tell
        it from a partial decode.
      - serious
-     - Vectors are biased towards the rare terms (address bits towards
-       0x007, access qualifiers towards 1). A function that is constant on
-       the vectors stops the script, and tie and spare nets are never
-       candidates. Each net taken is checked against the cone of
-       ``status_q[0]``'s ``D`` in the 1.1 netlist, where ``status_write`` is
-       ``_039506_`` and the full ten-bit decode is ``_018298_``.
-     - Equivalence check of the 1.2 netlist against the synthesized patched
-       copy. The ECO plan's log lists every net it took.
+     - 8,192 vectors under two seeds, biased towards the rare terms
+       (address bits towards 0x007, access qualifiers towards 1). A function
+       that is constant on the vectors stops the script, and tie and spare
+       nets are never candidates. The nets taken are those that clear and
+       read bits 0 and 1 in the 1.1 netlist (``status_write`` is
+       ``_039506_``, the full ten-bit decode ``_018298_`` and its complement
+       ``_018299_``).
+     - Both equivalence checks of the sign-off and the project's own proof
+       of the 1.2 netlist. The plan's log lists every net it took.
    * - R17
      - The register block lies on chain 0, which already holds 1,363 flops.
        The link of chains 1 to 7 nearest to ``spare_regs1`` is on chain 1,
@@ -206,12 +209,13 @@ and its covering test or run is the one intended for that release.
        the spare pays 33 ps of skew with only the earlier flop's clock to
        output to cover it.
      - minor
-     - The plan chooses the link by clock arrival as well as by distance,
-       preferring one whose earlier flop is reached no earlier than the
-       spare, and keeps a spare ``BUFx2`` of the same group for the spare's
-       ``SI``. Both new links are timed in both modes at FF after routing.
-     - Timing reports in modes ``shift`` and ``func`` at FF on the spare's
-       ``SI`` and the later flop's ``SI``. Scan shift simulation.
+     - The stage times the new endpoints after a probe pass and puts the
+       nearest free spare ``BUFx2`` into every new path under the route
+       stage's 5 ps hold margin. The spare's ``SI`` had 3.6 ps in the probe,
+       and ``spare_regs1_buf0`` took it to 15.3 ps.
+     - The stage's timing of the new endpoints at FF in both modes, the
+       sign-off's slack check in both modes, and the scan shift
+       simulation.
    * - R18
      - The plan joins the earlier chain flop's ``QN`` to the spare's ``SI``.
        In 1,388 of the 10,889 links a cell (a long-link ``BUFx2``, a hold
@@ -239,8 +243,9 @@ and its covering test or run is the one intended for that release.
      - The section gains a case for the first edges of a core reset (a
        slice start at ``n`` or ``n + 1`` leaves the bit at 0), and its read
        rule returns the bit set until a clearing write or a core reset.
-     - Bench run ``core_reset`` with a disabled slice start at ``n`` and at
-       ``n + 1``, and ``STATUS`` read as 0 after the reset.
+     - Bench run ``core_reset`` with a disabled slice start at ``n + 1``,
+       and ``STATUS`` read as 0 in the first access after the reset. No case
+       starts a slice at ``n``.
    * - R20
      - The chapter Interface, section Skipped slices, says that no clearing
        write can be performed while ``cfg_rst_n`` is low. The ``clk`` side sees that reset through
@@ -254,9 +259,10 @@ and its covering test or run is the one intended for that release.
        edges and at none after them until the register port leaves reset,
        in line with section Resets, where an access already performed stays
        performed.
-     - Bench run ``cfg_reset`` with a clearing write whose request reaches
-       the ``clk`` domain as ``cfg_rst_n`` falls, and a skipped slice during
-       the reset.
+     - Bench run ``cfg_reset`` with a skipped slice during the reset, read
+       in the first access after it. No case puts a clearing write at the
+       two edges where ``cfg_rst_n`` falls; the text is taken from section
+       Resets.
    * - R21
      - The plan counts the used spares with the spare check, but that check
        fails whenever a spare input is off its group's tie net or a gate
@@ -277,10 +283,13 @@ and its covering test or run is the one intended for that release.
        the mutation test of the event-over-write rule drops out, and bit 2
        never had one.
      - minor
-     - The 1.2 configuration names a design file of its own that lists the
-       patched RTL and bench, and carries the faults of 1.1, with
-       ``status_write_wins`` made again on the patched copy so that a
-       clearing write wins on all three bits.
+     - The 1.2 configuration names a design file of its own
+       (``eco/design.json``) that lists the patched RTL and bench. It carries
+       the two faults of 1.1 that lie outside the change, planted under the
+       patch, and two new faults planted in the patch itself: a clearing
+       write that wins over the event on bit 2, and a bit set by every slice
+       start. ``status_write_wins`` stays with the 1.1 configuration, since
+       bits 0 and 1 are unchanged.
      - Sign-off of the 1.2 configuration, with its bench, RTL check and
        fault items.
    * - R23
@@ -291,8 +300,10 @@ and its covering test or run is the one intended for that release.
        specification's section Spare cells says the same of the flops. Scan
        patterns written from the 1.1 text fail on chain 1.
      - minor
-     - The plan lists those texts among its changes, with the figures taken
-       from the chain table of the 1.2 netlist.
+     - The chapter Integration gains a section Release 1.2 with chain 1 at
+       1,363 flops and an inverted output, and the section Spare cells of
+       the specification names the spares that 1.2 uses, both from the
+       chain table of the 1.2 netlist.
      - Chain table of the scan shift simulation, compared with the chapter
        Integration.
    * - R24
@@ -337,9 +348,10 @@ and its covering test or run is the one intended for that release.
        among them, only while every status bit is 0, so a read decode of
        the new term that missed an address bit would pass.
      - note
-     - Run ``skipped`` reads the single-bit aliases of ``STATUS`` while
-       ``SLICE_SKIPPED`` is set.
-     - Bench run ``skipped``. Equivalence check.
+     - No bench case was added. The read term takes the full ten-bit decode
+       of the 1.1 netlist, which the equivalence checks compare with the
+       RTL's.
+     - Equivalence checks of the 1.2 netlist. Not covered by the bench.
    * - R28
      - The chapter Interface, section Pixel input, says that a pixel one
        cycle after another sets ``RATE_ERROR`` whichever of them were
@@ -348,5 +360,5 @@ and its covering test or run is the one intended for that release.
        ``rate_error`` needs a slice being coded.
      - note
      - Section Pixel input limits the rule to pixels of a slice being coded.
-     - Bench run ``skipped``, whose early start with ``ENABLE`` 0 reads
+     - Bench run ``errors``, whose early start with ``ENABLE`` 0 reads
        ``RATE_ERROR`` as 0.

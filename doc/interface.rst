@@ -121,8 +121,9 @@ Where the event meets something else:
 - A core reset that ends: a pixel sampled at edge ``m + 1`` is ignored, so
   a slice start there starts nothing and sets nothing. A slice start at ``m + 2`` is
   the first that can be seen. ``ENABLE`` then has its reset value 1, and the
-  slice is coded with the bit left at 0, unless a write of ``CTRL`` that
-  waited through the reset is performed at edge ``m + 2`` (the first edge
+  slice is coded with the bit left at 0, unless a write of ``CTRL`` whose
+  request reached the ``clk`` domain during the reset, and so waited for
+  its end (section Resets), is performed at edge ``m + 2`` (the first edge
   at which an access can be performed) and writes ``ENABLE`` as 0: the slice
   is then skipped and the bit set at ``m + 3``.
 - A slice start while ``cfg_rst_n`` is low: the register contents, ``ENABLE``

@@ -41,6 +41,77 @@ the read mux returns it at ``STATUS``:
 Only ``dsce_input``, ``dsce_regs`` and the top change. The new port runs
 between two units of the top, so the top's ports stay those of 1.1.
 
+The bench
+---------
+
+The bench's change is the patch ``eco/tb.patch`` to ``tb/dsce_tb.sv`` and to
+the checker bound into the register block (``tb/dsce_regs_rules.sv``), which
+takes the three status bits. The runs are those of 1.1; the new cases are
+folded into them, which adds about 17% of simulated time.
+
+The bench keeps its own view of ``ENABLE`` and of ``SLICE_SKIPPED`` from the
+pixels that it drives and the registers that it writes. A pixel with
+``pix_slice_start`` at edge ``e`` counts unless ``rst_n`` was low at edge
+``e - 2``. It sets the bit at ``e + 1`` when ``ENABLE`` is 0, and ``ENABLE``
+is taken as written by the last acknowledged ``CTRL`` write. A core reset
+clears the bit and sets ``ENABLE`` to 1. Every ``STATUS`` read of every run is
+checked against this view. Where a ``CTRL`` or ``STATUS`` access in flight may
+land on either side of a slice start, the view is unsure and the read is not
+judged by it. The test that made the case then judges it. Each run ends with
+the line ``SLICES N started, N skipped, N STATUS reads judged``.
+
+The edge at which an access is performed is not visible at the ports. The
+``regs`` run therefore raises the request at a ``cfg_clk`` edge that lies at
+least 1/8 of a ``clk`` period from every ``clk`` edge, so that the access is
+performed the same number of ``clk`` edges after it each time. small_a then
+starts 0 to 4 edges after the first ``clk`` edge that can see a ``CTRL`` write
+that inverts ``ENABLE``, from 1 and from 0. Whether it was coded is judged from
+its words, all or none, and from ``BLOCK_COUNT``, and ``SLICE_SKIPPED`` must
+agree. The offsets that take the new value must follow those that take the
+old one, from the same offset both ways. That offset is where the write is
+performed at edge ``e``. A clearing write of ``STATUS`` placed the same way
+must leave the bit set at ``e - 1``, ``e`` and ``e + 1``, and clear it at
+``e + 2``.
+
+=============  =================================================================
+run            cases
+=============  =================================================================
+``b2b``        the slice with ``ENABLE`` = 0 sets the bit, read in its upper
+               line and after it
+``core_reset`` the bit set when the mid-slice reset comes and read as 0 in the
+               first access after it; slice starts with ``ENABLE`` = 0 at
+               edges ``n + 1`` and ``m + 1``, which leave nothing to read;
+               a ``CTRL`` write held through a reset and performed at edge
+               ``m + 2`` with small_a's first pixel, which is skipped
+``cfg_reset``  the bit kept through a reset in which a coded slice starts, and
+               set by a slice skipped while ``cfg_rst_n`` is low, each read in
+               the first access after the reset
+``errors``     a slice start one cycle after small_a's last pixel, with
+               ``ENABLE`` 0 (bit 2 alone) and 1 (``RATE_ERROR`` alone); a slice
+               start in every cycle with ``ENABLE`` 0 while the bit is cleared
+``regs``       the bit with ``ENABLE`` 0 and no slice start, after a slice
+               start alone, after writing 3, 0 and 4, after a pixel without a
+               slice start; the two sweeps above
+=============  =================================================================
+
+The register block checker judges bit 2 as it does bits 0 and 1, and fails
+an ``errors`` or ``regs`` run in which no clearing write meets a skipped
+slice.
+
+The patched bench fails on the 1.1 RTL (runs ``b2b``, ``core_reset``,
+``cfg_reset``, ``errors`` and ``regs``), and on each broken copy of the new
+logic that was tried: the set, clear, hold, reset or read term dropped or
+stuck, ``ENABLE`` ignored or taken a cycle early, the event a cycle late, and
+a clearing write that wins over the event. Three of those are caught by
+``regs`` alone, and the lost reset by ``core_reset`` alone when the run
+starts from zeros (every run fails on X in the four-state simulator).
+
+The exact-edge cases rest on a fixed number of ``clk`` edges between the
+``cfg_clk`` edge that samples a request and the edge that performs it, which
+holds in a simulation without delays but is not a property of the interface.
+The sweeps check it for consistency, so a change in it shows as a failure
+and not as a pass.
+
 The change in the layout
 ------------------------
 

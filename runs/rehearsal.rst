@@ -4,8 +4,12 @@ Metal-only rehearsal
 The rehearsal shows on the release 1.1 layout that a spare cell can be put
 to use in the metal layers alone. It is a scripted stage outside
 ``make signoff`` (``make rehearsal``, ``flow/rehearsal.tcl``) and does not
-ship. It starts from the final database of the layout built from commit
-``6495e57``, the layout of the recorded 1.1 sign-off run.
+ship. The figures below are those of a run on the released 1.1 layout,
+built from commit ``367b2e1`` (final DEF SHA-256 ``212fe8f90612``), the
+layout that the recorded 1.1 sign-off run and the release run passed. An
+earlier record gave the figures of a run on the layout of ``6495e57``, an
+intermediate 1.1 build whose sign-off failed, although the README said it
+was the release database; the run was made again on the release layout.
 
 The change
 ----------
@@ -13,27 +17,26 @@ The change
 The stage takes the register block's first spare buffer,
 ``spare_regs0_buf0``, and joins its input to the nearest functional net
 that has at least 150 ps of setup slack and 40 ps of hold slack at its
-driver and at most six pins. That is ``_030561_``, 1.0 um away, the write
-data bit that feeds ``rc_buffer_size_q[6]``, ``rc_init_fullness_q[6]`` and
-``slice_height_q[5]`` of ``u_regs``. The buffer's output stays open, so the
-function does not change. The buffer and the tie net lose their
+driver and at most six pins. On the release layout that is ``_030659_``,
+1.05 um away, the read data bit that feeds ``u_reg_bridge.read_data_q[11]``.
+The buffer's output stays open, so the function does not change. The buffer and the tie net lose their
 ``dont_touch`` for the edit and get it back after it. The wires of the two
-nets whose pins changed (``_030561_`` and ``spare_regs0_lo``) are taken off,
+nets whose pins changed (``_030659_`` and ``spare_regs0_lo``) are taken off,
 and both are routed again by an incremental global route and detailed
 route. No cell is added, moved or resized and the fill stays in place.
 
 =======================================  ===========  ==========
 figure                                   before       after
 =======================================  ===========  ==========
-setup slack at the net's driver, SS      341.3 ps     333.7 ps
-hold slack at the net's driver, FF       40.0 ps      42.0 ps
-worst setup, SS (func)                   8.3 ps       8.3 ps
-worst hold, FF (func)                    5.4 ps       5.4 ps
-worst hold, FF (shift)                   3.1 ps       3.1 ps
+setup slack at the net's driver, SS      281.6 ps     274.1 ps
+hold slack at the net's driver, FF       63.5 ps      66.3 ps
+worst setup, SS (func)                   12.3 ps      12.3 ps
+worst hold, FF (func)                    3.4 ps       3.4 ps
+worst hold, FF (shift)                   3.4 ps       3.4 ps
 router DRC markers, antenna violations   0, 0         0, 0
 =======================================  ===========  ==========
 
-The stage ran in 43 s on 8 threads (``build/flow/rehearsal/reports/rehearsal.rpt``),
+The stage ran in 37 s on 8 threads (``build/flow/rehearsal/reports/rehearsal.rpt``),
 with the slacks timed on freshly extracted wires. The "before" column is the
 final layout's timing.
 
@@ -42,11 +45,12 @@ The sign-off's frozen check
 
 ``make rehearsal-frozen`` runs ``signoff run signoff/dsce_rehearsal.toml
 --only frozen`` with the final DEF of the release as the start and
-``base_layers``, ``ports``, ``pins`` and ``outline`` kept. It took 199 s:
+``base_layers``, ``ports``, ``pins`` and ``outline`` kept. On the release
+layout it took 183 s:
 
 ::
 
-    PASS  frozen       4 of 4 items passed, 199 s
+    PASS  frozen       4 of 4 items passed, 183 s
     SIGNOFF PARTIAL dsce-rehearsal (not signed off): 1 passed; not run: ...
 
 Its figures are ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
@@ -54,7 +58,9 @@ Its figures are ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
 0 changes. Only wires changed. The frozen check starts from the DEF, because
 the sign-off's OpenROAD cannot read the layout tool's database (section
 Notes of the tool notes). The rehearsal was checked by the frozen check
-alone; the other sign-off checks were not run on it.
+alone; the other sign-off checks were not run on it. Release 1.2 then made
+a real change the same way, with the whole sign-off on it (chapter Release
+1.2: skipped-slice status bit; ``runs/metal_eco.rst``).
 
 Using a spare flop
 ------------------

@@ -136,3 +136,12 @@ fails = "bench"
 patch = "tests/cases/faults/skipped_every_slice.patch"
 build = "make eco-src"
 fails = "bench"
+
+# the committed 1.2 abstract and timing models against those of this layout
+[[rebuilt]]
+committed = "views/1.2/*.lef"
+built = "build/views-1.2/*.lef"
+
+[[rebuilt]]
+committed = "views/1.2/*.lib"
+built = "build/views-1.2/*.lib"
