@@ -103,13 +103,22 @@ foreach connection $eco_connections {
     lappend touched $net_name
 }
 set touched [lsort -unique $touched]
+set wire_before 0
 foreach net_name $touched {
     set net [$block findNet $net_name]
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    if {[$net getWire] ne "NULL"} {
+        incr wire_before [[$net getWire] getLength]
+        odb::dbWire_destroy [$net getWire]
+    }
 }
 global_route -end_incremental
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 set antenna_violations [check_antennas -report_file $report_dir/antenna.rpt]
+set wire_after 0
+foreach net_name $touched {
+    set wire [[$block findNet $net_name] getWire]
+    if {$wire ne "NULL"} { incr wire_after [$wire getLength] }
+}
 foreach inst_name $eco_cells {
     set_dont_touch [get_cells $inst_name]
 }
@@ -174,6 +183,8 @@ set out [open $report_dir/metal_eco_$pass.rpt w]
 puts $out "cells before           $cells_before"
 puts $out "cells after            [llength [$block getInsts]]"
 puts $out "nets rerouted          [llength $touched]"
+puts $out [format "wire of those nets     %.1f um before, %.1f um after" \
+    [expr {double($wire_before) / [$block getDbUnitsPerMicron]}] [expr {double($wire_after) / [$block getDbUnitsPerMicron]}]]
 foreach row [endpoint_slacks $endpoints] {
     lassign $row pin setup hold
     set before [lsearch -exact -inline -index 0 $slacks_before $pin]
