@@ -1,6 +1,6 @@
 # release 1.2: synthesis of the patched sources, for the equivalence checks of
 # the metal-only change
-$(eval $(call inputs_hash,eco_synth,$(ECO_STAMP) $(FUNC_SDC) tools/synth.tcl))
+$(eval $(call inputs_hash,eco_synth,$(ECO_RTL) $(FUNC_SDC) tools/synth.tcl))
 
 $(ECO_NETLIST): $(FLOW)/hash/eco_synth.sha
 	@mkdir -p $(@D)
