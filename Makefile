@@ -493,6 +493,10 @@ $(ECO_STAMP): $(FLOW)/hash/eco_src.sha
 .PHONY: eco-src eco-tb
 eco-src: $(ECO_STAMP)
 
+# the patched sources come with the copy, so synthesis follows their content
+# and not that of the bench patch
+$(ECO_RTL): $(ECO_STAMP) ;
+
 # the patched bench on the patched RTL, in both simulators
 eco-tb: $(ECO_STAMP)
 	$(MAKE) --no-print-directory tb TB_PREFIX=$(ECO_SRC)/ TB_DIR=$(ECO_TB_DIR)

@@ -93,6 +93,54 @@ The 1.1 figures are those of the recorded 1.1 whole sign-off run, the 1.2
 figures those of ``signoff run signoff/dsce_eco.toml --only timing,layout``
 on the 1.2 layout, which passed 14 checks (antenna not applicable).
 
+The whole sign-off
+------------------
+
+``signoff run signoff/dsce_eco.toml --record`` on the 1.2 layout, with the
+patched bench in place, ended in ``SIGNOFF PASS dsce-eco: 30 passed``
+(antenna, rebuilt, levels and record not applicable; excerpt in
+``runs/signoff_pass_1_2.txt``, figures under ``dsce-eco`` in
+``runs/signoff.csv``). The run was started before the 1.2 views were
+committed, so its ``rebuilt`` check had no view to compare; the release run
+from a clean checkout has them. Its figures beside those of the recorded
+1.1 run:
+
+========================  ==================  ==================
+figure                    1.1                 1.2
+========================  ==================  ==================
+setup slack, SS           +19.69 ps           +19.69 ps
+hold slack, FF            +2.73 ps            +2.73 ps
+port skew, func, SS       32.6 ps             32.6 ps
+clock slew at registers   48.6 ps             48.6 ps
+IR drop, VSS              1.86%               1.86%
+power, workload           60.40 mW            60.40 mW
+wire length               604,629 um          604,736 um
+timed endpoints           55,662              55,667
+coverage, lines           99.5%               99.5%
+mutants, all and control  90%, 95%            90%, 95%
+faults                    3 of 3              4 of 4
+frozen                    (none)              4 of 4, 0 cells changed,
+                                              20 nets rerouted
+========================  ==================  ==================
+
+The timed endpoints rise by five, because the used spare flop's inputs
+now lie on live nets. The mutants that survive are the four of 1.1, which cannot change an output
+(``tb/README.rst``). The synthesized netlist of the patched copy, the
+reference of the ``equiv`` check, has 59,156 cells against 55,384 of 1.1,
+because synthesis takes another structure for the patched sources. It is a
+reference only; the layout is the 1.1 layout.
+
+The faults check planted the two faults of 1.1 that lie outside the change
+under the patch, and the two of the change in the patch. Each was caught by
+the bench:
+
+::
+
+    no_closing_word      caught by bench:run/test=errors
+    no_end_limits        caught by bench:run/test=workload
+    skipped_every_slice  caught by bench:run/test=workload: BENCH FAIL STATUS reads 00000004 ...
+    skipped_clear_wins   caught by bench:run/test=regs: BENCH FAIL clearing write at edge e + 1 ...
+
 Function
 --------
 

@@ -14,9 +14,22 @@ edge in four face-to-face pairs.
 
 ## Status
 
-Release 1.1 (see Release below). The whole sign-off run on the layout built
-from commit `367b2e1` ended in `SIGNOFF PASS dsce: 30 passed` in both modes
-at every corner (excerpt in `runs/signoff_pass.txt`, figures in
+Release 1.2 (see Release below) adds `STATUS` bit 2, `SLICE_SKIPPED`, set
+when a slice is not coded because `ENABLE` was 0 (interface chapter,
+section Skipped slices). It is a metal-only change on the 1.1 layout: seven
+spare gates, a spare flop and a spare buffer were taken into the logic by
+metal, 20 nets were rerouted, and no cell was added, removed, moved or
+resized (chapter Release 1.2: skipped-slice status bit, `doc/release_1_2.rst`;
+record `runs/metal_eco.rst`). `rtl/` and `tb/` stay those of 1.1; the RTL
+and bench change is the patch set in `eco/`, applied to a copy under
+`build/`. The whole sign-off run of the 1.2 configuration,
+`signoff run signoff/dsce_eco.toml --record`, ended in
+`SIGNOFF PASS dsce-eco: RESULT_12` (excerpt in `runs/signoff_pass_1_2.txt`),
+and the project's own checks pass on the 1.2 layout.
+
+Release 1.1 stays signed off as it was. The whole sign-off run on the layout
+built from commit `367b2e1` ended in `SIGNOFF PASS dsce: 30 passed` in both
+modes at every corner (excerpt in `runs/signoff_pass.txt`, figures in
 `runs/signoff.csv`), and the project's own checks pass on the same layout.
 
 Release 1.1 adds spare cells in the base layers for metal-only fixes after
@@ -24,10 +37,12 @@ tape-out: 58 groups of 17 cells on a 20 um staggered grid and beside the
 register block and rate control, placed after global placement, with their
 inputs tied, outputs open and flops clocked from the nearest leaf of `clk`
 (specification, floorplan chapter, section Spare cells; `runs/spares.rst`,
-`runs/spares.png`). A metal-only rehearsal on the release database joined
+`runs/spares.png`). A metal-only rehearsal on the released 1.1 layout joined
 one spare buffer to a functional net, and the sign-off's frozen check found
-only wires changed (`runs/rehearsal.rst`). The function and the RTL are
-those of release 1.0.
+only wires changed (`runs/rehearsal.rst`; an earlier record had given the
+figures of a run on an intermediate 1.1 layout, `6495e57`, and the run was
+made again on the release layout). The function and the RTL of 1.1 are those
+of release 1.0.
 
 Figures that rest on the SRAM's typical-only Liberty view (paths into and out
 of the SRAMs, power and IR drop) are estimates.
