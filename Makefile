@@ -332,9 +332,9 @@ $(MODEL_COMPARE)/model_timing.rst: $(foreach corner,SS FF,$(MODEL_COMPARE)/layou
 	    --doc doc/integration.rst
 
 # the folder is made afresh, so a file left from an earlier package never
-# reaches the manifest
+# reaches the manifest. The 1.2 package is built beside it
 handoff: $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(MODEL_COMPARE)/model_timing.rst \
-    $(FINAL_NETLIST) $(GDS) stage-timing clones check-spares
+    $(FINAL_NETLIST) $(GDS) stage-timing clones check-spares handoff-eco
 	rm -rf $(PACKAGE)
 	mkdir -p $(PACKAGE)
 	cp $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(GDS) $(PACKAGE)/

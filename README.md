@@ -24,7 +24,7 @@ record `runs/metal_eco.rst`). `rtl/` and `tb/` stay those of 1.1; the RTL
 and bench change is the patch set in `eco/`, applied to a copy under
 `build/`. The whole sign-off run of the 1.2 configuration,
 `signoff run signoff/dsce_eco.toml --record`, ended in
-`SIGNOFF PASS dsce-eco: RESULT_12` (excerpt in `runs/signoff_pass_1_2.txt`),
+`SIGNOFF PASS dsce-eco: 30 passed` (excerpt in `runs/signoff_pass_1_2.txt`),
 and the project's own checks pass on the 1.2 layout.
 
 Release 1.1 stays signed off as it was. The whole sign-off run on the layout
@@ -49,32 +49,36 @@ of the SRAMs, power and IR drop) are estimates.
 
 ## Targets and results
 
-Figures of the whole sign-off run on the layout of `367b2e1`, and of the
-project's own checks and reports on the same layout.
+Figures of the whole sign-off runs on the 1.1 layout of `367b2e1` and on the
+1.2 layout made from it (`signoff/dsce.toml` and `signoff/dsce_eco.toml`,
+both with `--record`), and of the project's own checks and reports on the
+same layouts (`make own-checks`, `make own-checks-eco`). The 1.2 layout
+(final DEF SHA-256 `b6e1e1c5a436`) is built by the metal-only stage as
+committed in `ea83afc`, and its records are in `9c19086`.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | whole run, `runs/signoff_pass.txt` |
-| die area (outline frozen at RTL freeze) | at most 28,186.3 um2 | 28,186.27 um2, 290.790 x 96.930 um | whole run, `goals` |
-| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +19.7 ps | whole run, `slack` |
-| hold, FF, 8 ps uncertainty | >= 0 | +2.7 ps (func and shift) | whole run, `slack` |
-| throughput (bench `cycles_per_block`) | 32 cycles a block | 32 | bench run `workload` |
-| latency (bench `latency_cycles`) | at most 28 | 24 | bench run `workload` |
-| static IR drop, 4 mW per SRAM | under 3% per rail | 1.86% (13.0 mV, VSS) | whole run, `ir` |
-| layers | M1 to M7 | signals M2 to M7, grid to M7 | whole run, `routing` |
-| DRC, LVS, router check | clean | 0, pass, 0 | whole run, `drc`, `lvs`, `routing` |
-| SLVT share of cells | at most 32% | 24.8% | `make own-checks` |
-| loop stages, each at least 65% of the period | at most 16 | 14 (s03 to s16), shortest 71% (s16) | `make own-checks`, `runs/stage_timing.rst` |
-| starting utilization, outline | 53%, exactly 3:1 | 53.2%, 290.790 x 96.930 um | `make own-checks`, `runs/floorplan.rst` |
-| scan | 8 chains within one flop | 1,363 in chain 0, 1,362 in chains 1 to 7, shifted through | `make own-checks` |
-| spare cells within reach | no point of the rows over 20 um from a group | 58 groups, 986 cells, 116.7 um2 (1.2% of cell area), worst point 19.2 um | `make check-spares`, `runs/spare_groups.rst` |
-| coverage, lines and branches | 90% | 99.5%, 99.2% | whole run, `coverage` |
-| mutants | 85% all, 70% control | 90%, 95% | whole run, `mutants` |
-| clock slew at registers, port skew | (sign-off bars) | 48.6 ps (bound 60), 32.6 ps in func at SS (bound 47) | whole run, `clocks` |
-| placed cells | about 50,000 planned | 66,132, of them 986 spares | whole run, `placement` |
-| hold buffers | (no limit) | 877 (808 in 1.0), 44.2 uW; 84 of them at SRAM inputs, 3 in 1.0 | `make hold-buffers`, `runs/hold_buffers.rst` |
-| setup at placement, ideal clocks | no worse than -47 ps | +12.1 ps | `make report`, `runs/table.rst` |
-| power, workload at 941 ps | (no limit) | 60.4 mW, 56.0 in SRAMs; spares 0.15 mW (0.61 uW leakage) | whole run, `power`; `runs/spare_power.rst` |
+| target | limit | 1.1 (`367b2e1`) | 1.2 (metal-only change) | run |
+|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (`runs/signoff_pass_1_2.txt`) | whole run, `runs/signoff_pass.txt` |
+| die area (outline frozen at RTL freeze) | at most 28,186.3 um2 | 28,186.27 um2, 290.790 x 96.930 um | the same outline | whole run, `goals` |
+| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +19.7 ps | +19.7 ps | whole run, `slack` |
+| hold, FF, 8 ps uncertainty | >= 0 | +2.7 ps (func and shift) | +2.7 ps (func and shift) | whole run, `slack` |
+| throughput (bench `cycles_per_block`) | 32 cycles a block | 32 | 32 | bench run `workload` |
+| latency (bench `latency_cycles`) | at most 28 | 24 | 24 | bench run `workload` |
+| static IR drop, 4 mW per SRAM | under 3% per rail | 1.86% (13.0 mV, VSS) | 1.86% (13.0 mV, VSS) | whole run, `ir` |
+| layers | M1 to M7 | signals M2 to M7, grid to M7 | the same | whole run, `routing` |
+| DRC, LVS, router check | clean | 0, pass, 0 | 0, pass, 0 | whole run, `drc`, `lvs`, `routing` |
+| SLVT share of cells | at most 32% | 24.8% | 24.8% | `make own-checks` |
+| loop stages, each at least 65% of the period | at most 16 | 14 (s03 to s16), shortest 71% (s16) | 14, shortest 71% (s16) | `make own-checks`, `runs/stage_timing.rst` |
+| starting utilization, outline | 53%, exactly 3:1 | 53.2%, 290.790 x 96.930 um | the same | `make own-checks`, `runs/floorplan.rst` |
+| scan | 8 chains within one flop | 1,363 in chain 0, 1,362 in chains 1 to 7, shifted through | 1,363 in chains 0 and 1, 1,362 in chains 2 to 7, shifted through | `make own-checks` |
+| spare cells within reach | no point of the rows over 20 um from a group | 58 groups, 986 cells, 116.7 um2 (1.2% of cell area), worst point 19.2 um | the same groups; 9 cells used, 977 free (`make check-spares-eco`) | `make check-spares`, `runs/spare_groups.rst` |
+| coverage, lines and branches | 90% | 99.5%, 99.2% | 99.5%, 99.2% (patched RTL and bench) | whole run, `coverage` |
+| mutants | 85% all, 70% control | 90%, 95% | 90%, 95% | whole run, `mutants` |
+| clock slew at registers, port skew | (sign-off bars) | 48.6 ps (bound 60), 32.6 ps in func at SS (bound 47) | 48.6 ps, 32.6 ps | whole run, `clocks` |
+| placed cells | about 50,000 planned | 66,132, of them 986 spares | 66,132, unchanged | whole run, `placement` |
+| hold buffers | (no limit) | 877 (808 in 1.0), 44.2 uW; 84 of them at SRAM inputs, 3 in 1.0 | 877, unchanged, and one spare buffer (`runs/metal_eco.rst`) | `make hold-buffers`, `runs/hold_buffers.rst` |
+| setup at placement, ideal clocks | no worse than -47 ps | +12.1 ps | (1.1 placement) | `make report`, `runs/table.rst` |
+| power, workload at 941 ps | (no limit) | 60.4 mW, 56.0 in SRAMs; spares 0.15 mW (0.61 uW leakage) | 60.4 mW | whole run, `power`; `runs/spare_power.rst` |
 
 The planned size of 50,000 placed cells was corrected after the first
 synthesis: every legal block-prediction size lies above it, and the search is
@@ -98,9 +102,25 @@ shift, whose bound is 500 ps.
 - The spare flops are clocked, so they cost about 0.15 mW of clock pin
   power, and their clock pins give the worst clock slew of the block
   (48.6 ps against 60). They stand outside the scan chains, so a fix that
-  uses one must also rejoin a chain to keep it scanned (`runs/rehearsal.rst`).
-- No spare cell has been used for a functional fix yet. The rehearsal ran
-  only the sign-off's frozen check on its result.
+  uses one must also rejoin a chain to keep it scanned, as 1.2 does.
+- Release 1.2 finds its nets by their logic function on biased random
+  vectors; a match is only a candidate, and the equivalence checks decide.
+  Its new scan link took a spare buffer for hold (3.6 ps before, 15.3 ps
+  after, in the stage's own timing), and the worst hold of the block stays
+  2.7 ps at FF as in 1.1.
+- The 1.2 bench places its exact-edge cases (a `CTRL` or clearing write at
+  the edge of a slice's first pixel) on a fixed latency from a `cfg_clk`
+  request to the `clk` edge that performs it, which holds in a simulation
+  without delays but is not a property of the interface; its sweeps fail
+  if it changes. Three broken copies of the new logic are caught by the
+  run `regs` alone, and no case starts a slice at the first edge of a core
+  reset or puts a clearing write at the edges where `cfg_rst_n` falls
+  (design review, R19 and R20). The bench reads the address aliases of
+  `STATUS` only while every bit is 0 (R27); the equivalence checks cover
+  the decode.
+- The synthesis of the patched sources, which the 1.2 equivalence check
+  compares with, has 59,156 cells against 55,384 for 1.1; synthesis takes
+  another structure for them. It is a reference only.
 - The rule that an event wins over a clearing write of `STATUS` is checked
   by a checker bound into the register block, in the project's own bench
   runs (`make tb`) and by the sign-off's faults check through the
@@ -150,15 +170,16 @@ with its reason. Nothing is on a pending list.
 | folder | contents |
 |---|---|
 | `doc/` | specification, coding algorithm, interface, pipeline, review table, own checks, integration notes |
-| `rtl/` | SystemVerilog, one module per file, top `dsce` |
-| `tb/` | self-checking top-level testbench |
+| `rtl/` | SystemVerilog, one module per file, top `dsce` (release 1.1) |
+| `eco/` | release 1.2: the RTL and bench patches, applied by `make eco-src` to a copy under `build/eco/src`, and the design file of the 1.2 sign-off |
+| `tb/` | self-checking top-level testbench (release 1.1; `eco/tb.patch` for 1.2) |
 | `model/` | bit-exact reference model and the vector generator |
-| `tests/` | model tests and the tests of the project's own checks; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
-| `views/` | abstract and timing models of the final layout, written by `make views` |
+| `tests/` | model tests and the tests of the project's own checks; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back (for 1.2 also two in the patch itself), in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
+| `views/` | abstract and timing models of the final layout, written by `make views`; those of 1.2 in `views/1.2/` (`make views-eco`) |
 | `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, metal-only rehearsal, report and picture scripts |
+| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, metal-only rehearsal, the metal-only change of 1.2 (net search and spare choice in Python), report and picture scripts |
 | `tools/` | everything that names a particular tool: make include, synthesis script, equivalence job, hooks, versions |
-| `signoff/` | sign-off configuration, locked limits, and the rehearsal's configuration with its frozen table |
+| `signoff/` | sign-off configurations of 1.1 and 1.2 (`dsce_eco.toml`, with its frozen table), locked limits, and the rehearsal's configuration |
 | `scripts/` | the project's own checks and the scripts of its reports and hand-off package |
 | `runs/` | run table, records and sign-off excerpts |
 
@@ -166,13 +187,17 @@ with its reason. Nothing is on a pending list.
 
 The test command is `bash .ci/run`, which runs `make ci`: the model tests,
 the sign-off function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the flow through placement with its floorplan and scan check,
-equivalence of the placed netlist against the RTL, and the early sign-off
-run on the placed design. `make signoff` rebuilds the design to GDS, runs
-the whole sign-off and the own checks (scan shift, X after reset, targets,
-equivalence of the final netlist, spare cells); `make signoff SIGNOFF_FLAGS=--release`
-applies the release bars. `make handoff` builds the hand-off package for
-chip integration (`doc/integration.rst`). `make views` copies the abstract
+`mutants`), the same `design`, `bench` and `coverage` checks of release 1.2
+on the patched copy, the flow through placement with its floorplan and scan
+check, equivalence of the placed netlist against the RTL, and the early
+sign-off run on the placed design. `make signoff` rebuilds the 1.1 design to
+GDS, makes the 1.2 change on it, and runs the whole sign-off and the own
+checks (scan shift, X after reset, targets, equivalence of the final
+netlist, spare cells) of both releases; `make signoff SIGNOFF_FLAGS=--release`
+applies the release bars. `make handoff` builds the hand-off packages of 1.1
+and 1.2 for chip integration (`doc/integration.rst`). `make metal-eco`
+makes the 1.2 change alone, and `make own-checks-eco` runs the own checks
+on it. `make views` copies the abstract
 and the timing models into `views/`, and the sign-off fails when the
 committed ones differ from a fresh build.
 
