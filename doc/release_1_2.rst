@@ -213,6 +213,20 @@ delay cell is added, and no cell moves.
 Checks
 ------
 
+The change has these targets of its own, which the release's sign-off
+configuration holds as goals:
+
+=====================================  ==========  ==========================================
+figure                                 target      reason
+=====================================  ==========  ==========================================
+cells added, removed, resized, moved   0           a metal-only change
+nets rerouted                          at most 20  only the nets whose pins change: the nine
+                                                   functional, scan and scan-enable nets that
+                                                   gain or lose a pin, the two groups' tie
+                                                   nets and the nine new nets
+base layers, ports, pins, outline      kept        the frozen check, from the 1.1 final DEF
+=====================================  ==========  ==========================================
+
 The release's own sign-off configuration, ``signoff/dsce_eco.toml``,
 includes the same locked limits, reads the patched copy (``eco/design.json``)
 and its synthesized netlist, and has a ``[frozen]`` table that starts from

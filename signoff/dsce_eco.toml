@@ -115,6 +115,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# only the nets whose pins change: nine of 1.1, two tie nets and nine new
+[[goal]]
+figure = "nets_rerouted"
+max = 20
+
 # the project's faults: those of 1.1 that lie outside the change, planted
 # under the patch, and two in the change itself, planted in the patch
 [[fault]]
