@@ -553,6 +553,16 @@ spare-power:
 	python3 scripts/spare_leakage.py build/signoff/dsce/power/instances.tsv --output runs/spare_power.rst
 
 # spare groups over the rows, each with its 20 um reach
+# the 1.2 change close up: rerouted nets and used spares highlighted
+.PHONY: picture-metal-eco
+picture-metal-eco: runs/metal_eco.png
+
+runs/metal_eco.png: $(METAL_ECO_DEF) flow/picture_metal_eco.tcl
+	@mkdir -p $(UNIT_PICTURE)
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE=$(UNIT_PICTURE)/metal_eco.png \
+	    timeout 300 openroad -no_splash -threads $(THREADS) -gui flow/picture_metal_eco.tcl > $(LOGS)/picture_metal_eco.log 2>&1
+	convert $(UNIT_PICTURE)/metal_eco.png -colors 16 $@
+
 .PHONY: picture-spares
 picture-spares: runs/spares.png
 

@@ -50,6 +50,13 @@ changed, 11 of them new, and the wire on those nets went from 246.8 um to
 353.9 um (107.1 um added). The router left 0 DRC markers and 0 antenna
 violations, in 45 s a pass on 8 threads.
 
+.. image:: metal_eco.png
+
+The picture (``make picture-metal-eco``) shows the south-west corner of the
+block, 16 to 52 um in x and 0 to 14 um in y, with the 20 rerouted nets in
+green and the used spares highlighted; the nets that reach beyond it run
+north to their drivers.
+
 Hold
 ----
 
