@@ -13,7 +13,9 @@ The coded format is defined bit for bit in the chapter Coding algorithm. The
 ports, registers and their timing are defined in the chapter Interface, and
 the unit boundaries and cycle schedule in the chapter Pipeline and unit
 interfaces. This chapter gives the plan of the block and derives its main
-sizes and margins.
+sizes and margins. Release 1.2 changes the 1.1 layout in the metal layers
+alone, for one status bit, as the chapter Release 1.2: skipped-slice status
+bit describes.
 
 Targets
 -------
