@@ -9,6 +9,141 @@ fresh clone with an empty ``build/``.
 In the excerpts below, the clone's line of ``lock`` is paraphrased, since
 the tool's own words name the folder that holds the locked copies.
 
+Release 1.2
+-----------
+
+Release 1.2 is the 1.1 layout of ``367b2e1`` with ``STATUS`` bit 2 added in
+the metal layers alone (``runs/metal_eco.rst``). Its sign-off configuration
+is ``signoff/dsce_eco.toml``, and its layout has the final DEF SHA-256
+``b6e1e1c5a436``.
+
+Release run in the project
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In the project's work tree at commit ``057f85f``, with the recorded run's
+figures in ``runs/signoff.csv`` and the 1.2 views in ``views/1.2/``, beside
+the locked limits::
+
+    signoff run -j 6 signoff/dsce_eco.toml --release --out build/signoff/release-eco
+
+It ran beside the clean-checkout run below, so its 3,259 s say little about
+its own cost. It ended in ``SIGNOFF PASS dsce-eco: 32 passed``, with the
+lock comparison, the record, the rebuilt views, the frozen check and the
+eight goals (the change's own among them) passing. Its lines:
+
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    PASS  lock         1 of 1 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 93 s
+    PASS  grid         7 of 7 items passed, 105 s
+    PASS  size         2 of 2 items passed, 119 s
+    PASS  structure    7 of 7 items passed, 142 s
+    PASS  design       14 of 14 items passed, 184 s
+    PASS  frozen       4 of 4 items passed, 519 s
+    PASS  lvs          7 of 7 items passed, 828 s
+    PASS  electrical   13 of 13 items passed, 938 s
+    PASS  parasitics   3 of 3 items passed, 945 s
+    PASS  slack        36 of 36 items passed, 950 s
+    PASS  corners      11 of 11 items passed, 950 s
+    PASS  macros       7 of 7 items passed, 1163 s
+    PASS  crossings    9 of 9 items passed, 1236 s
+    PASS  bench        16 of 16 items passed, 1565 s
+    PASS  power        4 of 4 items passed, 1800 s
+    PASS  coverage     3 of 3 items passed, 1985 s
+    PASS  equiv        6 of 6 items passed, 1996 s
+    PASS  ir           2 of 2 items passed, 2215 s
+    PASS  exceptions   3 of 3 items passed, 2334 s
+    PASS  constrained  19 of 19 items passed, 2335 s
+    PASS  clocks       16 of 16 items passed, 2335 s
+    PASS  sdc          21 of 21 items passed, 2335 s
+    PASS  routing      6 of 6 items passed, 2405 s
+    PASS  gatesim      24 of 24 items passed, 2528 s
+    PASS  rtl          7 of 7 items passed, 2559 s
+    PASS  drc          3 of 3 items passed, 2882 s
+    PASS  mutants      2 of 2 items passed, 2962 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 283 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce-eco: 32 passed; not applicable: antenna, levels
+
+Rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``a78edc5`` with an empty ``build/`` ran::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It rebuilt 1.1 from synthesis to GDS, made the 1.2 change on its final
+database, and ran the whole sign-off and the own checks of both releases.
+The 1.1 final DEF had the SHA-256 ``212fe8f90612`` again and the 1.2 DEF
+``b6e1e1c5a436`` again. The whole command took 5,637 s on a machine of 15
+cores, of which the first hour shared the machine with the release run in
+the project above. The flow stages took 497 s (synthesis 61 s, spares 86 s,
+clock tree 97 s, route 75 s) and the 1.2 stages 143 s (synthesis of the
+patched copy 49 s, the two passes of the change 48 s and 46 s). Both
+sign-offs passed with the release bars, and both own-check runs ended in
+``own checks: passed``:
+
+::
+
+    SIGNOFF PASS dsce: 30 passed; not applicable: lock, frozen, antenna, levels
+    own checks: passed
+    SIGNOFF PASS dsce-eco: 31 passed; not applicable: lock, antenna, levels
+    own checks: passed
+
+The clone has no lock folder beside it, so ``lock`` had nothing to compare
+there. The ``record`` check of each found every main figure within 2 % of
+``runs/signoff.csv``. The 1.2 sign-off's lines:
+
+    N/A   lock         (the clone has no lock folder beside it, so nothing was compared)
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 109 s
+    PASS  grid         7 of 7 items passed, 116 s
+    PASS  design       14 of 14 items passed, 122 s
+    PASS  size         2 of 2 items passed, 129 s
+    PASS  structure    7 of 7 items passed, 148 s
+    PASS  macros       7 of 7 items passed, 317 s
+    PASS  parasitics   3 of 3 items passed, 420 s
+    PASS  electrical   13 of 13 items passed, 420 s
+    PASS  slack        36 of 36 items passed, 432 s
+    PASS  corners      11 of 11 items passed, 447 s
+    PASS  frozen       4 of 4 items passed, 451 s
+    PASS  crossings    9 of 9 items passed, 463 s
+    PASS  bench        16 of 16 items passed, 473 s
+    PASS  lvs          7 of 7 items passed, 598 s
+    PASS  equiv        6 of 6 items passed, 1018 s
+    PASS  routing      6 of 6 items passed, 1073 s
+    PASS  exceptions   3 of 3 items passed, 1161 s
+    PASS  constrained  19 of 19 items passed, 1163 s
+    PASS  clocks       16 of 16 items passed, 1164 s
+    PASS  sdc          21 of 21 items passed, 1164 s
+    PASS  coverage     3 of 3 items passed, 1320 s
+    PASS  power        4 of 4 items passed, 1549 s
+    PASS  gatesim      24 of 24 items passed, 1739 s
+    PASS  ir           2 of 2 items passed, 1857 s
+    PASS  drc          3 of 3 items passed, 1900 s
+    PASS  mutants      2 of 2 items passed, 1982 s
+    PASS  rtl          7 of 7 items passed, 2024 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        8 of 8 items passed, 0 s
+    PASS  faults       4 of 4 items passed, 161 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce-eco: 31 passed; not applicable: lock, antenna, levels
+
+``make handoff THREADS=8`` in the same clone then built both packages in
+378 s. The 1.2 package in ``build/handoff-eco/dsce/`` holds 16 files: the
+1.2 GDS, netlist, parasitics, abstract and timing models, the constraints,
+the integration notes with their section Release 1.2, the chapter Release
+1.2, this change's record, the spare table and the count of used and free
+spares (``spares_eco.txt``), the model table and the manifest. Its timing
+models matched the 1.2 layout to within 0.7 ps at every port bit, and its
+abstract equals that of 1.1 but for the header line. The manifest names
+commit ``a78edc5`` and the three files that the 1.1 package's build
+rewrites first (``doc/integration.rst`` and ``runs/stage_timing.rst`` in
+their lines naming the commit, and ``runs/routed.png``).
+
 Release 1.1
 -----------
 

@@ -19,13 +19,17 @@ when a slice is not coded because `ENABLE` was 0 (interface chapter,
 section Skipped slices). It is a metal-only change on the 1.1 layout: seven
 spare gates, a spare flop and a spare buffer were taken into the logic by
 metal, 20 nets were rerouted, and no cell was added, removed, moved or
-resized (chapter Release 1.2: skipped-slice status bit, `doc/release_1_2.rst`;
+resized (chapter Release 1.2: skipped-slice status bit;
 record `runs/metal_eco.rst`). `rtl/` and `tb/` stay those of 1.1; the RTL
 and bench change is the patch set in `eco/`, applied to a copy under
 `build/`. The whole sign-off run of the 1.2 configuration,
 `signoff run signoff/dsce_eco.toml --record`, ended in
 `SIGNOFF PASS dsce-eco: 30 passed` (excerpt in `runs/signoff_pass_1_2.txt`),
-and the project's own checks pass on the 1.2 layout.
+and the project's own checks pass on the 1.2 layout. With the release bars
+it passed in the project (32 checks, the lock among them) and in a clean
+checkout, where `make signoff SIGNOFF_FLAGS=--release` rebuilt both layouts
+bit for bit and passed both configurations and both sets of own checks
+(`runs/release.rst`).
 
 Release 1.1 stays signed off as it was. The whole sign-off run on the layout
 built from commit `367b2e1` ended in `SIGNOFF PASS dsce: 30 passed` in both
@@ -146,15 +150,24 @@ shift, whose bound is 500 ps.
 
 ## Release
 
-| | 1.0 | 1.1 |
-|---|---|---|
-| layout commit | `6c19eb0`, still buildable from that commit | `367b2e1` |
-| change | closure at the frozen outline, hand-off package | 58 groups of spare cells in the base layers; clock stage clocks the worst launch registers ahead and feeds late port registers' leaves higher; ECO planner without the setup buffer move. Same RTL and outline. |
-| sign-off | `signoff run signoff/dsce.toml --record`: `SIGNOFF PASS dsce: 30 passed`, 36 min on 8 cores | the same: `SIGNOFF PASS dsce: 30 passed`, 31 min on 8 cores (`runs/signoff_pass.txt`, `runs/signoff.csv`) |
-| release run | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 36 min | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 1,890 s (`runs/release.rst`) |
-| rebuild from a clean checkout | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `3ecdc15`: the same layout, `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,511 s | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `7d46f20` with an empty `build/`: the same final DEF (SHA-256 `212fe8f90612`), `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,009 s; the clone of `4cbe257` before it failed the spare check on a missing report folder (`runs/release.rst`) |
-| hand-off package | `make handoff`, 250 s | `make handoff THREADS=4` in the same clone, 221 s, into `build/handoff/dsce/` with the spare table; timing models within 0.7 ps of the layout at every port bit (`doc/integration.rst`) |
-| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst`, `runs/rehearsal.rst` |
+| | 1.0 | 1.1 | 1.2 |
+|---|---|---|---|
+| layout commit | `6c19eb0`, still buildable from that commit | `367b2e1` | the 1.1 layout of `367b2e1` changed in metal by the stage of `ea83afc` (DEF SHA-256 `b6e1e1c5a436`) |
+| change | closure at the frozen outline, hand-off package | 58 groups of spare cells in the base layers; clock stage clocks the worst launch registers ahead and feeds late port registers' leaves higher; ECO planner without the setup buffer move. Same RTL and outline. | `STATUS` bit 2, `SLICE_SKIPPED`, from 9 spare cells joined by metal; 20 nets rerouted, no cell added, removed, moved or resized; chain 1 takes the new flop. RTL and bench change as patches in `eco/`. |
+| sign-off | `signoff run signoff/dsce.toml --record`: `SIGNOFF PASS dsce: 30 passed`, 36 min on 8 cores | the same: `SIGNOFF PASS dsce: 30 passed`, 31 min on 8 cores (`runs/signoff_pass.txt`, `runs/signoff.csv`) | `signoff run signoff/dsce_eco.toml --record`: `SIGNOFF PASS dsce-eco: 30 passed` (`runs/signoff_pass_1_2.txt`) |
+| release run | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 36 min | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 1,890 s (`runs/release.rst`) | `signoff run signoff/dsce_eco.toml --release` in the project: `SIGNOFF PASS dsce-eco: 32 passed`, with the frozen check and the change's goals (`runs/release.rst`) |
+| rebuild from a clean checkout | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `3ecdc15`: the same layout, `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,511 s | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `7d46f20` with an empty `build/`: the same final DEF (SHA-256 `212fe8f90612`), `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,009 s; the clone of `4cbe257` before it failed the spare check on a missing report folder (`runs/release.rst`) | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `a78edc5` with an empty `build/`: the same 1.1 and 1.2 final DEFs, `SIGNOFF PASS dsce: 30 passed` and `SIGNOFF PASS dsce-eco: 31 passed`, records within 2%, own checks passed on both, 5,637 s (`runs/release.rst`) |
+| hand-off package | `make handoff`, 250 s | `make handoff THREADS=4` in the same clone, 221 s, into `build/handoff/dsce/` with the spare table; timing models within 0.7 ps of the layout at every port bit (`doc/integration.rst`) | `make handoff THREADS=8` in the same clone, 378 s, builds both packages; the 1.2 one in `build/handoff-eco/dsce/`, 16 files with the 1.2 views, the change's record and the count of free spares; timing models within 0.7 ps of the 1.2 layout at every port bit |
+| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst`, `runs/rehearsal.rst` | `runs/release.rst`, `runs/metal_eco.rst`, `runs/metal_eco.png`, `runs/rehearsal.rst` |
+
+Closed in release 1.2: the interface text of the new bit with every meeting
+case, the RTL and bench patches with the bench's cases and scoreboard, the
+review of the change (design review, R15 to R28), the scripted metal-only
+stage with nets found by function and hold on spare buffers, the release's
+own sign-off configuration with its frozen table and goals, the own checks
+on the 1.2 layout, the 1.2 package and views, and the rehearsal run again on
+the released 1.1 layout. Every target of the specification holds on 1.2 with
+the figures above.
 
 Closed in release 1.1: the spare plan in the specification, the spare stage
 with positions computed in Python, the cost of the spares (congestion in
