@@ -39,7 +39,9 @@ the read mux returns it at ``STATUS``:
     reg_rdata[2] = (old term) | (reg_addr == STATUS & status_q[2])
 
 Only ``dsce_input``, ``dsce_regs`` and the top change. The new port runs
-between two units of the top, so the top's ports stay those of 1.1.
+between two units of the top, so the top's ports stay those of 1.1. The
+reference model codes the pixels of a slice and has no registers, so it
+does not change.
 
 The bench
 ---------
