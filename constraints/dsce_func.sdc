@@ -1,5 +1,10 @@
 # times in ps, capacitances in fF
-set core_period 941
+# the layout is built for the 1.2 GHz grade; the 1.0625 GHz grade's
+# sign-off sets CORE_PERIOD to 941
+set core_period 833
+if {[info exists ::env(CORE_PERIOD)]} {
+    set core_period $::env(CORE_PERIOD)
+}
 set cfg_period 5000
 set pixel_budget 375
 set bitstream_budget 470
