@@ -7,7 +7,6 @@ import os
 import re
 import sys
 
-CORE_PERIOD_PS = 941.0
 LOOP_SHARE = 0.65
 LOOP_STAGE_LIMIT = 16
 LATENCY_LIMIT = 28
@@ -79,8 +78,9 @@ def is_loop_row(row):
 
 def check_stages(path, report):
     try:
-        _, rows = read_stage_table(path)
-    except (OSError, ValueError) as error:
+        header, rows = read_stage_table(path)
+        period = float(header["period_ps"])
+    except (OSError, ValueError, KeyError) as error:
         report.fail("stage timing", str(error))
         return
 
@@ -91,7 +91,7 @@ def check_stages(path, report):
         if row["slack"] < 0 and row is not worst:
             report.add(f"stage s{row['stage']:02d} {row['unit']} slack at SS", f"{row['slack']:.1f} ps", ">= 0", False)
 
-    floor = LOOP_SHARE * CORE_PERIOD_PS
+    floor = LOOP_SHARE * period
     found = []
     for stage, units in sorted(LOOP_STAGES.items()):
         members = [row for row in rows if row["stage"] == stage and row["unit"] in units]
@@ -100,7 +100,7 @@ def check_stages(path, report):
             continue
         found.append(stage)
         row = min(members, key=lambda member: member["slack"])
-        share = row["delay"] / CORE_PERIOD_PS
+        share = row["delay"] / period
         report.add(f"loop stage s{stage:02d} worst path", f"{row['delay']:.1f} ps ({share:.0%}, {row['unit']})",
                    f">= {floor:.1f} ps", row["delay"] >= floor)
 

@@ -55,6 +55,24 @@ def test_doctored_table_fails_on_setup_and_loop_share():
     ]
 
 
+def test_loop_floor_follows_the_period(tmp_path):
+    lines = GOOD_TABLE.read_text().splitlines()
+    lines[0] = lines[0].replace("period_ps=941", "period_ps=1200")
+    path = tmp_path / "stages_slow.rpt"
+    path.write_text("\n".join(lines) + "\n")
+    report = judge(path)
+    assert ("loop stage s16 worst path", "668.9 ps (56%, u_recon)") in failures(report)
+
+
+def test_table_without_period_is_refused(tmp_path):
+    lines = GOOD_TABLE.read_text().splitlines()
+    lines[0] = lines[0].replace(" period_ps=941", "")
+    path = tmp_path / "stages_no_period.rpt"
+    path.write_text("\n".join(lines) + "\n")
+    report = judge(path)
+    assert [target for target, _ in failures(report)] == ["stage timing"]
+
+
 def test_hold_table_is_refused(tmp_path):
     report = judge(hold_table(tmp_path))
     assert [target for target, _ in failures(report)] == ["stage timing"]
