@@ -20,6 +20,10 @@ foreach vt {LVT RVT SLVT} {
 read_liberty $platform_dir/lib/NLDM/$sram_master.lib
 read_db $::env(FLOW_CHECK_DB)
 
+# port budgets count from the mean arrival of the built tree
+if {$::env(FLOW_CLOCKS) eq "propagated"} {
+    set clock_tree_built 1
+}
 read_sdc $::env(FLOW_SDC)
 if {$::env(FLOW_CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
