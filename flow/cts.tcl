@@ -105,16 +105,21 @@ foreach {pin source_net} $sram_clock_pins {
 detailed_placement
 
 # spare flops on the register tree
-# each spare flop's clock pin joins the nearest leaf of ungated clk
-# registers once the tree stands. As sinks of the tree builder they changed
-# its clustering, and the paths from u_trial_bp's distance registers into
-# its gated stage lost 29 ps at global route
+# each group's two spare flops get a leaf buffer of their own beside them,
+# fed from the net that feeds the nearest leaf buffer of ungated clk
+# registers, so they sit at leaf depth without loading a leaf. As sinks of
+# the tree builder they changed its clustering and cost the gated stages
+# 29 ps, and hung on the nearest leaf they had the block's worst clock slew
+# (48.6 ps), from the leaf's long wire to them
+set spare_clock_buffer BUFx2_ASAP7_75t_L
 set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[string match spare_*_flop* [$inst getName]]} { lappend spare_flops $inst }
+    if {[regexp {^spare_(\w+)_flop\d+$} [$inst getName]]} { lappend spare_flops $inst }
 }
-foreach flop $spare_flops {
-    lassign [$flop getLocation] x y
+set spare_groups [lsort -unique [lmap flop $spare_flops { regsub {_flop\d+$} [$flop getName] {} }]]
+foreach group $spare_groups {
+    set flops [lmap flop $spare_flops { expr {[string match ${group}_flop* [$flop getName]] ? $flop : [continue]} }]
+    lassign [[lindex $flops 0] getLocation] x y
     set nearest ""
     set nearest_distance 1e30
     foreach entry $leaf_buffers {
@@ -127,13 +132,24 @@ foreach flop $spare_flops {
             set nearest_distance $distance
         }
     }
-    if {$nearest eq ""} { error "no clk leaf near [$flop getName]" }
-    [$flop findITerm CLK] connect [[$nearest findITerm Y] getNet]
+    if {$nearest eq ""} { error "no clk leaf near $group" }
+    set name "clock_spare_[string range $group [string length spare_] end]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach flop $flops {
+        [$flop findITerm CLK] connect $net
+    }
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
 }
+detailed_placement
 if {[llength $spare_flops]} {
     set_dont_touch [get_cells [lmap flop $spare_flops { $flop getName }]]
 }
-puts "cts: [llength $spare_flops] spare flops on clk leaves"
+puts "cts: [llength $spare_flops] spare flops on [llength $spare_groups] leaf buffers of their own"
 
 # SRAM clocks ahead of their writers
 # the SRAM needs 50 ps of hold at its inputs, more than a register's clock

@@ -30,6 +30,7 @@ NAME_RULES = [
     ("clock tree", r"^clkbuf_(leaf_)?\d", "``clkbuf_*`` from the tree builder"),
     ("clock tree", r"^cfg_clk_delay_\d+$", "``cfg_clk_delay_*``"),
     ("clock tree", r"^early_clock_buffer_\d+$", "``early_clock_buffer_*``"),
+    ("clock tree", r"^clock_spare_(g\d+|regs\d+|rc\d+)$", "``clock_spare_*``"),
     ("port buffers", r"^(input|output)\d+$", "``input*``, ``output*``"),
     ("port buffers", r"^scan_en_root\d*$", "``scan_en_root*``"),
     ("port buffers", r"^scan_out_buffer_\d+$", "``scan_out_buffer_*``"),
