@@ -17,17 +17,13 @@ equivalence: equivalence-synth equivalence-placed
 # The checker refuses inputs in its working folder and any path through a
 # symbolic link, so each job runs in the real folder $(1) with its inputs in
 # in/. The exit status of eqcheck is left in $(1)/exit.txt.
-# the reference's sources and synthesis hints; release 1.2 sets its own
-EQCHECK_REF_RTL = $(RTL)
-EQCHECK_STAGES = $(FLOW)/synth/stages
-
 define eqcheck_reference
 	@mkdir -p $(1)/in
 	@echo "gatesyn ref > $(1)/ref.log"
 	@gatesyn ref --top dsce --threads $(THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
-	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(EQCHECK_REF_RTL) \
+	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
 	    > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
-	cp -r $(EQCHECK_STAGES) $(1)/in/stages
+	cp -r $(FLOW)/synth/stages $(1)/in/stages
 endef
 
 define eqcheck_job

@@ -83,7 +83,3 @@ $(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(HANDOFF)/dsc
 	      $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
 	      || { tail -30 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 	done
-
-# the rehearsal's detailed route runs on 8 threads, as the route stage's
-$(REHEARSAL) $(REHEARSAL_DEF) &: $(FINAL) flow/rehearsal.tcl flow/corners.tcl flow/settings.tcl
-	$(call run_logged,laypnr -threads 8 -exit flow/rehearsal.tcl,rehearsal)

@@ -4,11 +4,8 @@ TB_PERIOD_NS ?= 0.941
 TB_RUNS := workload bpp6 width2048 width64 flat noisy link b2b core_reset cfg_reset errors regs
 TB_SEED ?= 1
 
-# TB_PREFIX points the bench at a patched copy of rtl/ and tb/ (release 1.2),
-# whose files have the names of those in the project
-TB_PREFIX ?=
-TB_SOURCES = $(addprefix $(TB_PREFIX),rtl/dsce_pkg.sv $(filter-out rtl/dsce_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
-             $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.v)))
+TB_SOURCES = rtl/dsce_pkg.sv $(filter-out rtl/dsce_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+             $(sort $(wildcard tb/*.sv)) $(sort $(wildcard tb/models/*.v))
 TB_BINARY = $(TB_DIR)/verilator/V$(TB_TOP)
 
 # a run passes with exit status 0, BENCH PASS as its last verdict and no error message
@@ -31,7 +28,7 @@ $(TB_BINARY): $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/verilator
 	verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal \
 	  --x-initial unique --x-assign unique \
-	  --top-module $(TB_TOP) -I$(TB_PREFIX)rtl --Mdir $(TB_DIR)/verilator -o V$(TB_TOP) \
+	  --top-module $(TB_TOP) -Irtl --Mdir $(TB_DIR)/verilator -o V$(TB_TOP) \
 	  $(TB_SOURCES) > $(TB_DIR)/verilator.log 2>&1 || (tail -n 40 $(TB_DIR)/verilator.log; exit 1)
 
 .PHONY: tb tb-verilator tb-verilator-random tb-simulator
@@ -62,7 +59,7 @@ tb-simulator: $(TB_SOURCES)
 	mkdir -p $(TB_DIR)/poppy-runs
 	printf '%s\n' $(TB_SOURCES) > $(TB_DIR)/poppy-runs/files.f
 	for run in $(TB_RUNS); do \
-	  timeout 600 poppy sim -f $(TB_DIR)/poppy-runs/files.f -I$(TB_PREFIX)rtl --top $(TB_TOP) --timescale 1ns/1ps \
+	  timeout 600 poppy sim -f $(TB_DIR)/poppy-runs/files.f -Irtl --top $(TB_TOP) --timescale 1ns/1ps \
 	    --seed $(TB_SEED) +test=$$run +period_ns=$(TB_PERIOD_NS) > $(TB_DIR)/poppy-runs/$$run.log 2>&1; \
 	  echo $$? > $(TB_DIR)/poppy-runs/$$run.rc; \
 	done
