@@ -96,6 +96,16 @@ fails = "bench"
 patch = "tests/cases/faults/no_closing_word.patch"
 fails = "bench"
 
+# the skipped-slice bit cleared by a write in the cycle that sets it, and set
+# by every slice start
+[[fault]]
+patch = "tests/cases/faults/skipped_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/skipped_every_slice.patch"
+fails = "bench"
+
 # the committed abstract and timing models against those of this layout
 [[rebuilt]]
 committed = "views/*.lef"
