@@ -57,7 +57,6 @@ address  name                  access  reset         fields
 0x01C    ``STATUS``            W1C     0             [0] ``RATE_ERROR``,
                                                      [1] ``LINE_ERROR``,
                                                      [2] ``SLICE_SKIPPED``
-                                                     (from release 1.2)
 0x020    ``BLOCK_COUNT``       RO      0             blocks coded since reset,
                                                      wrapping at 2**32
 =======  ====================  ======  ============  ============================
@@ -84,10 +83,8 @@ A core reset clears every status bit; ``cfg_rst_n`` changes none.
 Skipped slices
 --------------
 
-``SLICE_SKIPPED`` (``STATUS`` bit 2) is present from release 1.2; in
-releases 1.0 and 1.1 the bit reads as zero and ignores writes. It tells a
-driver that a slice was not coded because ``ENABLE`` was 0, which otherwise
-leaves no trace.
+``SLICE_SKIPPED`` (``STATUS`` bit 2) tells a driver that a slice was not
+coded because ``ENABLE`` was 0, which otherwise leaves no trace.
 
 An access is performed at the ``clk`` edge at which it takes effect: a
 write's register holds the new value from that edge on, and a read takes
