@@ -12,7 +12,12 @@ Findings R15 onward came from reading the requirements of release 1.2, the
 interface change, the RTL patch and the ECO plan before the bench patch and
 the layout change were final. Each was worked through the 1.1 RTL with the
 RTL patch applied, or through the 1.1 netlist, and the last column names the
-test or run of release 1.2 that covers it.
+test or run of release 1.2 that covers it. Release 1.2 has since been folded
+into the sources. The patched RTL and bench that these findings name are now
+the design and its bench. The two new faults of R22 stand in the design's
+own sign-off configuration beside ``status_write_wins``, which now acts on
+bits 0 and 1 of the three-bit register. What the findings say of the 1.2
+layout is kept in the run record Release 1.2: the metal-only change.
 
 .. list-table::
    :header-rows: 1
@@ -178,8 +183,7 @@ test or run of release 1.2 that covers it.
        A scoreboard checks bit 2 on every ``STATUS`` read of every run. The
        rules checker grows to three bits.
      - Bench runs ``b2b``, ``regs``, ``core_reset``, ``cfg_reset`` and
-       ``errors`` on the patched copy (chapter Release 1.2, section The
-       bench).
+       ``errors`` (chapter Testbench, section Skipped slices).
    * - R16
      - The plan finds ``status_write`` by its values on 4,096 vectors with
        the register outputs free. It is the product of 15 register terms
@@ -300,10 +304,11 @@ test or run of release 1.2 that covers it.
        specification's section Spare cells says the same of the flops. Scan
        patterns written from the 1.1 text fail on chain 1.
      - minor
-     - The chapter Integration gains a section Release 1.2 with chain 1 at
+     - The chapter Integration gained a section Release 1.2 with chain 1 at
        1,363 flops and an inverted output, and the section Spare cells of
-       the specification names the spares that 1.2 uses, both from the
-       chain table of the 1.2 netlist.
+       the specification names the spares that 1.2 used, both from the
+       chain table of the 1.2 netlist. The hand-off section of the run
+       record Release 1.2: the metal-only change now holds that text.
      - Chain table of the scan shift simulation, compared with the chapter
        Integration.
    * - R24

@@ -179,39 +179,3 @@ output is open, so the spares do nothing in either mode. The spare flops are
 clocked from the nearest leaf of ``clk``, hold 0 and are in no scan chain.
 The netlist lists them like any other cell, and the chip's checks must
 accept unloaded outputs on ``spare_*`` cells.
-
-Release 1.2
------------
-
-Release 1.2 adds ``STATUS`` bit 2, ``SLICE_SKIPPED`` (chapter Interface,
-section Skipped slices), and changes nothing else of the interface. The
-ports, pins, abstract, outline and every cell of the base layers are those
-of 1.1, so the 1.1 abstract fits the 1.2 macro and the chip's floorplan and
-power grid stay as they are. Only wires on the metal layers differ. The
-package of 1.2 is built by ``make handoff-eco`` into
-``build/handoff-eco/dsce`` with the same files as that of 1.1, its own timing
-models and model table, and ``release_1_2.rst`` and ``metal_eco.rst``, which
-say what changed.
-
-For the chip's test program, chain 1 holds 1,363 flops from 1.2 on, as chain
-0 does, and the new flop adds an inversion, so a pattern leaves chain 1
-inverted. The other chains are those of 1.1. A driver that wants the new bit
-reads ``STATUS`` as before and clears bit 2 by writing 1 to it; on 1.1
-silicon the bit reads 0.
-
-The change took these spares. The count of each cell that is still free is
-in ``spares_eco.txt``.
-
-=========================  =====================================================
-spare                      use
-=========================  =====================================================
-``spare_regs1_flop1``      ``STATUS`` bit 2, on chain 1
-``spare_regs1_inv1``,      next state of the bit: set by a skipped slice, held,
-``spare_regs1_aoi21``,     cleared by a write of 1 and by the core reset
-``spare_regs1_nor1``,
-``spare_regs1_oai21``,
-``spare_regs1_inv0``
-``spare_g01_inv0``,        the bit into the read data at ``STATUS``
-``spare_g01_oai21``
-``spare_regs1_buf0``       hold on the scan link into the new flop
-=========================  =====================================================

@@ -103,11 +103,11 @@ of the median of the register block's and bridge's instances and within
 count of each spare cell and the place of every group, which the hand-off
 package carries.
 
-On a layout with a metal-only change, ``--used`` names the spares that the
-change took into the logic (``make check-spares-eco`` gives it the list that
-the 1.2 stage writes). Each of those must have every pin connected and none
-on its tie net, and every other spare is held to the rules above. The check
-then also prints the count of used and free cells of each master.
+After a metal-only change, ``--used`` gives the check a list of the spares
+that the change took into the logic, as JSON with the ``flop`` and the other
+``cells``. Each of those must have every pin connected and none on its tie
+net, and every other spare is held to the rules above. The check then also
+prints the count of used and free cells of each master.
 
 X after reset
 -------------
@@ -218,8 +218,7 @@ chain  flops  inversions  scan_out     lockup latch
 
 The 116 spare flops stand outside the chains with ``SE`` and ``SI`` tied
 low. The X check saw no X on either run and 16 correct words with one slice
-end; its two reads of ``STATUS``, added with release 1.2, read 0 on the 1.1
-RTL and netlist as well. The target check gave:
+end, and both reads of ``STATUS`` gave 0. The target check gave:
 
 ===========================  =====================================
 target                       value
@@ -237,22 +236,6 @@ clone report                 present
 The proof of the final netlist ended with exit 0 in both jobs, in 37 s and
 3 s. The spare check found 58 groups, 986 cells and 116.7 um2, with the
 worst point of the rows 19.2 um from a group.
-
-Results on the 1.2 layout
--------------------------
-
-``make own-checks-eco`` runs the same checks on the layout of release 1.2
-(chapter Release 1.2: skipped-slice status bit), with the patched RTL in
-the RTL X check, the proof against the patched RTL, and the spare check
-given the list of spares that the change uses. All five passed, after the
-whole sign-off run of the 1.2 configuration. Chain 1 holds 1,363 flops and
-inverts, because the new flop joins it; the other chains are those of 1.1,
-and 115 spare flops stay outside. The X check read ``STATUS`` as 0 after the
-resets and after the slice on the patched RTL and on the 1.2 netlist. The
-target check gave the 1.1 figures (24.8% SLVT, 14 loop stages, shortest
-71%, worst stage slack 12.3 ps, latency 24 cycles). The proof ended with
-exit 0 in both jobs (44 s and 3 s), and the spare check counted 9 used and
-977 free spares.
 
 Seen to fail
 ------------
@@ -293,11 +276,6 @@ every RVT cell renamed SLVT, scan cell   target check      ``SLVT share 76.1%``,
 area raised by 600 um2                                     ``utilization 54.9 %``
 stage table and latency source missing,  target check      ``No such file``, ``no latency figure``,
 clone report required                                      ``clones.rst is missing``
-the 1.2 layout, without the list of      spare check       ``spare_regs1_oai21: input B is on net``
-used spares                                                ``net19617, not on the tie net of spare_regs1``
-reset input of the 1.2 change            netlist X check   ``STATUS reads 0000000X after reset``
-(``spare_regs1_oai21/B``) tied high
-the 1.2 netlist against the 1.1 RTL      1.2 proof         exit 1, ``NOT-EQUIVALENT``
 =======================================  ================  ==================================================
 
 The spare check's ``--used`` option fails on its own bad inputs in the model

@@ -13,9 +13,7 @@ The coded format is defined bit for bit in the chapter Coding algorithm. The
 ports, registers and their timing are defined in the chapter Interface, and
 the unit boundaries and cycle schedule in the chapter Pipeline and unit
 interfaces. This chapter gives the plan of the block and derives its main
-sizes and margins. Release 1.2 changes the 1.1 layout in the metal layers
-alone, for one status bit, as the chapter Release 1.2: skipped-slice status
-bit describes.
+sizes and margins.
 
 Targets
 -------
@@ -287,10 +285,11 @@ output is connected. To use a flop, ``D`` and ``QN`` are connected and its
 clock is already on the tree. A fix that needs a constant one takes it from
 the group's tie-high cell.
 
-Release 1.2 is such a fix. It takes seven gates, one flop and one buffer
-from ``spare_regs1`` and ``spare_g01`` for ``STATUS`` bit 2 and joins the
-flop to chain 1, which then holds 1,363 flops as chain 0 does (chapter
-Release 1.2: skipped-slice status bit). The other 977 spares stay free.
+Release 1.2 was such a fix. It took seven gates, one flop and one buffer
+from ``spare_regs1`` and ``spare_g01`` for ``STATUS`` bit 2 and joined the
+flop to chain 1 (run record Release 1.2: the metal-only change). The bit is
+now part of the RTL, so a layout built from the sources has every spare
+free.
 
 Size
 ----

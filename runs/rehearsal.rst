@@ -10,6 +10,8 @@ layout that the recorded 1.1 sign-off run and the release run passed. An
 earlier record gave the figures of a run on the layout of ``6495e57``, an
 intermediate 1.1 build whose sign-off failed, although the README said it
 was the release database; the run was made again on the release layout.
+The stage and its sign-off configuration were removed when release 1.2 was
+folded into the sources.
 
 The change
 ----------
@@ -59,8 +61,8 @@ Its figures are ``cells_added`` 0, ``cells_removed`` 0, ``cells_resized`` 0,
 the sign-off's OpenROAD cannot read the layout tool's database (section
 Notes of the tool notes). The rehearsal was checked by the frozen check
 alone; the other sign-off checks were not run on it. Release 1.2 then made
-a real change the same way, with the whole sign-off on it (chapter Release
-1.2: skipped-slice status bit; ``runs/metal_eco.rst``).
+a real change the same way, with the whole sign-off on it (run record
+Release 1.2: the metal-only change).
 
 Using a spare flop
 ------------------
