@@ -45,7 +45,7 @@ SCAN_DIR := $(OWN_DIR)/scan_shift
 XCHECK_DIR := $(OWN_DIR)/reset_xcheck
 XCHECK_RTL ?= $(RTL)
 XCHECK_CASE := tests/cases/small_a.mem
-SIGNOFF_REPORT := build/signoff/dsce/report.json
+SIGNOFF_REPORT := build/signoff/dsce_1200/report.json
 
 export FLOW_DIR := $(FLOW)
 export FLOW_SDC := $(FUNC_SDC)
@@ -125,7 +125,7 @@ ci-flow: $(PLACE_SUMMARY) $(SHIFT_SUMMARY) check-logs
 	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
 
 early: $(PLACED_DEF)
-	signoff run -j $(THREADS) signoff/dsce.toml --early $(PLACED_DEF)
+	signoff run -j $(THREADS) signoff/dsce_1200.toml --early $(PLACED_DEF)
 
 # the viewer stays open after a script error, hence the time limit, and the
 # picture is cut to 16 colours to keep it small
@@ -161,7 +161,7 @@ model-tests:
 	python3 -m pytest -q tests
 
 function: model-tests
-	signoff run -j 8 signoff/dsce.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run -j 8 signoff/dsce_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 ci: function ci-flow equivalence-placed early
 
@@ -170,7 +170,7 @@ ci: function ci-flow equivalence-placed early
 .PHONY: own-checks check-targets signoff
 own-checks:
 	@failed=""; \
-	for check in scan-shift reset-xcheck check-targets equivalence-final check-spares; do \
+	for check in scan-shift reset-xcheck check-targets equivalence-final check-spares check-pins; do \
 	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
 	done; \
 	if [ -z "$$failed" ]; then echo "own checks: passed"; else echo "own checks: failed:$$failed"; exit 1; fi
@@ -179,6 +179,11 @@ check-targets: $(CHECK_STAGES)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES) --outline $(OUTLINE) \
 	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
 	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
+
+# the pins of the abstract, which the chip floorplan of release 1.2 placed
+.PHONY: check-pins
+check-pins: $(HANDOFF)/dsce.lef
+	python3 scripts/check_pins.py --reference views/1.2/dsce.lef $<
 
 # the timing models and the abstract are committed in views/ without the
 # writer's own header line, and the sign-off holds them to a fresh build
@@ -199,12 +204,20 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 	mkdir -p views
 	cp $^ views/
 
+# the 1.0625 GHz grade reads design.json with the core clock at 941 ps
+GRADE_941_DESIGN := build/grade_941/design.json
+$(GRADE_941_DESIGN): design.json scripts/grade_design.py
+	@mkdir -p $(@D)
+	python3 scripts/grade_design.py design.json --clock clk --period-ns 0.941 $@
+
+# both grades are signed off on the one layout, the 1.2 GHz grade first;
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES))
+signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(GRADE_941_DESIGN)
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce.toml || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce_1200.toml || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce.toml || status=1; \
 	exit $$status
 
 # reports of the final layout: stage timing, each corner in a session of its
@@ -308,7 +321,7 @@ runs/units.png: $(FINAL_DEF) flow/picture_units.py
 # hold buffers by what they delay, timed on the final wires in both modes,
 # with their power from the last whole sign-off run
 HOLD_DIR := build/reports/hold
-HOLD_POWER ?= build/signoff/dsce/power/instances.tsv
+HOLD_POWER ?= build/signoff/dsce_1200/power/instances.tsv
 .PHONY: hold-buffers
 hold-buffers: runs/hold_buffers.rst
 
@@ -380,7 +393,7 @@ check-spares: $(FINAL_DEF) scripts/check_spares.py
 # power of the spare cells, from the last whole sign-off run
 .PHONY: spare-power
 spare-power:
-	python3 scripts/spare_leakage.py build/signoff/dsce/power/instances.tsv --output runs/spare_power.rst
+	python3 scripts/spare_leakage.py build/signoff/dsce_1200/power/instances.tsv --output runs/spare_power.rst
 
 # spare groups over the rows, each with its 20 um reach
 .PHONY: picture-spares

@@ -1,0 +1,115 @@
+# the layout of release 2.0, signed off in two speed grades by
+# signoff/dsce_1200.toml and signoff/dsce.toml
+[files]
+synth = "build/flow/synth/dsce.v"
+def = "build/flow/finish/dsce_final.def"
+gds = "build/flow/gds/dsce.gds"
+
+# feed points where the chip's horizontal M8 straps, 20 um apart and
+# alternating VDD and VSS from VDD at 8.5 um, cross the block's M7 supply pins
+[power]
+sources.VDD = [["M7", 3.476, 8.5], ["M7", 14.276, 8.5], ["M7", 25.076, 8.5], ["M7", 35.876, 8.5], ["M7", 46.676, 8.5], ["M7", 57.476, 8.5], ["M7", 68.276, 8.5], ["M7", 79.076, 8.5], ["M7", 89.876, 8.5], ["M7", 100.676, 8.5], ["M7", 111.476, 8.5], ["M7", 122.276, 8.5], ["M7", 133.076, 8.5], ["M7", 143.876, 8.5], ["M7", 154.676, 8.5], ["M7", 165.476, 8.5], ["M7", 176.276, 8.5], ["M7", 187.076, 8.5], ["M7", 197.876, 8.5], ["M7", 208.676, 8.5], ["M7", 219.476, 8.5], ["M7", 230.276, 8.5], ["M7", 241.076, 8.5], ["M7", 251.876, 8.5], ["M7", 262.676, 8.5], ["M7", 273.476, 8.5], ["M7", 284.276, 8.5], ["M7", 3.476, 48.5], ["M7", 14.276, 48.5], ["M7", 25.076, 48.5], ["M7", 35.876, 48.5], ["M7", 46.676, 48.5], ["M7", 57.476, 48.5], ["M7", 68.276, 48.5], ["M7", 79.076, 48.5], ["M7", 89.876, 48.5], ["M7", 100.676, 48.5], ["M7", 111.476, 48.5], ["M7", 122.276, 48.5], ["M7", 133.076, 48.5], ["M7", 143.876, 48.5], ["M7", 154.676, 48.5], ["M7", 165.476, 48.5], ["M7", 176.276, 48.5], ["M7", 187.076, 48.5], ["M7", 197.876, 48.5], ["M7", 208.676, 48.5], ["M7", 219.476, 48.5], ["M7", 230.276, 48.5], ["M7", 241.076, 48.5], ["M7", 251.876, 48.5], ["M7", 262.676, 48.5], ["M7", 273.476, 48.5], ["M7", 284.276, 48.5], ["M7", 3.476, 88.5], ["M7", 14.276, 88.5], ["M7", 25.076, 88.5], ["M7", 35.876, 88.5], ["M7", 46.676, 88.5], ["M7", 57.476, 88.5], ["M7", 68.276, 88.5], ["M7", 79.076, 88.5], ["M7", 89.876, 88.5], ["M7", 100.676, 88.5], ["M7", 111.476, 88.5], ["M7", 122.276, 88.5], ["M7", 133.076, 88.5], ["M7", 143.876, 88.5], ["M7", 154.676, 88.5], ["M7", 165.476, 88.5], ["M7", 176.276, 88.5], ["M7", 187.076, 88.5], ["M7", 197.876, 88.5], ["M7", 208.676, 88.5], ["M7", 219.476, 88.5], ["M7", 230.276, 88.5], ["M7", 241.076, 88.5], ["M7", 251.876, 88.5], ["M7", 262.676, 88.5], ["M7", 273.476, 88.5], ["M7", 284.276, 88.5]]
+sources.VSS = [["M7", 2.580, 28.5], ["M7", 13.380, 28.5], ["M7", 24.180, 28.5], ["M7", 34.980, 28.5], ["M7", 45.780, 28.5], ["M7", 56.580, 28.5], ["M7", 67.380, 28.5], ["M7", 78.180, 28.5], ["M7", 88.980, 28.5], ["M7", 99.780, 28.5], ["M7", 110.580, 28.5], ["M7", 121.380, 28.5], ["M7", 132.180, 28.5], ["M7", 142.980, 28.5], ["M7", 153.780, 28.5], ["M7", 164.580, 28.5], ["M7", 175.380, 28.5], ["M7", 186.180, 28.5], ["M7", 196.980, 28.5], ["M7", 207.780, 28.5], ["M7", 218.580, 28.5], ["M7", 229.380, 28.5], ["M7", 240.180, 28.5], ["M7", 250.980, 28.5], ["M7", 261.780, 28.5], ["M7", 272.580, 28.5], ["M7", 283.380, 28.5], ["M7", 2.580, 68.5], ["M7", 13.380, 68.5], ["M7", 24.180, 68.5], ["M7", 34.980, 68.5], ["M7", 45.780, 68.5], ["M7", 56.580, 68.5], ["M7", 67.380, 68.5], ["M7", 78.180, 68.5], ["M7", 88.980, 68.5], ["M7", 99.780, 68.5], ["M7", 110.580, 68.5], ["M7", 121.380, 68.5], ["M7", 132.180, 68.5], ["M7", 142.980, 68.5], ["M7", 153.780, 68.5], ["M7", 164.580, 68.5], ["M7", 175.380, 68.5], ["M7", 186.180, 68.5], ["M7", 196.980, 68.5], ["M7", 207.780, 68.5], ["M7", 218.580, 68.5], ["M7", 229.380, 68.5], ["M7", 240.180, 68.5], ["M7", 250.980, 68.5], ["M7", 261.780, 68.5], ["M7", 272.580, 68.5], ["M7", 283.380, 68.5]]
+
+[[macro]]
+name = "fakeram_256x64"
+
+# ports that the specification's port limits leave out in functional mode:
+# the core clock, the asynchronous core reset and the scan pins
+[[timing.port]]
+name = "clk"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset input passes through a two-flop synchronizer of every clock it serves"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched in the layout"
+
+# shift mode times scan_en, so the capture paths behind the scan muxes are
+# searched there too, and the register port reset reaches the core's
+# synchronizer from the cfg_clk side
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+modes = ["shift"]
+reason = "the register port reset passes through a two-flop synchronizer of clk as well as of cfg_clk, the same in shift mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.request_q", "u_reg_bridge.acknowledge_q"]
+reason = "request and acknowledge levels of the four-phase register port, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.addr_q", "u_reg_bridge.write_q", "u_reg_bridge.wdata_q"]
+reason = "captured when the request is first seen and held by the four-phase protocol until the acknowledge; the clk side reads them only once the synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.read_data_q"]
+reason = "written by the access and held until the request falls; captured into cfg_rdata as the synchronized acknowledge rises"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch ahead of the cfg_clk flops in the scan chain, so the chain crosses clocks safely in shift"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "byte address bits [1:0] are ignored, and no register has a field above bit 15"
+
+# the faults that the two later review findings describe, put back into a copy
+[[fault]]
+patch = "tests/cases/faults/no_end_limits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_closing_word.patch"
+fails = "bench"
+
+# the skipped-slice bit cleared by a write in the cycle that sets it, and set
+# by every slice start
+[[fault]]
+patch = "tests/cases/faults/skipped_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/skipped_every_slice.patch"
+fails = "bench"
+
+# the committed abstract and timing models against those of this layout
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
+# a clearing write of STATUS that wins over an event in the same cycle; the
+# rule's checker is bound into the register block, which the sign-off's own
+# bench may not reach, so the project's simulator run of the bench shows it
+[[fault]]
+patch = "tests/cases/faults/status_write_wins.patch"
+command = "make tb-simulator TB_RUNS=errors TB_DIR=build/tb-fault"
+says = "STATUS bit 0 cleared by a write that met its event"
