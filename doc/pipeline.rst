@@ -142,3 +142,121 @@ upper-line pixels, SRAM ``j`` holding columns ``8s + 2j`` (bits [31:0]) and
 ``8s + 2j + 1`` (bits [63:32]) at address ``s``. The recon line buffer
 (``u_recon_line[0..3]`` in ``dsce_recon``) stores the lower line of every
 reconstructed block in the same layout.
+
+The 1.2 GHz grade
+-----------------
+
+Release 2.0 runs ``clk`` at 833 ps and keeps the schedule above cycle for
+cycle: every interface signal of this chapter keeps its stage, the latency
+stays at 24 cycles and the loop at the 14 stages s03 to s16. No stage is
+added. The work of the long stages moves within each unit, into stages of
+the same unit that had room, or is rewritten so that fewer bits ripple in
+one cycle.
+
+Budget
+~~~~~~
+
+A register-to-register path at the slow corner has 833 ps less 28 ps of
+setup uncertainty and about 40 ps of flop setup time, or about 765 ps of
+derated data delay at placement with ideal clocks. The built tree and the
+routed wires took a median of 41 ps more in the trial of the grade (record
+of the trial), mostly clock skew between the branches behind different
+clock gates, together with the 5% derates on the clock paths that the
+branches do not share. A stage is therefore planned at 735 ps or less at
+placement, 30 ps of slack, and the clock stage's own repair closes the rest.
+The 65% floor of a loop stage is 541 ps.
+
+=================  ==============  =============================================
+stage              units           change
+=================  ==============  =============================================
+s01                color           the four lifting steps of YCoCg-R as three
+                                   independent sums (``Co = R - B``,
+                                   ``Cg = (2G - R - B + 1) >>> 1``,
+                                   ``Y = (2G + R + B) >> 2``), equal to the
+                                   lifting form for every input
+s03, s04           rate control    the headroom ``U - F + T`` summed in two
+                                   12-bit halves in s03 and joined in s04; the
+                                   stuffing deficit as a carry-select pair
+s03 to s08         block           SAD kept as two seven-bit halves with the
+                   prediction      carry out of the low half added a cycle
+                                   later, before the search in s06; each search
+                                   level compares every pair of its four
+                                   entries at once
+s09 to s12         block           the error against the source formed beside
+                   prediction      the reconstruction and registered, so the
+                                   distortion sum starts from registers; the
+                                   rate of line 0 registered in s11
+s03 to s05         pattern         the luma extremes of each quarter (s03) and
+                                   of the block (s04) with every pair compared
+                                   at once; map and colors registered in s05
+s06 to s09         pattern         each error folded with its sign and summed
+                                   in separate low and high fields over s06 to
+                                   s08, joined in the distortion in s09 and
+                                   held to s12
+s09 to s12         midpoint        the error sums spread over s09 to s11 in the
+                                   same way, distortion in s12
+s03 to s12         transform       column steps after the first level of each
+                                   line, with the line flag copied per
+                                   component; the DC offset as a register; the
+                                   last forward level split at the byte; the
+                                   dequantizer's clip bounds less the
+                                   prediction registered in s04
+s13, s14           mode select     the cost as a carry-select pair split at bit
+                                   9: s13 registers the high halves and the
+                                   order of the low halves, s14 compares the
+                                   high halves
+=================  ==============  =============================================
+
+Each moved register is loaded by the clock gate of its own stage, whose
+enable is the previous stage's valid flag, and every value that a new stage
+reads from an earlier unit is read inside its hold window (``blk_data_s02``
+no later than cycle 8, the context no later than cycle 12). The trials'
+outputs keep their cycle 12 and their hold to cycle 27.
+
+SRAM and port paths
+~~~~~~~~~~~~~~~~~~~
+
+The SRAM paths keep their room at 833 ps: 325 ps of setup slack on the
+reads into the reference window and 186 ps on the writes in the trial of the
+grade, both estimates on the typical-only view with its 10% derate. The
+raw line SRAMs need their clock ahead of their writers for hold (50 ps at
+their inputs), and the clock stage climbs their buffers only while setup
+into them keeps 60 ps.
+
+The ``bs_`` outputs leave 363 ps inside the block for the output register's
+offset from the mean clock arrival, its clock to output and the port buffer.
+The packer's output registers stand at the east edge, clocked within 30 ps
+of the mean by the clock stage, so the path is about 92 ps of clock to
+output, an inverter and the port buffer, 118 ps of slack in the trial. The
+``pix_`` inputs leave 458 ps and had 212 ps of slack.
+
+Clock plan
+~~~~~~~~~~
+
+The tree is built as in the 1.0625 GHz layout and bounded at 58 ps, with
+these steps after it:
+
+- the SRAM clock pins hang on buffers of their own, fed from as high in the
+  tree as hold into the SRAM needs and setup into it allows;
+- each spare group's two flops hang on a leaf buffer of their own beside
+  them, at leaf depth, instead of on the nearest leaf, whose long wire gave
+  them the block's worst clock slew;
+- leaves of port registers that arrive over 30 ps after the mean are fed
+  from one level higher;
+- the registers that launch the worst paths into the gated stages are
+  clocked ahead, each step bounded by setup into the register and hold
+  behind it at both corners, and only while a path is under 40 ps.
+
+With the stages restructured, fewer registers need the last step than in
+the 1.0625 GHz layout; the count and the skew it sets are in the closure
+record.
+
+Cell growth
+~~~~~~~~~~~
+
+The outline and the SRAM row are those of release 1.2, sized for 53%
+starting utilization. The new stage registers (about 900 flops) and the
+faster gates take the standard-cell area after routing from 9,899 um2 in
+release 1.2 to about 10,950 um2, and the utilization with the SRAMs from
+56.7% to about 60.6%. The closure record gives the figures of the final
+layout and its congestion.
