@@ -135,7 +135,7 @@ foreach group $spare_groups {
     if {$nearest eq ""} { error "no clk leaf near $group" }
     set name "clock_spare_[string range $group [string length spare_] end]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
     [$buffer findITerm Y] connect $net
