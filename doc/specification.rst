@@ -6,8 +6,9 @@ pixels in raster order, converts them to YCoCg-R, forms blocks of 8 by 2
 pixels, codes each block in the best of four modes at 6 or 8 bits per pixel
 and packs the code into 64-bit words. It sits in a mobile display engine
 between the compositor and the link controller, one instance per slice, and
-is hardened as one flat macro on ASAP7 at 1.0625 GHz with eight
-``fakeram_256x64`` SRAMs.
+is hardened as one flat macro on ASAP7 with eight ``fakeram_256x64`` SRAMs.
+One layout serves two speed grades, 1.2 GHz and 1.0625 GHz, with the same
+pins, outline and cycle behaviour.
 
 The coded format is defined bit for bit in the chapter Coding algorithm. The
 ports, registers and their timing are defined in the chapter Interface, and
@@ -21,7 +22,8 @@ Targets
 ===============================  ==========================================
 item                             target
 ===============================  ==========================================
-core clock ``clk``               941 ps (1.0625 GHz) at SS, 0.63 V, 100 C;
+core clock ``clk``               833 ps (1.2 GHz grade) and 941 ps
+                                 (1.0625 GHz grade) at SS, 0.63 V, 100 C;
                                  hold met at FF
 register clock ``cfg_clk``       5 ns, asynchronous to ``clk``
 uncertainty                      28 ps setup, 8 ps hold
@@ -39,7 +41,8 @@ latency                          24 cycles from a block's last pixel to its
 reconstruction loop              at most 16 stages, each stage's worst path
                                  at least 65% of the period
 layers                           M1 to M7
-static IR drop                   under 3% per rail, with 4 mW per SRAM
+static IR drop                   under 3% per rail, with 4.52 mW per SRAM
+                                 at 833 ps and 4 mW at 941 ps
 threshold voltage mix            SLVT at most 32% of cells, LVT unrestricted
 outline                          exactly 3:1 in x and y, 53% starting
                                  utilization, fixed at RTL freeze
@@ -87,7 +90,7 @@ A block is complete when the eighth pixel of its lower line arrives, so
 blocks form only during the lower line of a block row. With pixels 2 cycles
 apart a lower line completes a block every 16 cycles and an upper line none,
 which gives one block every 32 cycles over a block row, or 0.5 pixel a cycle
-(531 Mpixel/s at 1.0625 GHz). A 3840 by 2160 panel at 120 Hz carries
+(600 Mpixel/s at 1.2 GHz, 531 Mpixel/s at 1.0625 GHz). A 3840 by 2160 panel at 120 Hz carries
 995 Mpixel/s, or about 249 Mpixel/s in each of four slices before blanking,
 so a slice uses about half of the encoder's rate.
 
@@ -230,7 +233,7 @@ tiehi      ``TIEHIx1_ASAP7_75t_L``     1      a constant one for the fix, output
 =========  ==========================  =====  ===========================================
 
 A group holds 17 cells and 2.01 um2. The gates are LVT because a fix has to
-meet 941 ps on a path that was closed without it, and a metal-only change
+meet 833 ps on a path that was closed without it, and a metal-only change
 cannot swap a threshold later. SLVT is left out, since it counts against the
 32% bar and leaks most. The flops are the registers' RVT scan flop.
 
@@ -238,11 +241,13 @@ Every input of a group's cells but the flops' clock hangs on the group's
 tie-low cell (net ``<group>_lo``), so each gate has a defined output and no
 input floats. Every output is left open. The gates and tie cells are marked
 ``dont_touch``, so that repair neither resizes nor removes them. The flops'
-clock pins join the nearest leaf of ungated ``clk`` registers once the clock
-tree stands, so a fix needs no clock wire, and the flops are ``dont_touch``
-from then on. They are joined after the tree rather than given to the tree
-builder as sinks, so that the tree is built for the design's own registers
-and each spare adds only one pin to a leaf. The
+clock pins are joined once the clock tree stands, so a fix needs no clock
+wire, and the flops are ``dont_touch`` from then on. Each group's two flops
+get a leaf buffer of their own beside them, fed from the net that feeds the
+nearest leaf of ungated ``clk`` registers, so they are clocked at leaf depth
+with a short wire. They are joined after the tree rather than given to the
+tree builder as sinks, so that the tree is built for the design's own
+registers. The
 flops stay outside the scan chains, with ``SE``, ``SI`` and ``D`` tied low: a
 chain through them would carry shift wiring and hold repair for cells that do
 nothing, and a fix that puts a spare flop to use can join it to one of the
@@ -334,6 +339,12 @@ Since the freeze the RTL has changed for review findings R11 and R14
 slice cut short gets a closing word, and an early slice start sets
 ``LINE_ERROR``. Each change came with the bench run that failed on the RTL
 before it. The outline did not change.
+
+Release 2.0 changes the RTL for the 1.2 GHz grade. The long stages of the
+trials, rate control, mode select and the color conversion are restructured
+within the unchanged schedule (chapter Pipeline and unit interfaces, section
+The 1.2 GHz grade), each change with the placed timing before and after it
+and the bench passing. The outline, the pins and the SRAM row did not change.
 
 The outline is frozen with the RTL:
 
