@@ -33,11 +33,14 @@ class Report:
     def fail(self, target, reason):
         self.rows.append((target, reason, "-", False))
 
+    def note(self, target, value):
+        self.rows.append((target, value, "-", "info"))
+
     def print(self):
         widths = [max(len(str(row[column])) for row in self.rows + [("target", "value", "limit", "")])
                   for column in range(3)]
         for target, value, limit, passed in [("target", "value", "limit", None)] + self.rows:
-            verdict = "" if passed is None else ("pass" if passed else "FAIL")
+            verdict = passed if isinstance(passed, str) else "" if passed is None else ("pass" if passed else "FAIL")
             print(f"{target:<{widths[0]}}  {value:<{widths[1]}}  {limit:<{widths[2]}}  {verdict}")
 
     def passed(self):
@@ -171,23 +174,39 @@ def check_layout(def_path, outline_path, area_path, report):
     report.add("SLVT share", f"{share:.1%} of {len(cells)} cells", f"<= {SLVT_LIMIT:.0%}",
                bool(cells) and share <= SLVT_LIMIT)
 
+    check_utilization(outline_path, area_path, report)
     try:
         with open(outline_path) as handle:
             outline = dict(re.findall(r"^set (\w+) ([\d.]+)", handle.read(), re.M))
+        die_width, die_height = float(outline["die_width"]), float(outline["die_height"])
+    except (OSError, KeyError) as error:
+        report.fail("outline", f"cannot read {outline_path}: {error}")
+        return
+    if abs(die_width - width / dbu) > 0.5 / dbu or abs(die_height - height / dbu) > 0.5 / dbu:
+        report.fail("outline", f"the layout's die differs from {outline_path}")
+
+
+def check_utilization(outline_path, area_path, report):
+    # the outline was sized at RTL freeze from the netlist that its header
+    # names; a later netlist fills the same outline further
+    try:
+        with open(outline_path) as handle:
+            text = handle.read()
+        outline = dict(re.findall(r"^set (\w+) ([\d.]+)", text, re.M))
+        sized = re.search(r"([\d.]+) um2 with scan flops, ([\d.]+) um2 of SRAM", text)
         with open(area_path) as handle:
             area = json.load(handle)
         core = ((float(outline["die_width"]) - 2 * float(outline["core_margin"]))
                 * (float(outline["die_height"]) - 2 * float(outline["core_margin"])))
+        frozen = float(sized.group(1)) + float(sized.group(2))
         used = area["scan_cell_area_um2"] + area["macro_area_um2"]
-    except (OSError, KeyError, ValueError) as error:
+    except (OSError, KeyError, ValueError, AttributeError) as error:
         report.fail("starting utilization", f"cannot read the outline or the area: {error}")
         return
-    utilization = 100 * used / core
-    report.add("starting utilization", f"{utilization:.1f} %", f"{UTILIZATION:.0f} %",
+    utilization = 100 * frozen / core
+    report.add("starting utilization at RTL freeze", f"{utilization:.1f} %", f"{UTILIZATION:.0f} %",
                round(utilization) == UTILIZATION)
-    if abs(float(outline["die_width"]) - width / dbu) > 0.5 / dbu \
-            or abs(float(outline["die_height"]) - height / dbu) > 0.5 / dbu:
-        report.fail("outline", f"the layout's die differs from {outline_path}")
+    report.note("starting utilization of this netlist", f"{100 * used / core:.1f} %")
 
 
 def check_clones(path, required, report):

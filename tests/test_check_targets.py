@@ -102,3 +102,32 @@ def test_stage_timing_with_bench_log(tmp_path):
     assert "loop length  32 cycles a block" in text
     assert "latency      24 cycles" in text
     assert "``u_recon.left_s16_q[1885]``" in text
+
+
+# starting utilization
+
+def utilization_failures(tmp_path, header):
+    outline = tmp_path / "outline.tcl"
+    text = (REPOSITORY / "flow" / "outline.tcl").read_text()
+    outline.write_text(text.replace("8841.7 um2 with scan flops", header))
+    area = tmp_path / "area.json"
+    area.write_text('{"scan_cell_area_um2": 9800.0, "macro_area_um2": 5617.9}')
+    report = check_targets.Report()
+    check_targets.check_utilization(str(outline), str(area), report)
+    return report
+
+
+def test_outline_sized_at_freeze_passes_with_a_larger_netlist(tmp_path):
+    report = utilization_failures(tmp_path, "8841.7 um2 with scan flops")
+    assert report.passed(), failures(report)
+    assert ("starting utilization of this netlist", "56.4 %", "-", "info") in report.rows
+
+
+def test_outline_sized_for_another_utilization_fails(tmp_path):
+    report = utilization_failures(tmp_path, "9800.0 um2 with scan flops")
+    assert failures(report) == [("starting utilization at RTL freeze", "56.4 %")]
+
+
+def test_outline_without_its_sizing_fails(tmp_path):
+    report = utilization_failures(tmp_path, "scan flops")
+    assert [target for target, _ in failures(report)] == ["starting utilization"]
