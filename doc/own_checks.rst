@@ -1,20 +1,24 @@
 Own checks
 ==========
 
-The sign-off command judges most of the block. Five checks of the project
+The sign-off command judges most of the block. Six checks of the project
 cover what it does not measure: a shift of every scan chain in a simulation
 of the netlist, a four-state simulation that looks for X on the control
 outputs after reset, a check of the targets of the specification, section
 Targets, that no sign-off item holds, a proof that the final routed
 netlist equals the RTL (``make equivalence-final``, described with the other
 proofs in ``tools/README.rst``), and a check of the spare cells against the
-floorplan chapter, section Spare cells (``make check-spares``).
-``make own-checks`` runs all five and fails if any of them fails. Each check runs even after another has failed, and the
+floorplan chapter, section Spare cells (``make check-spares``), and a
+comparison of the abstract's pins with those of release 1.2
+(``make check-pins``). ``make own-checks`` runs all six and fails if any of
+them fails. Each check runs even after another has failed, and the
 last line names the failing ones.
 
 ``make signoff`` rebuilds the layout through the final stage of the back end
 (targets ``final`` and ``gds``), runs the sign-off command on
-``signoff/dsce.toml`` and then the own checks, and fails if either fails.
+``signoff/dsce_1200.toml`` (the 1.2 GHz grade), then the own checks, then the
+sign-off command on ``signoff/dsce.toml`` (the 1.0625 GHz grade, on the same
+layout), and fails if any of them fails.
 
 Every output is written under ``build/own/``. The netlist and the stage
 table are written again from the database on every run. They do not depend
@@ -109,6 +113,18 @@ that the change took into the logic, as JSON with the ``flop`` and the other
 net, and every other spare is held to the rules above. The check then also
 prints the count of used and free cells of each master.
 
+Pins
+----
+
+``make check-pins`` compares the abstract of the layout
+(``build/handoff/models/dsce.lef``, written by the hand-off step) with the
+abstract of release 1.2 in ``views/1.2/dsce.lef``, which the chip floorplan
+was made from. Every pin must exist in both with the same direction, use,
+layers and shapes, and the macro size must be the same. The check prints each
+difference and fails on any; an abstract without a size or pins fails too.
+``tests/test_check_pins.py`` shows it failing on a pin moved by one track and
+on a missing pin.
+
 X after reset
 -------------
 
@@ -157,15 +173,18 @@ outline                 width exactly 3 times height    ``DIEAREA`` of the DEF, 
                                                         units, and equal to ``flow/outline.tcl``
 SLVT share              at most 32 % of cells           DEF, cells of the kit's three
                                                         thresholds without taps, fill and decap
-starting utilization    53 % when rounded               scan-flop cell area and SRAM area of
-                                                        ``area.json`` over the core of the
-                                                        outline
+starting utilization    53 % when rounded               the scan-flop cell area and SRAM area
+                                                        that ``flow/outline.tcl`` was sized
+                                                        from at RTL freeze, over its core; the
+                                                        present netlist's figure from
+                                                        ``area.json`` is reported beside it
 stage slack             at least 0 in every row         stage table
-loop stage delay        at least 611.6 ps (65 % of      stage table, worst path of each loop
-                        941 ps)                         stage
+loop stage delay        at least 65 % of the period     stage table, worst path of each loop
+                        that the table was timed at     stage
+                        (541.5 ps at 833 ps)
 loop stage count        at most 16                      stage table
 latency                 at most 28 cycles               ``bench_max_latency_cycles`` of
-                                                        ``build/signoff/dsce/report.json``,
+                                                        ``build/signoff/dsce_1200/report.json``,
                                                         else the ``FIGURE latency_cycles`` lines
                                                         of the bench log
 clone report            present                         ``runs/clones.rst``, required once the
