@@ -85,8 +85,10 @@ write_stage_summary $report_dir/extracted
 # ends for the ECO stage
 # every end under the margin goes to the list, each with its worst path. Hold
 # rows carry the end's setup slack, so that the delay added cannot break setup,
-# and setup rows the slowest gate on the path
-set eco_margin 3.0
+# and setup rows the slowest gate on the path. The margin is 10 ps because
+# the sign-off's extraction read hold at FF 3 ps under this one, and a 3 ps
+# margin left the 1.0625 GHz layout with 2.7 ps of hold
+set eco_margin 10.0
 set eco_rows {}
 foreach {check delay scene} {setup max slow setup max shift_fast hold min fast hold min shift_fast} {
     set path_ends [find_timing_paths -path_delay $delay -scenes $scene -slack_max $eco_margin \
