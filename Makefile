@@ -244,6 +244,16 @@ $(REPORTS)/stage_timing.rst: $(REPORTS)/stages_SS.rpt $(REPORTS)/stages_FF.rpt
 stage-timing: $(REPORTS)/stage_timing.rst
 	cp $< runs/stage_timing.rst
 
+# worst setup of each class of path at SS, on the final layout unless
+# REPORT_DB names another database
+.PHONY: path-classes
+path-classes: $(REPORT_DB) FORCE
+	@mkdir -p $(REPORTS)
+	@echo "report_classes.tcl > $(REPORTS)/classes.log"
+	@$(REPORT_ENV) FLOW_CORNER=SS FLOW_CLASS_TABLE=$(REPORTS)/classes_SS.rpt $(LAYOUT_RUN) -no_splash \
+	    flow/report_classes.tcl > $(REPORTS)/classes.log 2>&1 || { tail -20 $(REPORTS)/classes.log; exit 1; }
+	@cat $(REPORTS)/classes_SS.rpt
+
 $(REPORTS)/clones_final.tsv: $(REPORT_DB) FORCE
 	@mkdir -p $(@D)
 	@echo "report_clones.tcl > $(@D)/clones_final.log"
