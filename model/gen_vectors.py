@@ -152,6 +152,59 @@ def lanes(amplitude, spike):
     return from_ycocg(planes)
 
 
+# Blocks are picked one at a time, in coding order, from random candidates
+# that are then nudged a sample at a time, so that the rival mode costs 1 less
+# than the best of the others in even blocks and the same in odd ones, as
+# nearly as the search can make it. A small error in the rival's distortion,
+# either way, or in the cost compare then changes a mode.
+def close_costs(settings, rng, rival, tries=30, steps=200):
+    height, width = settings.height, settings.width
+    bp_positions = rtl_bp_positions()
+    picture = np.zeros((height, width, 3), dtype=np.int64)
+    recon = np.zeros((3, height, width), dtype=np.int64)
+    fullness = settings.init_fullness
+
+    def margin(rgb, ctx, left, target):
+        block = np.stack(model.rgb_to_ycocg(rgb[..., 0], rgb[..., 1], rgb[..., 2]))
+        result = model.encode_block(block, ctx, fullness, settings, left, bp_positions)
+        headroom = model.rate_headroom(fullness, settings, left)
+        costs = [model.trial_cost(trial, result.qp) for trial in result.trials]
+        fits = [trial.valid and (mode == model.MODE_MIDPOINT or trial.rate <= headroom)
+                for mode, trial in enumerate(result.trials)]
+        others = [cost for mode, cost in enumerate(costs) if fits[mode] and mode != rival]
+        if result.guard or not fits[rival] or not others:
+            return 1 << 30, result
+        return abs(costs[rival] - min(others) - target), result
+
+    for n in range(settings.slice_blocks):
+        r, k = divmod(n, settings.row_blocks)
+        ctx = model.context_from_recon(recon, r, k, width)
+        left = settings.slice_blocks - n
+        target = -1 if n % 2 == 0 else 0
+        best = None
+        for _ in range(tries):
+            base = rng.integers(0, 1024, 3)
+            spread = int(rng.choice([4, 16, 64, 128, 256, 512]))
+            rgb = np.clip(base + rng.integers(-spread, spread + 1, (2, 8, 3)), 0, 1023)
+            score, result = margin(rgb, ctx, left, target)
+            if best is None or score < best[0]:
+                best = (score, rgb, result)
+        for _ in range(steps):
+            if best[0] == 0:
+                break
+            rgb = best[1].copy()
+            j, i, c = rng.integers(0, 2), rng.integers(0, 8), rng.integers(0, 3)
+            rgb[j, i, c] = np.clip(rgb[j, i, c] + rng.integers(-8, 9), 0, 1023)
+            score, result = margin(rgb, ctx, left, target)
+            if score <= best[0]:
+                best = (score, rgb, result)
+        _, rgb, result = best
+        picture[2 * r:2 * r + 2, 8 * k:8 * k + 8] = rgb
+        recon[:, 2 * r:2 * r + 2, 8 * k:8 * k + 8] = result.trials[result.mode].recon
+        fullness = result.fullness_after
+    return picture
+
+
 def to_pixels(picture):
     return np.clip(picture, 0, 1023).astype(np.int64).reshape(-1, 3)
 
@@ -258,6 +311,15 @@ def build_cases():
     settings = model.Settings(2048, 4, True, 16384, 4096, 12)
     cases["link_a"] = case(settings, grain(4, 2048, rng), every(2048 * 4))
     cases["link_b"] = case(settings, grain(4, 2048, rng), every(2048 * 4))
+
+    # the midpoint fallback and pattern mode each within a few bits' cost of
+    # the best other mode in most blocks
+    rng = np.random.default_rng(1013)
+    settings = model.Settings(64, 8, True, 8192, 3000, 8)
+    cases["ties_mid"] = case(settings, close_costs(settings, rng, model.MODE_MIDPOINT), every(64 * 8))
+    rng = np.random.default_rng(1014)
+    settings = model.Settings(64, 8, False, 4096, 1500, 7)
+    cases["ties_pat"] = case(settings, close_costs(settings, rng, model.MODE_PATTERN), every(64 * 8))
 
     return cases
 

@@ -15,7 +15,7 @@ CASES_DIR = REPOSITORY / "tests" / "cases"
 CASE_NAMES = [
     "workload", "bpp6", "width2048", "width64", "flat", "noisy",
     "b2b_a", "b2b_b", "small_a", "small_b", "small_c", "link_a", "link_b",
-    "lanes_qp0",
+    "lanes_qp0", "ties_mid", "ties_pat",
 ]
 
 
