@@ -14,6 +14,17 @@ sources.VSS = [["M7", 2.580, 28.5], ["M7", 13.380, 28.5], ["M7", 24.180, 28.5], 
 [[macro]]
 name = "fakeram_256x64"
 
+# a second bench for what the bench of record leaves out: slices cut short
+# before their first block and inside their last one, a slice halted before
+# its first block, two extra lines after a slice, and blocks whose best modes
+# nearly tie on cost, so that a small error in a distortion or in the cost
+# compare changes a word
+[[extra_bench]]
+top = "dsce_extra_tb"
+files = ["tests/dsce_extra_tb.sv"]
+plusargs = ["+test=cuts", "+test=ties"]
+timescale = "1ns/1ps"
+
 # ports that the specification's port limits leave out in functional mode:
 # the core clock, the asynchronous core reset and the scan pins
 [[timing.port]]
