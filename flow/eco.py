@@ -156,7 +156,13 @@ def cell_names(liberty_dir):
 # next faster threshold. An end whose slowest gate has neither is left as it
 # is: a buffer ahead of it only adds its own delay where the end's net has
 # one or two loads, and on the layout with spare cells it took
-# u_trial_bp.bp_dist_s12[15] from +0.28 to -29.0 ps
+# u_trial_bp.bp_dist_s12[15] from +0.28 to -29.0 ps. Only ends under the
+# setup margin are sized, lower than the hold margin, because a larger gate
+# also loads its driver: at 833 ps an AO332 sized on an end that met by
+# 9.9 ps slowed it to 0.8 ps
+SETUP_MARGIN = 3.0
+
+
 def stronger_cell(cell, names, dont_use):
     found = DRIVE.match(cell)
     if not found:
@@ -211,7 +217,8 @@ def plan_setup(rows, names, dont_use):
     changes = []
     skipped = []
     sized = set()
-    for row in sorted((row for row in rows if row["check"] == "setup"), key=lambda row: row["slack"]):
+    for row in sorted((row for row in rows if row["check"] == "setup" and row["slack"] < SETUP_MARGIN),
+                      key=lambda row: row["slack"]):
         instance = row["stage_pin"].rpartition("/")[0]
         if instance in sized:
             continue
