@@ -39,6 +39,13 @@ early clocks, 12 steps     route       12.6       0         6.3        n/a      
 58 groups, climb to 40 ps  route       8.5        0         5.4        1         0      n/a
 port registers' leaves     clock tree  25.6       0         10.1       n/a       n/a    n/a
 port registers' leaves     route       12.3       0         3.4        0         0      9,899.0
+833 ps trial               placement   -35.6      -2,909.3  27.5       n/a       n/a    9,879.3
+833 ps trial               clock tree  -76.4      -27,347   10.0       n/a       n/a    n/a
+833 ps trial               route       -76.9      -35,405   -25.4      1         0      10,156.6
+833 ps, restructured       placement   13.4       0         25.6       n/a       n/a    10,372.7
+833 ps, restructured       clock tree  6.5        0         10.1       n/a       n/a    n/a
+833 ps, restructured       route       8.3        0         -1.9       10        0      10,840.2
+833 ps, restructured       finish      8.3        0         10.0       n/a       0      10,843.8
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
@@ -50,4 +57,6 @@ is the layout of release 1.0. The rows with spare cells are those of
 is that after the ECO stage (-1.2 ps before it). A "global" row gives the
 slacks of the first global route. The records are in the floorplan,
 placement, register copies, back-end, sign-off, closure and review-fix files
-of this folder.
+of this folder. The rows at 833 ps are those of the trial and the closure
+records of the 1.2 GHz grade; the hold of their route rows is that before
+the ECO stage, and the finish row gives the layout after it.
