@@ -41,11 +41,17 @@ OFFSET_STEP = 2.0
 # keeps this far from a row end and from a macro
 END_MARGIN = 3.0
 
+# an extra group's centroid may land this far from its planned point once
+# its cells are set out and legalized
+LEGAL_MARGIN = 2.0
+
 # extra groups: unit, register name prefixes, group count, reach from the
-# unit's median register
+# unit's median register of the registers clustered, and the farthest that
+# a group may stand from that median. The register block spread wider at
+# 833 ps, and a cluster centre fell 19 um from its median
 UNITS = [
-    ("regs", "register block", ["u_regs.", "u_reg_bridge."], 2, 30.0),
-    ("rc", "rate control", ["u_rate_control."], 2, 30.0),
+    ("regs", "register block", ["u_regs.", "u_reg_bridge."], 2, 30.0, 15.0),
+    ("rc", "rate control", ["u_rate_control."], 2, 30.0, 30.0),
 ]
 
 
@@ -173,7 +179,7 @@ def kmeans(points, count):
 
 def extra_groups(layout, sites):
     groups = []
-    for tag, label, prefixes, count, reach in UNITS:
+    for tag, label, prefixes, count, reach, limit in UNITS:
         points = numpy.array([position for name, position in layout["registers"]
                               if any(name.startswith(prefix) for prefix in prefixes)])
         if len(points) < count:
@@ -181,7 +187,15 @@ def extra_groups(layout, sites):
         median = numpy.median(points, axis=0)
         near = points[numpy.abs(points - median).sum(axis=1) <= reach]
         for index, centre in enumerate(kmeans(near, count)):
-            groups.append((f"spare_{tag}{index}", label, nearest_site(centre, sites)))
+            # a centre beyond the limit is drawn towards the median, keeping
+            # back the margin that the grid keeps for legalization
+            distance = numpy.abs(centre - median).sum()
+            if distance > limit - LEGAL_MARGIN:
+                centre = median + (centre - median) * (limit - LEGAL_MARGIN) / distance
+            site = nearest_site(centre, sites)
+            if numpy.abs(site - median).sum() > limit - LEGAL_MARGIN / 2:
+                raise PlanError(f"spare_{tag}{index}: no legal site within {limit:g} um of the {label}'s median")
+            groups.append((f"spare_{tag}{index}", label, site))
     return groups
 
 
