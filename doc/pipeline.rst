@@ -172,45 +172,69 @@ stage              units           change
 s01                color           the four lifting steps of YCoCg-R as three
                                    independent sums (``Co = R - B``,
                                    ``Cg = (2G - R - B + 1) >>> 1``,
-                                   ``Y = (2G + R + B) >> 2``), equal to the
-                                   lifting form for every input
-s03, s04           rate control    the headroom ``U - F + T`` summed in two
-                                   12-bit halves in s03 and joined in s04; the
-                                   stuffing deficit as a carry-select pair
-s03 to s08         block           SAD kept as two seven-bit halves with the
-                   prediction      carry out of the low half added a cycle
-                                   later, before the search in s06; each search
-                                   level compares every pair of its four
-                                   entries at once
-s09 to s12         block           the error against the source formed beside
-                   prediction      the reconstruction and registered, so the
-                                   distortion sum starts from registers; the
-                                   rate of line 0 registered in s11
+                                   ``Y = (2G + R + B) >> 2``), each through a
+                                   prefix carry network
+s03, s04, s15      rate control    the end limits taken from ``n`` rather than
+                                   ``n - 1``, whose one wrap flips their top
+                                   bit; the headroom ``U - F + T`` summed in
+                                   three 8-bit parts in s03, their carries
+                                   added in s04 ahead of the clamp; the
+                                   stuffing deficit's low part and both forms
+                                   of its high part registered in s04 and the
+                                   high part picked in s15
+s03 to s08         block           the SAD kept as two seven-bit halves through
+                   prediction      3:2 compressors, the carry out of the low
+                                   half added a cycle later, before the search;
+                                   the half-line selects registered one-hot and
+                                   copied; each search level compares every
+                                   pair of its four entries at once, and s08
+                                   registers only the winning node
+s09 to s12         block           the source line registered beside the
+                   prediction      prediction; the error against the source
+                                   formed in s10 beside the reconstruction from
+                                   masks registered in s08; the group size read
+                                   from a table of QP; the distortion summed
+                                   from the registered errors through a
+                                   balanced 3:2 tree, line 0 held as two
+                                   partial-sum rows, with a parallel-prefix
+                                   final adder
 s03 to s05         pattern         the luma extremes of each quarter (s03) and
                                    of the block (s04) with every pair compared
                                    at once; map and colors registered in s05
 s06 to s09         pattern         each error folded with its sign and summed
-                                   in separate low and high fields over s06 to
-                                   s08, joined in the distortion in s09 and
-                                   held to s12
+                                   in separate five-bit and six-bit fields over
+                                   s06 to s08, joined in the distortion in s09
+                                   and held to s12
 s09 to s12         midpoint        the error sums spread over s09 to s11 in the
                                    same way, distortion in s12
-s03 to s12         transform       column steps after the first level of each
-                                   line, with the line flag copied per
-                                   component; the DC offset as a register; the
-                                   last forward level split at the byte; the
-                                   dequantizer's clip bounds less the
-                                   prediction registered in s04
-s13, s14           mode select     the cost as a carry-select pair split at bit
-                                   9: s13 registers the high halves and the
-                                   order of the low halves, s14 compares the
-                                   high halves
+s03, s04           transform       the first level of each line and its column
+                                   step added at the byte: the low eight bits
+                                   in s03 with their carries registered, the
+                                   high bits in s04 from the block; the line
+                                   flag copied per component; the DC offset a
+                                   register of its own
+s04 to s10         transform       the low byte of the last forward level
+                                   added in s04; the QP rounding added into a
+                                   register of lane 0 in s06; the inverse
+                                   second level split at four bits across s07
+                                   and s08; the dequantizer compares against
+                                   clip bounds less the prediction, registered
+                                   in s04; the rate taken in s08 from the held
+                                   sizes; the source line of the error sums
+                                   selected by a flag copy per pixel
+s13, s14           mode select     the cost summed in three 6-bit blocks: s13
+                                   registers the low block's carry, the two
+                                   upper blocks with and without a carry in,
+                                   and the order of the low blocks; s14 picks
+                                   the blocks, compares bits 6 to 17 in two
+                                   halves and selects the rate one-hot
 =================  ==============  =============================================
 
 Each moved register is loaded by the clock gate of its own stage, whose
 enable is the previous stage's valid flag, and every value that a new stage
-reads from an earlier unit is read inside its hold window (``blk_data_s02``
-no later than cycle 8, the context no later than cycle 12). The trials'
+reads from an earlier unit is read inside its hold window. ``blk_data_s02``
+is stable in cycles 2 to 17 and is read as late as cycle 11 (the midpoint
+codes), and the transform reads it in cycles 3, 4, 9 and 10. The trials'
 outputs keep their cycle 12 and their hold to cycle 27.
 
 SRAM and port paths
@@ -223,12 +247,13 @@ raw line SRAMs need their clock ahead of their writers for hold (50 ps at
 their inputs), and the clock stage climbs their buffers only while setup
 into them keeps 60 ps.
 
-The ``bs_`` outputs leave 363 ps inside the block for the output register's
-offset from the mean clock arrival, its clock to output and the port buffer.
-The packer's output registers stand at the east edge, clocked within 30 ps
-of the mean by the clock stage, so the path is about 92 ps of clock to
-output, an inverter and the port buffer, 118 ps of slack in the trial. The
-``pix_`` inputs leave 458 ps and had 212 ps of slack.
+The ``bs_`` outputs leave 363 ps inside the block, less the 28 ps of
+uncertainty, for the output register's offset from the mean clock arrival,
+its clock to output, an inverter and the port buffer. The packer's output
+registers stand at the east edge, clocked within 30 ps of the mean by the
+clock stage, and the path measures about 215 ps from the register's clock,
+with 118 ps of slack in the trial and 120 ps on the final layout. The
+``pix_`` inputs leave 458 ps and had 212 ps of slack in the trial.
 
 Clock plan
 ~~~~~~~~~~
@@ -255,8 +280,13 @@ Cell growth
 ~~~~~~~~~~~
 
 The outline and the SRAM row are those of release 1.2, sized for 53%
-starting utilization. The new stage registers (about 900 flops) and the
-faster gates take the standard-cell area after routing from 9,899 um2 in
-release 1.2 to about 10,950 um2, and the utilization with the SRAMs from
-56.7% to about 60.6%. The closure record gives the figures of the final
-layout and its congestion.
+starting utilization. The new stage registers (12,206 registers after
+synthesis against 10,865, 1,341 more) and the faster gates take the
+standard-cell area after routing from 9,899 um2 in release 1.2 to
+10,844 um2, and the utilization with the SRAMs from 56.7% to 60.2%. The
+closure record gives the figures of the final layout and its congestion.
+
+The loop rule of 65% is judged at 833 ps, the period the layout is built
+and timed for. The 1.0625 GHz grade is the same layout clocked slower, so
+its stages keep the balance of the faster grade: s16 of reconstruction, at
+577.8 ps, is 69% of 833 ps and 61% of 941 ps.
