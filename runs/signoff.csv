@@ -1,19 +1,19 @@
 name,figure,value
 dsce,bench_cycles_per_block,32
 dsce,bench_latency_cycles,24
-dsce,cell_area_um2,9899
+dsce,cell_area_um2,10843.8
 dsce,core_area_um2,27353.5
 dsce,die_area_um2,28186.3
-dsce,excepted_endpoints,289
+dsce,excepted_endpoints,291
 dsce,exceptions,10
-dsce,hold_slack_ns,0.002732
+dsce,hold_slack_ns,0.007064
 dsce,max_delays_ns,4.082
 dsce,period_ns,0.941
-dsce,power_mw,60.3959
-dsce,setup_slack_ns,0.01969
-dsce,synth_cells,55384
-dsce,timed_endpoints,55662
-dsce,wire_length_um,604629
+dsce,power_mw,60.941
+dsce,setup_slack_ns,0.120665
+dsce,synth_cells,59966
+dsce,timed_endpoints,62304
+dsce,wire_length_um,648800
 dsce_1200,bench_cycles_per_block,32
 dsce_1200,bench_latency_cycles,24
 dsce_1200,cell_area_um2,10843.8
