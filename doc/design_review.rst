@@ -27,13 +27,13 @@ The RTL was read at the heads of its four branches (block prediction at
 mode select, rate control and color conversion at ``40bac17``), which are
 merged at ``348b558``. Each changed unit was simulated beside its release 1.2
 version on 16,000 random blocks of legal content, 16 cycles apart and
-further, with every input of the unit random outside its hold window and with
-core resets between blocks, and no output of stage 3, 4, 12, 14 or 15
-differed. The merged RTL passed the bench and the coverage bar at 833 ps, and
-a layout built from it with the project's flow passed the sign-off's slack and
-IR checks. The findings below are what remained, each with the test or run
-that would fail if the fault came back.
-
+further, with every input random outside its hold window and with core resets
+at random cycles, and no output of the unit differed in its valid cycles. The
+merged RTL passed the bench and the coverage bar at 833 ps. A layout built
+from it with the project's flow passed the sign-off's slack, clock and IR
+checks (setup 6.8 ps at SS, hold 7.1 ps at FF, IR drop 2.13% on the worst
+rail, SLVT 22.2%). The findings below are what remained, each with the test
+or run that would fail if the fault came back.
 
 .. list-table::
    :header-rows: 1
@@ -385,28 +385,27 @@ that would fail if the fault came back.
        ``RATE_ERROR`` as 0.
    * - R29
      - One layout serves both grades, and the specification holds every
-       loop stage's worst path to 65% of the period. The layout built from
-       ``348b558``, timed at 941 ps on the same database
+       loop stage's worst path to 65% of the period. The final layout built
+       from ``348b558``, timed at 941 ps on the same database
        (``CORE_PERIOD=941``), gives s16 of ``u_recon``
-       (``sel_mode_s14`` to ``left_s16_q``) at 577.8 ps, which is 61% of
-       941 ps and 33.8 ps under its floor of 611.6 ps. The target check fails
-       on that table. Release 1.2 had the same stage at 638.5 ps (68%), and
-       a second build from the earlier branch heads gave 584.6 ps. The
+       (``sel_mode_s14`` to ``left_s16_q``) at 577.8 ps, 61% of 941 ps and
+       33.8 ps under its floor of 611.6 ps, and the target check fails on
+       that table. Release 1.2 had the same stage at 638.5 ps (68%), and a
+       routed build from the earlier branch heads gave 584.6 ps. The
        restructured stages are cut for 833 ps, so the slower grade can only
-       lose share, and ``make signoff`` runs the target check on the 833 ps
+       lose share. ``make signoff`` runs the target check on the 833 ps
        table alone, so no run reports it.
      - serious
      - The specification must say at which period the loop rule is judged.
        Judging it at 833 ps, the period that the layout is built and timed
        for, is proposed, with the reason in the Targets table: the
        1.0625 GHz grade is the same layout clocked slower, and its loop
-       balance is that of the faster grade. If the slower grade is to meet
-       the rule on its own instead, s16 must gain at least 34 ps and the
-       target check must also run on a 941 ps table.
-     - Target check on the 833 ps stage table of the final layout, as now.
-       The 941 ps table above fails and is the record of the decision. A
-       test of ``scripts/check_targets.py`` that a 941 ps table is judged
-       against 611.6 ps already exists in the period rule.
+       balance is that of the faster grade. If the slower grade is instead
+       held to the rule on its own, s16 must grow by at least 34 ps and
+       ``make signoff`` must run the target check on a 941 ps table as well.
+     - Target check on the stage table of the final layout, at 833 ps as
+       now, and at 941 ps if the rule is kept for both grades. The 941 ps
+       table above fails on s16 today.
    * - R30
      - The sign-off's planted fault ``no_end_limits``, which stands for
        review finding R11, edits ``headroom_s03_q`` in rate control. Since
@@ -417,52 +416,55 @@ that would fail if the fault came back.
        fault, so it fails in the sign-off of both grades, and the end limits
        have no planted fault behind them.
      - minor
-     - The patch is rewritten against the new registers: ``lower_s03_q``
-       is cleared as before and the rate headroom is held at its top unless
-       it is negative, which is what the old fault did. It applies to the
-       restructured RTL, and the sign-off's faults check sees the bench fail
-       on it.
+     - The patch is written again against the new registers:
+       ``lower_s03_q`` is cleared as before, and the rate headroom is held
+       at its top unless it is negative, as the 1.1 fault did. It applies to
+       the restructured RTL, and the sign-off's faults check sees the bench
+       fail on it. A second form, with ``headroom_high_s03_q`` set to
+       ``8'h01``, fails the bench run ``workload`` with ``word 6 (offset
+       656) missing``.
      - Faults check of both sign-off configurations, with ``no_end_limits``
        caught by the bench run ``workload``.
    * - R31
      - The chapter Integration, section Test, gives 1,363 flops in chain 0
-       and 1,362 in chains 1 to 7, the 65 ``cfg_clk`` flops at the end of
-       chain 0, and chain 0 alone inverted. The layout built from
-       ``348b558`` stitches 12,230 flops (copies included) in chains of
-       1,529 (chains 0 to 5) and 1,528 (chains 6 and 7), with the
-       ``cfg_clk`` flops on chain 1. Scan patterns written from the 1.2 text
-       shift the wrong length on every chain, and the output polarity of
-       chains 1 to 5 changes with the odd length. The plan does not mention
-       the chains, although the release is to be a drop-in for 1.2.
+       and 1,362 in chains 1 to 7, with the 65 ``cfg_clk`` flops at the end
+       of chain 0 and the output polarity of each chain derived from those
+       lengths. The final layout built from ``348b558`` stitches 12,230
+       flops (register copies included) in chains of 1,529 (chains 0 to 5)
+       and 1,528 (chains 6 and 7), with the ``cfg_clk`` flops on chain 1.
+       Scan patterns written from the 1.2 text shift the wrong length on
+       every chain. The plan does not mention the chains, although the
+       release is to be a drop-in for 1.2.
      - minor
-     - The hand-off text for release 2.0 takes the chain lengths, the chain
+     - The hand-off text of release 2.0 takes the chain lengths, the chain
        that ends on the ``cfg_clk`` flops and the polarity of each output
        from the chain table of the final netlist, as R23 did for 1.2.
      - Chain table of the scan shift simulation on the final netlist,
        compared with the chapter Integration.
    * - R32
      - The section Cell growth counts about 900 new flops. Synthesis of
-       ``348b558`` holds 12,206 registers against 10,865 at ``76d9d7d``,
-       1,341 more, which is half as many again as planned. The area
-       conclusion still holds: the layout ends at 10,843.8 um2 of standard
-       cells, 60.2% of the core with the SRAMs, under the planned
-       10,950 um2 and 60.6%.
+       ``348b558`` holds 12,206 registers against 10,865 in the trial's
+       synthesis of ``76d9d7d``, 1,341 more, half as many again as planned.
+       The area conclusion still holds. The final layout has 10,843.8 um2
+       of standard cells, 60.2% of the core with the SRAMs, under the
+       planned 10,950 um2 and 60.6%.
      - minor
-     - The section gives the measured count. No change to the outline is
-       needed.
+     - The section gives the measured count. The outline needs no change.
      - Register count in the synthesis results, and the cell area of the
        final layout in the closure record.
    * - R33
      - The section's table no longer describes the RTL at the heads. Mode
-       select is said to split the cost at bit 9 with the high halves
-       compared in s14, and the RTL at ``40bac17`` sums it in three 6-bit
-       blocks with both carries of the upper two registered in s13. Rate
-       control is said to sum the headroom in two 12-bit halves, and the RTL
-       uses three 8-bit parts, with the deficit's high part picked in s15.
-       The transform is said to split the last forward level at the byte,
-       and the RTL at ``768b6bc`` splits the first level and the column step
-       at the byte across s03 and s04, splits the inverse second level at
-       four bits, and takes the rate in s08.
+       select is said to split the cost at bit 9 and compare the high
+       halves in s14, while ``40bac17`` sums it in three 6-bit blocks and
+       registers both sums of the upper two in s13. Rate control is said to
+       sum the headroom in two 12-bit halves, while the RTL uses three 8-bit
+       parts and picks the deficit's high part in s15. The transform is said
+       to keep the DC offset as a register, while ``768b6bc`` selects it in
+       s04 again, also splits the first level and the column step at the
+       byte across s03 and s04, splits the inverse second level at four
+       bits and takes the rate in s08. Block prediction at ``72f8c39`` also
+       holds line 0's distortion in carry-save form and sizes the groups
+       from a table of the leading bit.
      - minor
      - The table is written again from the merged RTL, one row for each
        change that a stage's timing rests on.
@@ -476,24 +478,24 @@ that would fail if the fault came back.
        at the end of cycle 9, and the midpoint codes load from it at the end
        of cycle 11. Every read lies inside the stable window of cycles 2 to
        17, so no output is wrong, but a later change that trusted cycle 8
-       would break the transform and both other trials.
+       would break the transform, block prediction and the midpoint trial.
      - minor
      - The section states the real bound, cycle 17, and names the latest
-       reader (the midpoint codes, cycle 11).
-     - Unit simulation beside the 1.2 RTL with ``blk_data_s02`` random from
-       cycle 18 on, which passes, and again from cycle 12 on, which must
-       fail.
+       reader, the midpoint codes in cycle 11.
+     - None by test, since the block former holds the block to cycle 17.
+       The unit simulation beside the 1.2 RTL, with ``blk_data_s02`` random
+       from cycle 18 on, passes.
    * - R35
      - The section says that the ``bs_`` path is about 92 ps of clock to
        output, an inverter and the port buffer, with 118 ps of slack in the
-       trial. The budget inside the block is 363 ps, less 28 ps of
-       uncertainty and up to 30 ps of offset from the mean, so a 92 ps path
-       would leave about 213 ps. The trial's own placed figure (86.6 ps with
-       ideal clocks) puts the path at 248 ps, the chapter Integration gives
-       508.1 ps from the pin with about 280 ps of clock latency, and the
-       final layout of ``348b558`` has 120.0 ps. The margin is about half of
-       what the figures in the text imply.
+       trial. The block keeps 363 ps, less 28 ps of uncertainty and up to
+       30 ps of offset from the mean arrival, so a 92 ps path would leave
+       about 213 ps. The trial's placed slack of 86.6 ps with ideal clocks
+       puts the path at 248 ps, the chapter Integration gives 508.1 ps from
+       the pin with about 280 ps of clock latency, and the final layout of
+       ``348b558`` has 120.0 ps of slack. The real margin is about half of
+       what the text implies.
      - minor
      - The section gives the measured path, about 215 ps from the register's
        clock, and the slack of the final layout.
-     - Class report of the final layout (``bs_`` outputs).
+     - Class report of the final layout, row ``bs_`` outputs.

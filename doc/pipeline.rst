@@ -212,7 +212,8 @@ s03, s04           transform       the first level of each line and its column
                                    in s03 with their carries registered, the
                                    high bits in s04 from the block; the line
                                    flag copied per component; the DC offset a
-                                   register of its own
+                                   register of its own, cleared in s04 for
+                                   line 1
 s04 to s10         transform       the low byte of the last forward level
                                    added in s04; the QP rounding added into a
                                    register of lane 0 in s06; the inverse
