@@ -284,10 +284,10 @@ The outline and the SRAM row are those of release 1.2, sized for 53%
 starting utilization. The new stage registers (12,206 registers after
 synthesis against 10,865, 1,341 more) and the faster gates take the
 standard-cell area after routing from 9,899 um2 in release 1.2 to
-10,844 um2, and the utilization with the SRAMs from 56.7% to 60.2%. The
+10,940 um2, and the utilization with the SRAMs from 56.7% to 60.5%. The
 closure record gives the figures of the final layout and its congestion.
 
 The loop rule of 65% is judged at 833 ps, the period the layout is built
 and timed for. The 1.0625 GHz grade is the same layout clocked slower, so
 its stages keep the balance of the faster grade: s16 of reconstruction, at
-577.8 ps, is 69% of 833 ps and 61% of 941 ps.
+599.1 ps on the final layout, is 72% of 833 ps and 64% of 941 ps.

@@ -32,55 +32,58 @@ the figures settled.
 =====================  =====================  ============  ============  ======  =====
 stage  unit                   trial placed  trial routed  placed  final
 =====  =====================  ============  ============  ======  =====
-s00    ``u_input``            285.7         287.3         302.3   210.3
-s01    ``u_color``            4.9           -7.2          103.9   105.7
-s01    ``u_input``            270.9         258.9         238.1   239.5
-s02    ``u_block_former``     155.4         218.3         171.8   182.1
-s03    ``u_rate_control``     14.8          -19.6         106.6   95.5
-s03    ``u_recon``            119.0         18.0          108.9   120.4
-s03    ``u_trial_bp``         -33.2         -76.9         15.0    11.4
-s03    ``u_trial_pattern``    -9.4          -61.1         120.9   65.8
-s03    ``u_trial_transform``  -3.0          -66.1         26.9    16.4
-s04    ``u_mode_select``      168.5         194.4         217.0   232.3
-s04    ``u_rate_control``     23.0          24.0          113.8   80.2
-s04    ``u_trial_pattern``    6.1           -46.4         111.6   120.8
-s04    ``u_trial_transform``  12.9          -31.7         32.9    22.9
-s05    ``u_trial_pattern``    -18.4         -68.5         48.9    43.6
-s05    ``u_trial_transform``  -11.4         -31.5         57.0    35.4
-s06    ``u_trial_pattern``    -13.8         -36.9         13.4    14.0
-s06    ``u_trial_transform``  66.4          84.7          109.8   83.0
-s07    ``u_trial_bp``         7.1           -48.0         39.4    39.0
-s07    ``u_trial_pattern``    -             -             21.1    13.1
-s07    ``u_trial_transform``  5.1           -42.3         16.9    14.8
-s08    ``u_trial_bp``         -7.5          -4.3          96.0    107.5
-s08    ``u_trial_pattern``    -             -             40.0    44.9
-s08    ``u_trial_transform``  -25.2         -63.6         25.6    23.6
-s09    ``u_trial_bp``         106.6         52.5          102.4   58.5
-s09    ``u_trial_midpoint``   -             -             32.7    38.4
-s09    ``u_trial_pattern``    -             -             124.8   123.3
-s09    ``u_trial_transform``  -17.1         -18.6         37.1    24.3
-s10    ``u_trial_bp``         -13.3         -69.2         20.0    9.1
-s10    ``u_trial_midpoint``   -             -             33.0    33.7
-s10    ``u_trial_transform``  -13.9         -63.2         20.2    8.3
-s11    ``u_trial_bp``         -35.6         -67.7         93.7    83.7
-s11    ``u_trial_midpoint``   -9.0          -64.7         108.7   60.4
-s11    ``u_trial_transform``  -5.3          5.0           150.8   114.1
-s12    ``u_trial_bp``         -35.6         -38.6         18.4    8.5
-s12    ``u_trial_midpoint``   20.3          -59.7         146.8   107.5
-s12    ``u_trial_pattern``    315.4         307.1         417.9   334.3
-s12    ``u_trial_transform``  -5.3          -48.4         28.1    31.0
-s13    ``u_mode_select``      2.3           -59.6         79.0    70.9
-s14    ``u_mode_select``      39.0          46.2          103.1   76.3
-s15    ``u_entropy``          81.3          22.4          123.8   76.4
-s15    ``u_rate_control``     84.5          83.3          94.7    97.0
-s16    ``u_entropy``          198.7         90.8          200.0   190.7
-s16    ``u_recon``            119.4         93.3          130.2   149.3
-s17    ``u_entropy``          103.6         51.1          114.9   107.0
-s18    ``u_packer``           90.8          31.1          89.2    86.0
+s00    ``u_input``            285.7         287.3         302.3   222.4
+s01    ``u_color``            4.9           -7.2          103.9   93.5
+s01    ``u_input``            270.9         258.9         238.1   231.4
+s02    ``u_block_former``     155.4         218.3         171.8   210.0
+s03    ``u_rate_control``     14.8          -19.6         106.6   88.2
+s03    ``u_recon``            119.0         18.0          108.9   105.7
+s03    ``u_trial_bp``         -33.2         -76.9         15.0    20.9
+s03    ``u_trial_pattern``    -9.4          -61.1         120.9   94.7
+s03    ``u_trial_transform``  -3.0          -66.1         26.9    33.0
+s04    ``u_mode_select``      168.5         194.4         217.0   171.9
+s04    ``u_rate_control``     23.0          24.0          113.8   190.3
+s04    ``u_trial_pattern``    6.1           -46.4         111.6   104.8
+s04    ``u_trial_transform``  12.9          -31.7         32.9    26.4
+s05    ``u_trial_pattern``    -18.4         -68.5         48.9    60.0
+s05    ``u_trial_transform``  -11.4         -31.5         57.0    68.0
+s06    ``u_trial_pattern``    -13.8         -36.9         13.4    21.2
+s06    ``u_trial_transform``  66.4          84.7          109.8   99.6
+s07    ``u_trial_bp``         7.1           -48.0         39.4    62.6
+s07    ``u_trial_pattern``    -             -             21.1    46.0
+s07    ``u_trial_transform``  5.1           -42.3         16.9    18.1
+s08    ``u_trial_bp``         -7.5          -4.3          96.0    89.1
+s08    ``u_trial_pattern``    -             -             40.0    79.8
+s08    ``u_trial_transform``  -25.2         -63.6         25.6    40.2
+s09    ``u_trial_bp``         106.6         52.5          102.4   95.5
+s09    ``u_trial_midpoint``   -             -             32.7    47.4
+s09    ``u_trial_pattern``    -             -             124.8   122.5
+s09    ``u_trial_transform``  -17.1         -18.6         37.1    35.6
+s10    ``u_trial_bp``         -13.3         -69.2         20.0    13.1
+s10    ``u_trial_midpoint``   -             -             33.0    43.6
+s10    ``u_trial_transform``  -13.9         -63.2         20.2    18.8
+s11    ``u_trial_bp``         -35.6         -67.7         93.7    84.3
+s11    ``u_trial_midpoint``   -9.0          -64.7         108.7   76.1
+s11    ``u_trial_transform``  -5.3          5.0           150.8   161.4
+s12    ``u_trial_bp``         -35.6         -38.6         18.4    18.8
+s12    ``u_trial_midpoint``   20.3          -59.7         146.8   116.0
+s12    ``u_trial_pattern``    315.4         307.1         417.9   337.9
+s12    ``u_trial_transform``  -5.3          -48.4         28.1    37.9
+s13    ``u_mode_select``      2.3           -59.6         79.0    72.7
+s14    ``u_mode_select``      39.0          46.2          103.1   74.1
+s15    ``u_entropy``          81.3          22.4          123.8   82.0
+s15    ``u_rate_control``     84.5          83.3          94.7    79.6
+s16    ``u_entropy``          198.7         90.8          200.0   189.8
+s16    ``u_recon``            119.4         93.3          130.2   112.6
+s17    ``u_entropy``          103.6         51.1          114.9   111.3
+s18    ``u_packer``           90.8          31.1          89.2    88.3
 =====  =====================  ============  ============  ======  =====
 
 Every loop stage keeps a worst path above the floor of 65% of 833 ps
-(541.5 ps): the shortest is s16 of reconstruction, 577.8 ps.
+(541.5 ps): the shortest is s16 of reconstruction, 599.1 ps on the final
+layout. The placed column is that of the layout of ``027dbbf``; the final
+layout of ``366a01b`` shares its placement, since only the spare stage and
+the stages after it changed.
 
 Flow
 ----
@@ -102,13 +105,21 @@ Two changes of the flow serve the grade.
   that met by 9.9 ps (``prediction_s09_q`` to ``error_s10_q``), and the
   larger gate's load on its driver took the end to 0.8 ps.
 
+- Spare groups beside the register block within 15 um. The plan clusters
+  the block's registers and puts the two groups at the cluster centres. At
+  833 ps the block spread wider, a centre fell 19 um from the block's median
+  register, and the spare check failed on the layout of ``027dbbf``; centres
+  beyond the limit are now drawn towards the median.
+
 The clock tree, its 58 ps bound, the SRAM clock steps, the port-register
-leaves and the launch-register steps are as in the 1.0625 GHz layout. The
-launch-register step still clocked its 24 registers ahead: 18 of
-block prediction's SAD part registers (``sad_part_q``), three of its
-``sad_above_q`` and three of the transform's ``scaled_s05_q``. The raw line
-SRAMs were not clocked ahead, because one level up would have cost setup
-into them its 60 ps floor, so their inputs took hold buffers.
+leaves and the launch-register steps are as in the 1.0625 GHz layout. On
+the final layout the launch-register step clocked 18 registers ahead in 26
+steps: 12 of block prediction's SAD part registers (``sad_part_q``), one of
+its ``source_s09_q`` and five of the transform's ``source_select_s10_q``.
+The raw line SRAMs were not clocked ahead, because one level up would have
+cost setup into them its 60 ps floor (62 to 100 ps at their leaf), so their
+inputs took hold buffers: 283 buffers sit at SRAM inputs against 84 in the
+1.0625 GHz layout, and 1,495 in all against 877 (``runs/hold_buffers.rst``).
 
 Figures by stage
 ----------------
@@ -117,18 +128,18 @@ Figures by stage
 stage              WNS (ps)   TNS (ps)   hold (ps)  cells   SLVT   area (um2)
 =================  =========  =========  =========  ======  =====  ==========
 placement          13.4       0          25.6       67,343  19.4%  10,372.7
-clock tree         6.5        0          10.1       72,089  22.2%  10,828.2
-global route       -23.2      -212.7     0.9        72,089  22.2%  10,828.2
-route repair       3.7        0          5.3        72,230  22.2%  10,840.2
-extracted          8.3        0          -1.9       72,230  22.2%  10,840.2
-ECO and finish     8.3        0          10.0       72,279  22.2%  10,843.8
+clock tree         0.1        0          10.1       71,799  21.9%  10,838.1
+global route       -9.6       -184.0     -3.9       71,799  21.9%  10,838.1
+route repair       9.3        0          5.4        72,801  24.4%  10,937.4
+extracted          13.2       0          3.1        72,801  24.4%  10,937.4
+ECO and finish     13.1       0          10.1       72,838  24.3%  10,940.1
 =================  =========  =========  =========  ======  =====  ==========
 
 Hold is read at the slow corner at placement and at the fast one after the
 clock tree, the worse of modes ``func`` and ``shift``. The first global route
-ended with 10 tracks of overflow (1 in the trial), the incremental route
-after repair with 12, and detailed routing ended with no violation. The ECO stage added 49
-hold buffers on 49 ends and left setup at 8.3 ps.
+ended with 19 tracks of overflow (1 in the trial), the incremental route
+after repair with 125, and detailed routing ended with no violation. The
+ECO stage added 37 hold buffers and sized no gate.
 
 Worst setup of each class of path on the final layout
 (``make path-classes``):
@@ -136,15 +147,16 @@ Worst setup of each class of path on the final layout
 ================================  ============  =============================================
 class                             slack (ps)    worst path
 ================================  ============  =============================================
-loop register to register         8.3           ``u_trial_transform.source_select_s10_q``
-                                                to ``error_sum_s10_q``
-SRAM reads                        355.7         raw line SRAM to ``upper_line_q``
-SRAM writes                       161.8         ``u_recon.left_s16_q`` to the recon line SRAM
-``pix_`` inputs                   156.9         ``pix_valid`` to the port clock gate
-``bs_`` outputs                   120.0         ``u_packer.bs_data_q`` to ``bs_data``
-clock-gate enables                325.0         register port address to a setting gate
-QP, mode and fullness broadcast   89.3          a copy of ``rc_qp_s03`` to ``u_trial_bp``
-packer                            86.0          ``u_entropy.slot_q`` to ``u_packer``
+loop register to register         13.1          ``u_trial_bp.prediction_s09_q`` to
+                                                ``error_s10_q``
+SRAM reads                        367.0         raw line SRAM to ``upper_line_q``
+SRAM writes                       151.8         ``u_recon.left_s16_q`` to the recon line SRAM
+``pix_`` inputs                   162.3         ``pix_valid`` to the port clock gate
+``bs_`` outputs                   116.5         ``u_packer.bs_valid_q`` to ``bs_valid``
+clock-gate enables                333.0         register port address to a setting gate
+QP, mode and fullness broadcast   97.8          ``u_mode_select.sel_mode_s14`` to
+                                                ``u_entropy.code_s15_q``
+packer                            85.5          ``u_entropy.slot_q`` to ``u_packer``
 ================================  ============  =============================================
 
 The SRAM figures rest on the typical-only view and are estimates.
@@ -167,3 +179,24 @@ What failed on the way
   one, otherwise passed the whole sign-off of the grade: setup +10.3 ps at SS
   and hold +4.6 ps at FF, 28 of 31 checks, the others being the views, the
   fault above and the missing record.
+- The layout of ``027dbbf``, with the final RTL, passed the whole sign-off of
+  both grades (``SIGNOFF PASS dsce_1200: 30 passed``, setup +12.7 ps and hold
+  +7.1 ps; ``SIGNOFF PASS dsce: 30 passed``, setup +120.7 ps), but the spare
+  check failed on ``spare_regs1``, 19.0 um from the register block's median
+  register against 15 um. The spare plan was mended and the layout built
+  again from ``366a01b``; the record of the 1.0625 GHz grade in
+  ``runs/signoff.csv`` is that of the run on ``027dbbf``.
+
+Sign-off
+--------
+
+The whole sign-off run of the 1.2 GHz grade on the final layout (final DEF
+SHA-256 ``9ba0d09591e4``) ended in ``SIGNOFF PASS dsce_1200: 30 passed``
+(``runs/signoff_pass_1200.txt``): setup +21.0 ps at SS, hold +8.4 ps at FF in
+both modes, clock slew 25.5 ps against 60, port skew 18.7 ps at SS against
+41.7, IR drop 2.13% with 4.52 mW per SRAM, 68.7 mW on the workload, coverage
+99.8% of lines and 99.6% of branches, mutants 97% and 95%. The project's own
+checks passed on the same layout (``make own-checks``): eight chains shifted
+through, no X after reset, SLVT 24.3%, 14 loop stages each over 541.5 ps,
+the final netlist proved equal to the RTL, the spare plan held (worst point
+19.2 um from a group) and the pins equal to those of release 1.2.

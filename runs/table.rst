@@ -43,9 +43,9 @@ port registers' leaves     route       12.3       0         3.4        0        
 833 ps trial               clock tree  -76.4      -27,347   10.0       n/a       n/a    n/a
 833 ps trial               route       -76.9      -35,405   -25.4      1         0      10,156.6
 833 ps, restructured       placement   13.4       0         25.6       n/a       n/a    10,372.7
-833 ps, restructured       clock tree  6.5        0         10.1       n/a       n/a    n/a
-833 ps, restructured       route       8.3        0         -1.9       10        0      10,840.2
-833 ps, restructured       finish      8.3        0         10.0       n/a       0      10,843.8
+833 ps, restructured       clock tree  0.1        0         10.1       n/a       n/a    n/a
+833 ps, restructured       route       13.2       0         3.1        19        0      10,937.4
+833 ps, restructured       finish      13.1       0         10.1       n/a       0      10,940.1
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
