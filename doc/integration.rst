@@ -37,6 +37,45 @@ clock-to-output nor the driver of the clock port is counted into the fast
 model. Paths into and out of the SRAMs rest on the SRAM's typical view with
 a 10% derate, so the models' figures there are estimates.
 
+Release 2.0
+-----------
+
+Release 2.0 is one layout sold in two speed grades, 1.2 GHz (``clk`` at
+833 ps) and 1.0625 GHz (941 ps). For the chip it drops into the place of
+release 1.2 unchanged:
+
+- the outline, every pin and the supply straps are those of release 1.2
+  (``make check-pins`` compares the abstract with ``views/1.2/dsce.lef``);
+- every port shows the same words in the same cycles: latency 24 cycles, one
+  block every 32 cycles, the same register map with ``SLICE_SKIPPED`` in
+  ``STATUS`` bit 2, and the link controller's start delay unchanged.
+
+What changes for the integrator is the timing and the power of the new
+layout, and the scan chains:
+
+==========================  ==========================  ==========================
+item                        1.2 GHz grade               1.0625 GHz grade
+==========================  ==========================  ==========================
+timing models               ``dsce_SS.lib``,            the same models; the
+                            ``dsce_FF.lib`` at 833 ps   arcs do not depend on
+                                                        the period
+mean ``clk`` arrival        264.6 ps at SS, 155.3 ps    the same
+                            at FF
+power on the workload       68.7 mW, 63.1 mW of it in   POWER_941 mW
+                            the SRAMs (estimate)
+static IR drop              2.13% with 4.52 mW per      IR_941% with 4 mW per
+                            SRAM (estimate)             SRAM (estimate)
+==========================  ==========================  ==========================
+
+The scan chains are those of the new netlist: 1,529 flops in chains 0 to 5
+and 1,528 in chains 6 and 7, with the 65 ``cfg_clk`` flops at the end of
+chain 1 behind its lockup latch. Chains 0 to 5 pass a pattern inverted and
+chains 6 and 7 as it went in. Patterns of release 1.2 do not apply.
+
+The spare cells of release 1.2 that took ``STATUS`` bit 2 are free again,
+since the bit is part of the RTL, so all 986 spares of the 58 groups are
+free.
+
 Timing models against the layout
 --------------------------------
 
@@ -58,28 +97,28 @@ and its early one exceeds the layout's by the early derate.
 
 .. model timing table, written by make handoff
 
-Measured by ``make handoff`` at commit 7d46f207ca1e with local changes, on
-the layout whose DEF has SHA-256 ``212fe8f90612``.
+Measured by ``make handoff`` at commit 5a3b604d72de with local changes, on
+the layout whose DEF has SHA-256 ``9ba0d09591e4``.
 
 =================  ======================  ======  ==========  ===========  ===========================
 ports              figure                  corner  model (ps)  layout (ps)  largest bit difference (ps)
 =================  ======================  ======  ==========  ===========  ===========================
-``pix_*``          setup                   SS      -30.7       -30.6        0.2
-``pix_*``          hold                    SS      207.2       207.1        0.2
-``bs_*``           clock to output, late   SS      508.1       508.1        0.7
-``bs_*``           clock to output, early  SS      402.4       402.4        0.3
-``cfg_*`` inputs   setup                   SS      -37.2       -37.2        0.1
-``cfg_*`` inputs   hold                    SS      245.6       245.5        0.1
-``cfg_*`` outputs  clock to output, late   SS      636.4       636.3        0.6
-``cfg_*`` outputs  clock to output, early  SS      451.6       451.7        0.5
-``pix_*``          setup                   FF      -39.8       -39.7        0.1
-``pix_*``          hold                    FF      132.2       132.1        0.1
-``bs_*``           clock to output, late   FF      281.1       280.8        0.6
-``bs_*``           clock to output, early  FF      224.6       224.5        0.2
-``cfg_*`` inputs   setup                   FF      -38.5       -38.5        0.0
-``cfg_*`` inputs   hold                    FF      142.2       142.2        0.1
-``cfg_*`` outputs  clock to output, late   FF      323.1       322.9        0.3
-``cfg_*`` outputs  clock to output, early  FF      242.2       242.3        0.2
+``pix_*``          setup                   SS      -13.2       -13.2        0.1
+``pix_*``          hold                    SS      188.0       188.0        0.1
+``bs_*``           clock to output, late   SS      449.3       449.1        0.6
+``bs_*``           clock to output, early  SS      357.2       357.2        0.2
+``cfg_*`` inputs   setup                   SS      -32.3       -32.3        0.1
+``cfg_*`` inputs   hold                    SS      233.5       233.4        0.1
+``cfg_*`` outputs  clock to output, late   SS      633.2       633.0        0.6
+``cfg_*`` outputs  clock to output, early  SS      418.9       419.7        0.8
+``pix_*``          setup                   FF      -33.8       -33.8        0.1
+``pix_*``          hold                    FF      120.9       120.9        0.1
+``bs_*``           clock to output, late   FF      254.5       254.4        0.4
+``bs_*``           clock to output, early  FF      205.7       205.8        0.2
+``cfg_*`` inputs   setup                   FF      -37.1       -37.1        0.1
+``cfg_*`` inputs   hold                    FF      137.6       137.7        0.1
+``cfg_*`` outputs  clock to output, late   FF      320.2       320.1        0.4
+``cfg_*`` outputs  clock to output, early  FF      226.7       226.9        0.3
 =================  ======================  ======  ==========  ===========  ===========================
 
 None of these paths passes through an SRAM. No path starts or ends at
@@ -100,8 +139,9 @@ The supplies ``VDD`` and ``VSS`` are brought out as M7 straps across the full
 height of the block, 10.8 um apart for each net. The chip's horizontal M8
 straps must cross them and drop vias at every crossing. The static IR
 analysis assumed M8 straps every 20 um, alternating ``VDD`` and ``VSS``, and
-gave 1.9% drop in the block with 4 mW in each SRAM (an estimate, since the
-SRAM's power is the specification's figure and not a model's). A wider strap pitch adds
+gave 2.13% drop in the block at 1.2 GHz with 4.52 mW in each SRAM (an
+estimate, since the SRAM's power is the specification's figure and not a
+model's). A wider strap pitch adds
 drop, and the block's share must then be budgeted against the chip's.
 
 Link controller
@@ -118,11 +158,11 @@ the slice it holds open, because that slice gets no closing word.
 Clocks and resets
 -----------------
 
-``clk`` reaches the registers about 280 ps after the pin at SS, with 138 ps of
-skew (the sign-off's ``clock_latency_ns`` and ``clock_skew_ns``), most of it
-set on purpose: the registers that launch the worst paths into the gated
-stages are clocked up to three tree levels ahead. The registers on port
-paths lie within 33 ps of the mean arrival. ``cfg_clk`` is
+``clk`` reaches the registers 265 ps after the pin on average at SS, with
+84 ps of skew (the sign-off's ``clock_arrival_clk_func_SS_ns`` and
+``clock_skew_ns``), part of it set on purpose: the registers that launch the
+worst paths into the gated stages are clocked up to two tree levels ahead.
+The registers on port paths lie within 19 ps of the mean arrival at SS. ``cfg_clk`` is
 balanced to ``clk`` so that the two can be shifted as one domain in test. The port budgets of the constraints count from the mean
 arrival, so the chip's clock tree must balance its own sinks to the pin and
 not to the registers. Both resets are asynchronous to the block and are
@@ -132,13 +172,13 @@ clock, with the clock running.
 Test
 ----
 
-The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,363
-scan flops in chain 0 and 1,362 in chains 1 to 7. Each chain takes its flops
-in the order of the clock tree, so the order says nothing about the
+The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,529
+scan flops in chains 0 to 5 and 1,528 in chains 6 and 7. Each chain takes its
+flops in the order of the clock tree, so the order says nothing about the
 registers' function. A scan flop passes its data inverted, and with the
-inverters on the way a pattern leaves chain 0 inverted and chains 1 to 7 as
-it went in. Chain 0 holds the 65 ``cfg_clk`` flops at its end, behind a
-lockup latch. In shift both clocks run at 10 ns from the tester, and every
+inverters on the way a pattern leaves chains 0 to 5 inverted and chains 6
+and 7 as it went in. Chain 1 holds the 65 ``cfg_clk`` flops at its end,
+behind a lockup latch. In shift both clocks run at 10 ns from the tester, and every
 port, ``scan_en`` among them, is budgeted at 4 ns against the mean arrival
 of the clock of its registers. The ``scan_en`` tree reaches its last pin
 about 1.6 ns after the port at SS, so ``scan_en`` may change between two
