@@ -217,44 +217,52 @@ when no source gives a latency figure.
 Results on the final layout
 ---------------------------
 
-All five checks pass on the final layout built from commit ``367b2e1``
-(66,132 placed cells, release 1.1), run by ``make own-checks`` after the
-recorded whole sign-off run, whose latency figure the target check reads.
+All six checks pass on the layout of release 2.0 built from commit
+``366a01b`` (final DEF SHA-256 ``9ba0d09591e4``, 72,838 placed cells), run
+by ``make own-checks`` after the recorded whole sign-off run of the 1.2 GHz
+grade, whose latency figure the target check reads.
 
 =====  =====  ==========  ===========  ===================================
 chain  flops  inversions  scan_out     lockup latch
 =====  =====  ==========  ===========  ===================================
-0      1,363  1,475       inverted     ``scan_lockup_0``, then 65 cfg_clk
+0      1,529  1,623       inverted
+1      1,529  1,625       inverted     ``scan_lockup_1``, then 65 cfg_clk
                                        flops
-1      1,362  1,524       true
-2      1,362  1,664       true
-3      1,362  1,656       true
-4      1,362  1,426       true
-5      1,362  1,604       true
-6      1,362  1,452       true
-7      1,362  1,388       true
+2      1,529  1,605       inverted
+3      1,529  1,677       inverted
+4      1,529  1,615       inverted
+5      1,529  1,587       inverted
+6      1,528  1,656       true
+7      1,528  1,828       true
 =====  =====  ==========  ===========  ===================================
 
 The 116 spare flops stand outside the chains with ``SE`` and ``SI`` tied
 low. The X check saw no X on either run and 16 correct words with one slice
-end, and both reads of ``STATUS`` gave 0. The target check gave:
+end. The target check gave:
 
-===========================  =====================================
-target                       value
-===========================  =====================================
-outline                      290.790 x 96.930 um
-SLVT share                   24.8 % of 66,132 cells
-starting utilization         53.2 %
-worst stage slack at SS      12.3 ps (s05, ``u_trial_pattern``)
-least loop stage delay       670.5 ps, 71 % (s16, ``u_recon``)
-loop stage count             14 (s03 to s16)
-latency                      24 cycles
-clone report                 present
-===========================  =====================================
+====================================  =====================================
+target                                value
+====================================  =====================================
+outline                               290.790 x 96.930 um
+SLVT share                            24.3 % of 72,838 cells
+starting utilization at RTL freeze    52.9 %
+starting utilization of this netlist  56.2 % (reported, not judged)
+worst stage slack at SS               13.1 ps (s10, ``u_trial_bp``)
+least loop stage delay                599.1 ps, 72 % of 833 ps (s16,
+                                      ``u_recon``)
+loop stage count                      14 (s03 to s16)
+latency                               24 cycles
+clone report                          present
+====================================  =====================================
 
 The proof of the final netlist ended with exit 0 in both jobs, in 37 s and
 3 s. The spare check found 58 groups, 986 cells and 116.7 um2, with the
-worst point of the rows 19.2 um from a group.
+worst point of the rows 19.2 um from a group. The pin check found the 201
+pins and the outline equal to those of release 1.2.
+
+On the layout of ``027dbbf`` before it, the same checks passed but the spare
+check, which failed on ``spare_regs1``, 19.0 um from the register block's
+median register against 15 um (run record Closure of the 1.2 GHz grade).
 
 Seen to fail
 ------------
