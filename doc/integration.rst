@@ -51,7 +51,9 @@ release 1.2 unchanged:
   ``STATUS`` bit 2, and the link controller's start delay unchanged.
 
 What changes for the integrator is the timing and the power of the new
-layout, and the scan chains:
+layout, and the scan chains. The figures of the 1.0625 GHz grade come from
+its sign-off run on the layout of ``027dbbf``, which differs from the
+release layout only in the place of two spare groups:
 
 ==========================  ==========================  ==========================
 item                        1.2 GHz grade               1.0625 GHz grade
@@ -61,9 +63,9 @@ timing models               ``dsce_SS.lib``,            the same models; the
                                                         the period
 mean ``clk`` arrival        264.6 ps at SS, 155.3 ps    the same
                             at FF
-power on the workload       68.7 mW, 63.1 mW of it in   POWER_941 mW
-                            the SRAMs (estimate)
-static IR drop              2.13% with 4.52 mW per      IR_941% with 4 mW per
+power on the workload       68.7 mW, 63.1 mW of it in   60.9 mW, 56.0 mW of it in
+                            the SRAMs (estimate)        the SRAMs (estimate)
+static IR drop              2.13% with 4.52 mW per      1.89% with 4 mW per
                             SRAM (estimate)             SRAM (estimate)
 ==========================  ==========================  ==========================
 

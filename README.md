@@ -5,231 +5,195 @@ RGB 4:4:4 pixels, converts them losslessly to YCoCg-R, codes each 8x2 block
 in the best of four modes (transform, block prediction, pattern, midpoint
 fallback) under a rate-buffer model at 6 or 8 bits per pixel, and packs the
 code into 64-bit words at a fixed latency. It is hardened as one flat macro
-on ASAP7 at 1.0625 GHz (941 ps) with eight `fakeram_256x64` line-buffer SRAMs.
+on ASAP7 with eight `fakeram_256x64` line-buffer SRAMs. Release 2.0 is one
+layout sold in two speed grades: 1.2 GHz (833 ps) and 1.0625 GHz (941 ps),
+both pin- and cycle-compatible with release 1.2.
 
 ![routed block](runs/routed.png)
 
-The routed block, 290.790 by 96.930 um, with the SRAM row along the north
-edge in four face-to-face pairs.
+The routed block of release 2.0, 290.790 by 96.930 um, with the SRAM row
+along the north edge in four face-to-face pairs.
 
 ## Status
 
-Release 1.2 (see Release below) adds `STATUS` bit 2, `SLICE_SKIPPED`, set
-when a slice is not coded because `ENABLE` was 0 (interface chapter,
-section Skipped slices). It is a metal-only change on the 1.1 layout: seven
-spare gates, a spare flop and a spare buffer were taken into the logic by
-metal, 20 nets were rerouted, and no cell was added, removed, moved or
-resized (chapter Release 1.2: skipped-slice status bit;
-record `runs/metal_eco.rst`). `rtl/` and `tb/` stay those of 1.1; the RTL
-and bench change is the patch set in `eco/`, applied to a copy under
-`build/`. The whole sign-off run of the 1.2 configuration,
-`signoff run signoff/dsce_eco.toml --record`, ended in
-`SIGNOFF PASS dsce-eco: 30 passed` (excerpt in `runs/signoff_pass_1_2.txt`),
-and the project's own checks pass on the 1.2 layout. With the release bars
-it passed in the project (32 checks, the lock among them) and in a clean
-checkout, where `make signoff SIGNOFF_FLAGS=--release` rebuilt both layouts
-bit for bit and passed both configurations and both sets of own checks
-(`runs/release.rst`).
+Release 2.0 adds a 1.2 GHz grade to the block. The RTL was restructured
+for `clk` at 833 ps within the unchanged cycle schedule, and one layout, built
+for 833 ps on the outline, pins, SRAM row and spare plan of release 1.2, is
+signed off in both grades:
 
-Release 1.1 stays signed off as it was. The whole sign-off run on the layout
-built from commit `367b2e1` ended in `SIGNOFF PASS dsce: 30 passed` in both
-modes at every corner (excerpt in `runs/signoff_pass.txt`, figures in
-`runs/signoff.csv`), and the project's own checks pass on the same layout.
+- 1.2 GHz: `signoff run signoff/dsce_1200.toml --record` on the layout built
+  from commit `366a01b` (final DEF SHA-256 `9ba0d09591e4`) ended in
+  `SIGNOFF PASS dsce_1200: 30 passed` (`runs/signoff_pass_1200.txt`);
+- 1.0625 GHz: `signoff run signoff/dsce.toml --record` ended in `SIGNOFF PASS dsce: 30 passed` (`runs/signoff_pass_941.txt`) on the layout of `027dbbf`, which has the same RTL and differs from the release layout only in the place of two spare groups beside the register block (`runs/closure_1200.rst`).
 
-Release 1.1 adds spare cells in the base layers for metal-only fixes after
-tape-out: 58 groups of 17 cells on a 20 um staggered grid and beside the
-register block and rate control, placed after global placement, with their
-inputs tied, outputs open and flops clocked from the nearest leaf of `clk`
-(specification, floorplan chapter, section Spare cells; `runs/spares.rst`,
-`runs/spares.png`). A metal-only rehearsal on the released 1.1 layout joined
-one spare buffer to a functional net, and the sign-off's frozen check found
-only wires changed (`runs/rehearsal.rst`; an earlier record had given the
-figures of a run on an intermediate 1.1 layout, `6495e57`, and the run was
-made again on the release layout). The function and the RTL of 1.1 are those
-of release 1.0.
+The project's own checks pass on that layout (`make own-checks`: scan shift through all eight chains, no X after reset, the targets with SLVT at 24.3% and every loop stage over 65% of 833 ps, the final netlist proved equal to the RTL, the spare plan, and the pins against release 1.2). The release
+bars from a clean checkout: `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `b90340f` rebuilt the same final DEF (`9ba0d09591e4`); its sign-off results are recorded in `runs/release.rst` once the run ends, and until then the release bars are not claimed.
+
+The RTL is no longer that of 1.2, but the locked bench of 1.2 passes on it
+unchanged: the same words in the same cycles, latency 24, one block every 32
+cycles, the same register map with `SLICE_SKIPPED`. The abstract's pins and
+outline equal those of `views/1.2/dsce.lef` (`make check-pins`). Releases 1.0
+to 1.2 are rebuilt from their own commits (Release below).
 
 Figures that rest on the SRAM's typical-only Liberty view (paths into and out
 of the SRAMs, power and IR drop) are estimates.
 
 ## Targets and results
 
-Figures of the whole sign-off runs on the 1.1 layout of `367b2e1` and on the
-1.2 layout made from it (`signoff/dsce.toml` and `signoff/dsce_eco.toml`,
-both with `--record`), and of the project's own checks and reports on the
-same layouts (`make own-checks`, `make own-checks-eco`). The 1.2 layout
-(final DEF SHA-256 `b6e1e1c5a436`) is built by the metal-only stage as
-committed in `ea83afc`, and its records are in `9c19086`.
+Figures of the whole sign-off runs of both grades and of the project's own
+checks and reports on the release 2.0 layout (final DEF SHA-256
+`9ba0d09591e4`, built from `366a01b`), beside release 1.2 (the 1.1 layout of
+`367b2e1` with its metal-only change).
 
-| target | limit | 1.1 (`367b2e1`) | 1.2 (metal-only change) | run |
-|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (`runs/signoff_pass_1_2.txt`) | whole run, `runs/signoff_pass.txt` |
-| die area (outline frozen at RTL freeze) | at most 28,186.3 um2 | 28,186.27 um2, 290.790 x 96.930 um | the same outline | whole run, `goals` |
-| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +19.7 ps | +19.7 ps | whole run, `slack` |
-| hold, FF, 8 ps uncertainty | >= 0 | +2.7 ps (func and shift) | +2.7 ps (func and shift) | whole run, `slack` |
-| throughput (bench `cycles_per_block`) | 32 cycles a block | 32 | 32 | bench run `workload` |
-| latency (bench `latency_cycles`) | at most 28 | 24 | 24 | bench run `workload` |
-| static IR drop, 4 mW per SRAM | under 3% per rail | 1.86% (13.0 mV, VSS) | 1.86% (13.0 mV, VSS) | whole run, `ir` |
-| layers | M1 to M7 | signals M2 to M7, grid to M7 | the same | whole run, `routing` |
-| DRC, LVS, router check | clean | 0, pass, 0 | 0, pass, 0 | whole run, `drc`, `lvs`, `routing` |
-| SLVT share of cells | at most 32% | 24.8% | 24.8% | `make own-checks` |
-| loop stages, each at least 65% of the period | at most 16 | 14 (s03 to s16), shortest 71% (s16) | 14, shortest 71% (s16) | `make own-checks`, `runs/stage_timing.rst` |
-| starting utilization, outline | 53%, exactly 3:1 | 53.2%, 290.790 x 96.930 um | the same | `make own-checks`, `runs/floorplan.rst` |
-| scan | 8 chains within one flop | 1,363 in chain 0, 1,362 in chains 1 to 7, shifted through | 1,363 in chains 0 and 1, 1,362 in chains 2 to 7, shifted through | `make own-checks` |
-| spare cells within reach | no point of the rows over 20 um from a group | 58 groups, 986 cells, 116.7 um2 (1.2% of cell area), worst point 19.2 um | the same groups; 9 cells used, 977 free (`make check-spares-eco`) | `make check-spares`, `runs/spare_groups.rst` |
-| coverage, lines and branches | 90% | 99.5%, 99.2% | 99.5%, 99.2% (patched RTL and bench) | whole run, `coverage` |
-| mutants | 85% all, 70% control | 90%, 95% | 90%, 95% | whole run, `mutants` |
-| clock slew at registers, port skew | (sign-off bars) | 48.6 ps (bound 60), 32.6 ps in func at SS (bound 47) | 48.6 ps, 32.6 ps | whole run, `clocks` |
-| placed cells | about 50,000 planned | 66,132, of them 986 spares | 66,132, unchanged | whole run, `placement` |
-| hold buffers | (no limit) | 877 (808 in 1.0), 44.2 uW; 84 of them at SRAM inputs, 3 in 1.0 | 877, unchanged, and one spare buffer (`runs/metal_eco.rst`) | `make hold-buffers`, `runs/hold_buffers.rst` |
-| setup at placement, ideal clocks | no worse than -47 ps | +12.1 ps | (1.1 placement) | `make report`, `runs/table.rst` |
-| power, workload at 941 ps | (no limit) | 60.4 mW, 56.0 in SRAMs; spares 0.15 mW (0.61 uW leakage) | 60.4 mW | whole run, `power`; `runs/spare_power.rst` |
+| target | limit | 2.0 at 1.2 GHz | 2.0 at 1.0625 GHz | 1.2 (at 1.0625 GHz) | run |
+|---|---|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (layout of `027dbbf`) | PASS, 30 checks | whole runs, `runs/signoff_pass_1200.txt`, `runs/signoff_pass_941.txt` |
+| core clock at SS | 833 ps / 941 ps | 833 ps | 941 ps | 941 ps | `sdc` |
+| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +21.0 ps | +120.7 ps (`027dbbf`) | +19.7 ps | `slack` |
+| hold, FF, 8 ps uncertainty | >= 0 | +8.4 ps (func and shift) | +7.1 ps (`027dbbf`) | +2.7 ps | `slack` |
+| die area (outline of 1.2) | at most 28,186.3 um2 | 28,186.27 um2, 290.790 x 96.930 um | the same | the same | `goals` |
+| pins | those of 1.2 | 201 pins and the outline equal | the same | reference | `make check-pins` |
+| throughput (bench `cycles_per_block`) | 32 cycles a block | 32 | 32 | 32 | bench run `workload` |
+| latency (bench `latency_cycles`) | at most 28 | 24 | 24 | 24 | bench run `workload` |
+| static IR drop | under 3% per rail | 2.13% (14.9 mV) with 4.52 mW per SRAM | 1.89% (13.2 mV, `027dbbf`) with 4 mW per SRAM | 1.86% with 4 mW | `ir` |
+| layers | M1 to M7 | signals M2 to M7, grid to M7 | the same | the same | `routing` |
+| DRC, LVS, router check | clean | 0, pass, 0 | the same | 0, pass, 0 | `drc`, `lvs`, `routing` |
+| SLVT share of cells | at most 32% | 24.3% | the same layout | 24.8% | `make own-checks` |
+| loop stages, each at least 65% of 833 ps | at most 16 | 14 (s03 to s16), shortest 599.1 ps, 72% (s16) | judged at 833 ps (R29) | 14, shortest 71% of 941 ps | `make own-checks`, `runs/stage_timing.rst` |
+| starting utilization, outline | 53% at RTL freeze, exactly 3:1 | 52.9% at freeze; the 2.0 netlist fills 56.2% of the same outline | the same | 53.2% | `make own-checks` |
+| scan | 8 chains within one flop | 1,529 in chains 0 to 5, 1,528 in chains 6 and 7, shifted through | the same | 1,363 and 1,362 | `make own-checks` |
+| spare cells within reach | no point of the rows over 20 um from a group | 58 groups, 986 cells, worst point 19.2 um, all free | the same | 58 groups, 9 used | `make check-spares` |
+| coverage, lines and branches | 90% | 99.8%, 99.6% | the same | 99.5%, 99.2% | `coverage` |
+| mutants | 85% all, 70% control | 97%, 95% | the same | 90%, 95% | `mutants` |
+| clock slew at registers, port skew | 60 ps; 5% of the period | 25.5 ps; 18.7 ps at SS (bound 41.7) | 26.5 ps; 24.6 ps at SS (bound 47.1), `027dbbf` | 48.6 ps; 32.6 ps (bound 47) | `clocks` |
+| clock skew among `clk` registers | (no limit) | 84 ps | the same | 138 ps | `clocks` |
+| hold buffers | (no limit) | 1,495, 283 at SRAM inputs (listed under Open points) | the same | 877, 84 at SRAM inputs | `make hold-buffers`, `runs/hold_buffers.rst` |
+| placed cells | about 50,000 planned | 72,838 (986 spares) | the same | 66,132 | `placement` |
+| power on the workload | (no limit) | 68.7 mW, 63.1 in SRAMs | 60.9 mW, 56.0 in SRAMs (`027dbbf`) | 60.4 mW | `power` |
 
 The planned size of 50,000 placed cells was corrected after the first
-synthesis: every legal block-prediction size lies above it, and the search is
-set to the nearest, 16 positions (`runs/first_synthesis.rst`). How the
-55,384 synthesized cells grew to the placed count is tabled by class in
-`runs/cell_growth.rst`, with the spares as a class of their own. The port
-skew figure that the sign-off reports overall (60.9 ps) is that of mode
-shift, whose bound is 500 ps.
+synthesis (`runs/first_synthesis.rst`); the restructured RTL synthesizes to
+59,966 cells with 12,206 registers, against 55,384 and 10,864 for 1.2
+(`runs/closure_1200.rst`, `runs/cell_growth.rst`).
 
 ## Open points and known weaknesses
 
-- Hold at the fast corner holds by 2.7 ps in both modes, on register data
-  paths, and setup by 19.7 ps. Paths into and out of the SRAMs rest on the
-  typical view with a 10% derate.
-- The layout is sensitive to small changes. Adding the spares moved the
-  clock tree, and six builds missed setup or port skew before the clock
-  stage clocked the worst launch registers ahead (33 steps on 19 registers)
-  and fed the leaves of late port registers from higher up
-  (`runs/spares.rst`). The skew among all `clk` registers is therefore
-  138 ps by design, against 60 ps in 1.0.
-- The spare flops are clocked, so they cost about 0.15 mW of clock pin
-  power, and their clock pins give the worst clock slew of the block
-  (48.6 ps against 60). They stand outside the scan chains, so a fix that
-  uses one must also rejoin a chain to keep it scanned, as 1.2 does.
-- Release 1.2 finds its nets by their logic function on biased random
-  vectors; a match is only a candidate, and the equivalence checks decide.
-  Its new scan link took a spare buffer for hold (3.6 ps before, 15.3 ps
-  after, in the stage's own timing), and the worst hold of the block stays
-  2.7 ps at FF as in 1.1.
-- The 1.2 bench places its exact-edge cases (a `CTRL` or clearing write at
-  the edge of a slice's first pixel) on a fixed latency from a `cfg_clk`
-  request to the `clk` edge that performs it, which holds in a simulation
-  without delays but is not a property of the interface; its sweeps fail
-  if it changes. Three broken copies of the new logic are caught by the
-  run `regs` alone, and no case starts a slice at the first edge of a core
-  reset or puts a clearing write at the edges where `cfg_rst_n` falls
-  (design review, R19 and R20). The bench reads the address aliases of
-  `STATUS` only while every bit is 0 (R27); the equivalence checks cover
-  the decode.
-- The synthesis of the patched sources, which the 1.2 equivalence check
-  compares with, has 59,156 cells against 55,384 for 1.1; synthesis takes
-  another structure for them. It is a reference only.
+- The 65% loop rule is judged at 833 ps, the period the layout is built
+  for (specification, Targets; design review, R29). On the same layout at
+  941 ps, s16 of reconstruction (599.1 ps) is 64% of the period, under the
+  611.6 ps that the rule would ask of the slower grade on its own.
+- The SRAM inputs take 283 hold buffers, against 84 in 1.2, and the block
+  1,495 in all, against 877. The raw line SRAMs are not clocked ahead of
+  their writers at 833 ps, because one tree level up would take setup into
+  them under the clock stage's 60 ps floor (62 to 100 ps at their leaf), so
+  their write inputs are padded instead (`runs/closure_1200.rst`,
+  `runs/hold_buffers.rst`).
+- Setup holds by 21.0 ps at 833 ps and hold by 8.4 ps at FF. Paths into and
+  out of the SRAMs rest on the typical view with a 10% derate.
+- The clock stage still clocks launch registers ahead: 18 registers in 26
+  steps (block prediction's SAD part and source registers, five transform
+  registers), part of the 84 ps of skew among the `clk` registers.
+- The 1.0625 GHz grade's recorded run is that of the layout of `027dbbf`,
+  whose two spare groups beside the register block stood 19 um from its
+  median register and failed the spare check; the release layout moved
+  them, and its own sign-off of that grade is the clean-checkout run
+  (Release below).
+- Synthesis moved unchanged logic by 10 to 40 ps from run to run while the
+  design missed its clock, and the layout depends on the thread count: a
+  rebuild that is to match the recorded layout uses `THREADS=8`.
+- The scan chains are those of the new netlist (1,529 and 1,528 flops, the
+  `cfg_clk` flops on chain 1), so test patterns of 1.2 do not apply
+  (integration notes, section Release 2.0).
+- The mutant draws of other seeds left two survivors for which no case was
+  found (a block-prediction error bit of a clipped sample and a carry of the
+  search cost), and the second bench's tie cases catch by probability
+  (`tb/README.rst`, Limits). The second bench does not count at a release.
+- The restructured units were compared with their 1.2 versions by the locked
+  bench and by random co-simulation beside the 1.2 RTL outside the project;
+  no proof of cycle equivalence of each unit is committed.
 - The rule that an event wins over a clearing write of `STATUS` is checked
-  by a checker bound into the register block, in the project's own bench
-  runs (`make tb`) and by the sign-off's faults check through the
-  simulator. The sign-off's own bench allows no binding into the design, so
-  it still checks the rule only in part (`tb/README.rst`, Limits). Only
-  `RATE_ERROR` is made to meet a write; no case makes a line error meet one.
-- Four mutants survive that cannot change an output; `tb/README.rst` gives
-  the reason for each.
-- The proofs of equivalence hold with `scan_en` at 0 and clock checks off;
-  scan is covered by the project's own shift simulation. The final netlist
-  is proved in two jobs, with each register copy joined to its original, so
-  the proof holds from every power-up in which a copy equals its register
-  (`tools/README.rst`, Equivalence).
-- The `scan_en` tree takes about 1.6 ns at SS to reach its last pin, within
-  the 10 ns shift period (`runs/scan_enable.rst`).
+  by a checker bound into the register block in the project's own bench runs
+  and by the sign-off's faults check through the simulator; the sign-off's
+  own bench allows no binding, so it checks the rule only in part.
 - The fullness that rate control keeps is a per-block model, so the link
-  buffer must hold more than the rate buffer size. The interface chapter
-  (section Link buffer) gives its size and start delay, and an integrator
-  who sizes it to the rate buffer alone can overflow it.
-- A core reset in the middle of a slice sends no closing word, so the link
-  controller must discard the open slice on reset (interface chapter,
-  section Bitstream output).
+  buffer must hold more than the rate buffer size (interface chapter,
+  section Link buffer), and a core reset in the middle of a slice sends no
+  closing word (section Bitstream output).
 
 ## Release
 
-| | 1.0 | 1.1 | 1.2 |
-|---|---|---|---|
-| layout commit | `6c19eb0`, still buildable from that commit | `367b2e1` | the 1.1 layout of `367b2e1` changed in metal by the stage of `ea83afc` (DEF SHA-256 `b6e1e1c5a436`) |
-| change | closure at the frozen outline, hand-off package | 58 groups of spare cells in the base layers; clock stage clocks the worst launch registers ahead and feeds late port registers' leaves higher; ECO planner without the setup buffer move. Same RTL and outline. | `STATUS` bit 2, `SLICE_SKIPPED`, from 9 spare cells joined by metal; 20 nets rerouted, no cell added, removed, moved or resized; chain 1 takes the new flop. RTL and bench change as patches in `eco/`. |
-| sign-off | `signoff run signoff/dsce.toml --record`: `SIGNOFF PASS dsce: 30 passed`, 36 min on 8 cores | the same: `SIGNOFF PASS dsce: 30 passed`, 31 min on 8 cores (`runs/signoff_pass.txt`, `runs/signoff.csv`) | `signoff run signoff/dsce_eco.toml --record`: `SIGNOFF PASS dsce-eco: 30 passed` (`runs/signoff_pass_1_2.txt`) |
-| release run | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 36 min | `signoff run signoff/dsce.toml --release` in the project: `SIGNOFF PASS dsce: 31 passed`, 1,890 s (`runs/release.rst`) | `signoff run signoff/dsce_eco.toml --release` in the project: `SIGNOFF PASS dsce-eco: 32 passed`, with the frozen check and the change's goals (`runs/release.rst`) |
-| rebuild from a clean checkout | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `3ecdc15`: the same layout, `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,511 s | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `7d46f20` with an empty `build/`: the same final DEF (SHA-256 `212fe8f90612`), `SIGNOFF PASS dsce: 30 passed`, record within 2%, own checks passed, 2,009 s; the clone of `4cbe257` before it failed the spare check on a missing report folder (`runs/release.rst`) | `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `a78edc5` with an empty `build/`: the same 1.1 and 1.2 final DEFs, `SIGNOFF PASS dsce: 30 passed` and `SIGNOFF PASS dsce-eco: 31 passed`, records within 2%, own checks passed on both, 5,637 s (`runs/release.rst`) |
-| hand-off package | `make handoff`, 250 s | `make handoff THREADS=4` in the same clone, 221 s, into `build/handoff/dsce/` with the spare table; timing models within 0.7 ps of the layout at every port bit (`doc/integration.rst`) | `make handoff THREADS=8` in the same clone, 378 s, builds both packages; the 1.2 one in `build/handoff-eco/dsce/`, 16 files with the 1.2 views, the change's record and the count of free spares; timing models within 0.7 ps of the 1.2 layout at every port bit |
-| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst`, `runs/rehearsal.rst` | `runs/release.rst`, `runs/metal_eco.rst`, `runs/metal_eco.png`, `runs/rehearsal.rst` |
+| | 1.0 | 1.1 | 1.2 | 2.0 |
+|---|---|---|---|---|
+| grade | 1.0625 GHz | 1.0625 GHz | 1.0625 GHz | 1.2 GHz and 1.0625 GHz from one layout |
+| layout | built from `6c19eb0` | built from `367b2e1` (final DEF `212fe8f90612`) | the 1.1 layout changed in metal by the stage of `ea83afc` (final DEF `b6e1e1c5a436`) | built from `366a01b` (final DEF `9ba0d09591e4`) |
+| change | closure at the frozen outline, hand-off package | spare cells in the base layers | `STATUS` bit 2 from spare cells, metal only | RTL restructured for 833 ps within the same schedule; 1.2 folded into the sources; spare flops on leaf buffers of their own; ECO margin 10 ps for hold |
+| sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` on the layout of `027dbbf` |
+| rebuild | `git checkout 3ecdc15`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` | `git checkout 7d46f20`, then the same | `git checkout a78edc5`, then the same, which builds 1.1 and makes the 1.2 change on it | `make signoff SIGNOFF_FLAGS=--release THREADS=8` on main |
+| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | in progress; same final DEF rebuilt |
+| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst` | `runs/release.rst`, `runs/metal_eco.rst` | `runs/trial_1200.rst`, `runs/closure_1200.rst`, `runs/release.rst` |
 
-Closed in release 1.2: the interface text of the new bit with every meeting
-case, the RTL and bench patches with the bench's cases and scoreboard, the
-review of the change (design review, R15 to R28), the scripted metal-only
-stage with nets found by function and hold on spare buffers, the release's
-own sign-off configuration with its frozen table and goals, the own checks
-on the 1.2 layout, the 1.2 package and views, and the rehearsal run again on
-the released 1.1 layout. Every target of the specification holds on 1.2 with
-the figures above.
+The commits of 1.0 to 1.2 in the table are those whose clean-checkout runs
+are recorded in `runs/release.rst`; the commits after each of them change
+only records and documents. Their sign-off configurations read the locked
+limits of their time.
 
-Closed in release 1.1: the spare plan in the specification, the spare stage
-with positions computed in Python, the cost of the spares (congestion in
-`runs/spare_congestion.rst`, timing and power above, cell growth), their
-function checks (final-netlist proof, scan shift, LVS and structure with the
-spares in), the metal-only rehearsal, and the hand-off package with the spare
-table (`doc/integration.rst`, section Spare cells). Every target of the
-specification holds. What stays open is listed under Open points above, each
-with its reason. Nothing is on a pending list.
+Closed in release 2.0: the fold of 1.2 into the sources, the trial at 833 ps
+with its deficit by stage and class (`runs/trial_1200.rst`), the plan in the
+pipeline chapter (section The 1.2 GHz grade) and its review (design review,
+R29 to R35), the restructured RTL with the locked bench passing and a second
+bench for the mutants it lets through, the layout on the 1.2 outline and pins
+with the spare plan of 1.1, the clock figures of 1.2 improved (hold 2.7 to
+8.4 ps, clock slew 48.6 to 25.5 ps, skew 138 to 84 ps, port skew 32.6 to
+18.7 ps), both grades' sign-off, the own checks with the new pin check, and
+the hand-off package.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
-| `doc/` | specification, coding algorithm, interface, pipeline, review table, own checks, integration notes |
-| `rtl/` | SystemVerilog, one module per file, top `dsce` (release 1.1) |
-| `eco/` | release 1.2: the RTL and bench patches, applied by `make eco-src` to a copy under `build/eco/src`, and the design file of the 1.2 sign-off |
-| `tb/` | self-checking top-level testbench (release 1.1; `eco/tb.patch` for 1.2) |
+| `doc/` | specification, coding algorithm, interface, pipeline (with the 1.2 GHz grade's plan), review table, own checks, integration notes |
+| `rtl/` | SystemVerilog, one module per file, top `dsce` |
+| `tb/` | self-checking top-level testbench of record and its register checker |
 | `model/` | bit-exact reference model and the vector generator |
-| `tests/` | model tests and the tests of the project's own checks; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back (for 1.2 also two in the patch itself), in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
-| `views/` | abstract and timing models of the final layout, written by `make views`; those of 1.2 in `views/1.2/` (`make views-eco`) |
-| `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, metal-only rehearsal, the metal-only change of 1.2 (net search and spare choice in Python), report and picture scripts |
+| `tests/` | model tests, the tests of the project's own checks and the second bench of the same top; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
+| `views/` | abstract and timing models of the final layout, written by `make views`; the 1.2 abstract, which the pin check compares with, in `views/1.2/` |
+| `constraints/` | SDC for modes `func` and `shift`; the core period is 833 ps unless `CORE_PERIOD` is set |
+| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, report and picture scripts |
 | `tools/` | everything that names a particular tool: make include, synthesis script, equivalence job, hooks, versions |
-| `signoff/` | sign-off configurations of 1.1 and 1.2 (`dsce_eco.toml`, with its frozen table), locked limits, and the rehearsal's configuration |
+| `signoff/` | the layout's sign-off configuration, shared by the 1.2 GHz grade (`dsce_1200.toml`) and the 1.0625 GHz grade (`dsce.toml`), and the locked limits of each |
 | `scripts/` | the project's own checks and the scripts of its reports and hand-off package |
 | `runs/` | run table, records and sign-off excerpts |
 
 ## Building and testing
 
 The test command is `bash .ci/run`, which runs `make ci`: the model tests,
-the sign-off function checks (`lock`, `design`, `bench`, `coverage`,
-`mutants`), the same `design`, `bench` and `coverage` checks of release 1.2
-on the patched copy, the flow through placement with its floorplan and scan
-check, equivalence of the placed netlist against the RTL, and the early
-sign-off run on the placed design. `make signoff` rebuilds the 1.1 design to
-GDS, makes the 1.2 change on it, and runs the whole sign-off and the own
-checks (scan shift, X after reset, targets, equivalence of the final
-netlist, spare cells) of both releases; `make signoff SIGNOFF_FLAGS=--release`
-applies the release bars. `make handoff` builds the hand-off packages of 1.1
-and 1.2 for chip integration (`doc/integration.rst`). `make metal-eco`
-makes the 1.2 change alone, and `make own-checks-eco` runs the own checks
-on it. `make views` copies the abstract
-and the timing models into `views/`, and the sign-off fails when the
-committed ones differ from a fresh build.
+the sign-off function checks of the 1.2 GHz grade (`lock`, `design`,
+`bench`, `coverage`, `mutants`), the flow through placement with its
+floorplan and scan check, equivalence of the placed netlist against the RTL,
+and the early sign-off run on the placed design. `make signoff THREADS=8`
+rebuilds the design to GDS and runs the whole sign-off of the 1.2 GHz grade,
+the own checks (scan shift, X after reset, targets, equivalence of the final
+netlist, spare cells, pins against release 1.2) and the whole sign-off of the
+1.0625 GHz grade on the same layout; `make signoff SIGNOFF_FLAGS=--release`
+applies the release bars. The layout depends on the thread count, so a
+rebuild that is to match the recorded one uses `THREADS=8`. `make handoff`
+builds the hand-off package for chip integration (`doc/integration.rst`).
+`make views` copies the abstract and the timing models into `views/`, and
+the sign-off fails when the committed ones differ from a fresh build.
 
 Reports of the final layout, each written by a committed script: `make
-stage-timing` (`runs/stage_timing.rst`), `make clones`
+stage-timing` (`runs/stage_timing.rst`), `make path-classes`, `make clones`
 (`runs/clones_table.rst`), `make cell-growth` (`runs/cell_growth.rst`),
 `make hold-buffers` (`runs/hold_buffers.rst`, after a whole sign-off run,
 whose power it reads), `make scan-enable`, `make picture-units`
 (`runs/units.png`), `make picture-spares` (`runs/spares.png`), `make
-congestion` (`runs/spare_congestion.rst`) and `make spare-power`
-(`runs/spare_power.rst`, after a whole sign-off run). `make rehearsal`
-makes the metal-only rehearsal on the final database, and `make
-rehearsal-frozen` runs the sign-off's frozen check on it; neither is part of
-`make signoff`.
+congestion` and `make spare-power` (after a whole sign-off run).
 
 Required tools: the `signoff` command (the project's sign-off), Verilator,
-OpenROAD, KLayout, Python 3 with NumPy and pytest, and the synthesis, layout,
-simulation and equivalence tools listed in `tools/README.rst`, with the ASAP7
-platform of OpenROAD-flow-scripts in `$FLOW_HOME` (`/opt/orfs/flow` when unset).
+OpenROAD, KLayout, Python 3 with NumPy and pytest, and the
+synthesis, layout, simulation and equivalence tools listed in
+`tools/README.rst`, with the ASAP7 platform of OpenROAD-flow-scripts in
+`$FLOW_HOME` (`/opt/orfs/flow` when unset).
 
 `build/` holds every generated file. Make it a link to a cache folder if the
 work tree is small; a clean checkout builds into a plain folder.
