@@ -165,6 +165,30 @@ function: model-tests
 
 ci: function ci-flow equivalence-placed early
 
+# proofs that the retimed units keep the ports of release 1.2, outside CI;
+# UNITS picks the units and UNIT_REV takes them from a revision instead of
+# the work tree (verif/units/README.rst)
+UNITS ?= pattern midpoint color_convert mode_select rate_control bp transform
+UNIT_REV ?=
+.PHONY: unit-proofs unit-proofs-planted
+unit-proofs:
+	@mkdir -p build/units
+	@failed=""; \
+	for unit in $(UNITS); do \
+	  verif/units/prove.sh $$unit $(UNIT_REV) || failed="$$failed $$unit"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "unit proofs: passed"; else echo "unit proofs: failed:$$failed"; exit 1; fi
+
+# the proofs must fail on a colour conversion whose blue input lost its
+# lowest bit, in a copy under build/
+unit-proofs-planted:
+	@mkdir -p build/units
+	@UNIT_PLANT='s/pix_data_s00\[9:0\]/{pix_data_s00[9:1], 1'"'"'b0}/' \
+	    verif/units/prove.sh color_convert $(UNIT_REV) > build/units/planted.log; \
+	status=$$?; cat build/units/planted.log; \
+	test $$status != 0 && grep -q 'color_convert bmc: FAIL' build/units/planted.log
+	@echo "unit proofs: the planted change was found"
+
 # targets that the sign-off run does not measure; every check runs even
 # after another has failed
 .PHONY: own-checks check-targets signoff
