@@ -51,9 +51,7 @@ release 1.2 unchanged:
   ``STATUS`` bit 2, and the link controller's start delay unchanged.
 
 What changes for the integrator is the timing and the power of the new
-layout, and the scan chains. The figures of the 1.0625 GHz grade come from
-its sign-off run on the layout of ``027dbbf``, which differs from the
-release layout only in the place of two spare groups:
+layout, and the scan chains:
 
 ==========================  ==========================  ==========================
 item                        1.2 GHz grade               1.0625 GHz grade
@@ -63,9 +61,9 @@ timing models               ``dsce_SS.lib``,            the same models; the
                                                         the period
 mean ``clk`` arrival        264.6 ps at SS, 155.3 ps    the same
                             at FF
-power on the workload       68.7 mW, 63.1 mW of it in   60.9 mW, 56.0 mW of it in
+power on the workload       68.7 mW, 63.1 mW of it in   61.0 mW, 56.0 mW of it in
                             the SRAMs (estimate)        the SRAMs (estimate)
-static IR drop              2.13% with 4.52 mW per      1.89% with 4 mW per
+static IR drop              2.13% with 4.52 mW per      1.88% with 4 mW per
                             SRAM (estimate)             SRAM (estimate)
 ==========================  ==========================  ==========================
 

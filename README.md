@@ -24,10 +24,21 @@ signed off in both grades:
 - 1.2 GHz: `signoff run signoff/dsce_1200.toml --record` on the layout built
   from commit `366a01b` (final DEF SHA-256 `9ba0d09591e4`) ended in
   `SIGNOFF PASS dsce_1200: 30 passed` (`runs/signoff_pass_1200.txt`);
-- 1.0625 GHz: `signoff run signoff/dsce.toml --record` ended in `SIGNOFF PASS dsce: 30 passed` (`runs/signoff_pass_941.txt`) on the layout of `027dbbf`, which has the same RTL and differs from the release layout only in the place of two spare groups beside the register block (`runs/closure_1200.rst`).
+- 1.0625 GHz: `signoff run signoff/dsce.toml --record` ended in
+  `SIGNOFF PASS dsce: 30 passed` on the layout of `027dbbf`
+  (`runs/signoff_pass_941.txt`), which has the same RTL and differs from the
+  release layout only in the place of two spare groups, and the release run
+  below passed it on the release layout.
 
-The project's own checks pass on that layout (`make own-checks`: scan shift through all eight chains, no X after reset, the targets with SLVT at 24.3% and every loop stage over 65% of 833 ps, the final netlist proved equal to the RTL, the spare plan, and the pins against release 1.2). The release
-bars from a clean checkout: `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `b90340f` rebuilt the same final DEF (`9ba0d09591e4`); its sign-off results are recorded in `runs/release.rst` once the run ends, and until then the release bars are not claimed.
+The project's own checks pass on that layout (`make own-checks`: scan shift
+through all eight chains, no X after reset, the targets with SLVT at 24.3%
+and every loop stage over 65% of 833 ps, the final netlist proved equal to
+the RTL, the spare plan, and the pins against release 1.2). With the release
+bars, `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of
+`b90340f` with an empty `build/` rebuilt the same final DEF and ended in
+`SIGNOFF PASS dsce_1200: 30 passed`, `own checks: passed` and
+`SIGNOFF PASS dsce: 30 passed`, in 5,023 s (`runs/release.rst`). `signoff
+lock` found the locked files unchanged (`LOCK PASS`).
 
 The RTL is no longer that of 1.2, but the locked bench of 1.2 passes on it
 unchanged: the same words in the same cycles, latency 24, one block every 32
@@ -47,15 +58,15 @@ checks and reports on the release 2.0 layout (final DEF SHA-256
 
 | target | limit | 2.0 at 1.2 GHz | 2.0 at 1.0625 GHz | 1.2 (at 1.0625 GHz) | run |
 |---|---|---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (layout of `027dbbf`) | PASS, 30 checks | whole runs, `runs/signoff_pass_1200.txt`, `runs/signoff_pass_941.txt` |
+| sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks (release run) | PASS, 30 checks | whole runs, `runs/signoff_pass_1200.txt`, `runs/release.rst` |
 | core clock at SS | 833 ps / 941 ps | 833 ps | 941 ps | 941 ps | `sdc` |
-| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +21.0 ps | +120.7 ps (`027dbbf`) | +19.7 ps | `slack` |
-| hold, FF, 8 ps uncertainty | >= 0 | +8.4 ps (func and shift) | +7.1 ps (`027dbbf`) | +2.7 ps | `slack` |
+| setup, SS, 5% OCV, 28 ps uncertainty | >= 0 | +21.0 ps | +129.0 ps | +19.7 ps | `slack` |
+| hold, FF, 8 ps uncertainty | >= 0 | +8.4 ps (func and shift) | +8.4 ps | +2.7 ps | `slack` |
 | die area (outline of 1.2) | at most 28,186.3 um2 | 28,186.27 um2, 290.790 x 96.930 um | the same | the same | `goals` |
 | pins | those of 1.2 | 201 pins and the outline equal | the same | reference | `make check-pins` |
 | throughput (bench `cycles_per_block`) | 32 cycles a block | 32 | 32 | 32 | bench run `workload` |
 | latency (bench `latency_cycles`) | at most 28 | 24 | 24 | 24 | bench run `workload` |
-| static IR drop | under 3% per rail | 2.13% (14.9 mV) with 4.52 mW per SRAM | 1.89% (13.2 mV, `027dbbf`) with 4 mW per SRAM | 1.86% with 4 mW | `ir` |
+| static IR drop | under 3% per rail | 2.13% (14.9 mV) with 4.52 mW per SRAM | 1.88% (13.2 mV) with 4 mW per SRAM | 1.86% with 4 mW | `ir` |
 | layers | M1 to M7 | signals M2 to M7, grid to M7 | the same | the same | `routing` |
 | DRC, LVS, router check | clean | 0, pass, 0 | the same | 0, pass, 0 | `drc`, `lvs`, `routing` |
 | SLVT share of cells | at most 32% | 24.3% | the same layout | 24.8% | `make own-checks` |
@@ -65,11 +76,11 @@ checks and reports on the release 2.0 layout (final DEF SHA-256
 | spare cells within reach | no point of the rows over 20 um from a group | 58 groups, 986 cells, worst point 19.2 um, all free | the same | 58 groups, 9 used | `make check-spares` |
 | coverage, lines and branches | 90% | 99.8%, 99.6% | the same | 99.5%, 99.2% | `coverage` |
 | mutants | 85% all, 70% control | 97%, 95% | the same | 90%, 95% | `mutants` |
-| clock slew at registers, port skew | 60 ps; 5% of the period | 25.5 ps; 18.7 ps at SS (bound 41.7) | 26.5 ps; 24.6 ps at SS (bound 47.1), `027dbbf` | 48.6 ps; 32.6 ps (bound 47) | `clocks` |
+| clock slew at registers, port skew | 60 ps; 5% of the period | 25.5 ps; 18.7 ps at SS (bound 41.7) | 25.5 ps; 18.7 ps at SS (bound 47.1) | 48.6 ps; 32.6 ps (bound 47) | `clocks` |
 | clock skew among `clk` registers | (no limit) | 84 ps | the same | 138 ps | `clocks` |
 | hold buffers | (no limit) | 1,495, 283 at SRAM inputs (listed under Open points) | the same | 877, 84 at SRAM inputs | `make hold-buffers`, `runs/hold_buffers.rst` |
 | placed cells | about 50,000 planned | 72,838 (986 spares) | the same | 66,132 | `placement` |
-| power on the workload | (no limit) | 68.7 mW, 63.1 in SRAMs | 60.9 mW, 56.0 in SRAMs (`027dbbf`) | 60.4 mW | `power` |
+| power on the workload | (no limit) | 68.7 mW, 63.1 in SRAMs | 61.0 mW, 56.0 in SRAMs | 60.4 mW | `power` |
 
 The planned size of 50,000 placed cells was corrected after the first
 synthesis (`runs/first_synthesis.rst`); the restructured RTL synthesizes to
@@ -93,11 +104,11 @@ synthesis (`runs/first_synthesis.rst`); the restructured RTL synthesizes to
 - The clock stage still clocks launch registers ahead: 18 registers in 26
   steps (block prediction's SAD part and source registers, five transform
   registers), part of the 84 ps of skew among the `clk` registers.
-- The 1.0625 GHz grade's recorded run is that of the layout of `027dbbf`,
-  whose two spare groups beside the register block stood 19 um from its
-  median register and failed the spare check; the release layout moved
-  them, and its own sign-off of that grade is the clean-checkout run
-  (Release below).
+- The 1.0625 GHz grade's figures in `runs/signoff.csv` are those of the
+  layout of `027dbbf`, whose spare groups beside the register block failed
+  the spare check; the release layout moved them, and its sign-off of that
+  grade is the clean-checkout release run, whose record check found it
+  within 2% of them.
 - Synthesis moved unchanged logic by 10 to 40 ps from run to run while the
   design missed its clock, and the layout depends on the thread count: a
   rebuild that is to match the recorded layout uses `THREADS=8`.
@@ -109,8 +120,9 @@ synthesis (`runs/first_synthesis.rst`); the restructured RTL synthesizes to
   search cost), and the second bench's tie cases catch by probability
   (`tb/README.rst`, Limits). The second bench does not count at a release.
 - The restructured units were compared with their 1.2 versions by the locked
-  bench and by random co-simulation beside the 1.2 RTL outside the project;
-  no proof of cycle equivalence of each unit is committed.
+  bench, by random co-simulation outside the project, and by the proofs of
+  `make unit-proofs` (`verif/units/README.rst`), which run outside CI; no
+  run of them is recorded in `runs/`.
 - The rule that an event wins over a clearing write of `STATUS` is checked
   by a checker bound into the register block in the project's own bench runs
   and by the sign-off's faults check through the simulator; the sign-off's
@@ -127,9 +139,9 @@ synthesis (`runs/first_synthesis.rst`); the restructured RTL synthesizes to
 | grade | 1.0625 GHz | 1.0625 GHz | 1.0625 GHz | 1.2 GHz and 1.0625 GHz from one layout |
 | layout | built from `6c19eb0` | built from `367b2e1` (final DEF `212fe8f90612`) | the 1.1 layout changed in metal by the stage of `ea83afc` (final DEF `b6e1e1c5a436`) | built from `366a01b` (final DEF `9ba0d09591e4`) |
 | change | closure at the frozen outline, hand-off package | spare cells in the base layers | `STATUS` bit 2 from spare cells, metal only | RTL restructured for 833 ps within the same schedule; 1.2 folded into the sources; spare flops on leaf buffers of their own; ECO margin 10 ps for hold |
-| sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` on the layout of `027dbbf` |
+| sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` |
 | rebuild | `git checkout 3ecdc15`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` | `git checkout 7d46f20`, then the same | `git checkout a78edc5`, then the same, which builds 1.1 and makes the 1.2 change on it | `make signoff SIGNOFF_FLAGS=--release THREADS=8` on main |
-| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | in progress; same final DEF rebuilt |
+| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF |
 | records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst` | `runs/release.rst`, `runs/metal_eco.rst` | `runs/trial_1200.rst`, `runs/closure_1200.rst`, `runs/release.rst` |
 
 The commits of 1.0 to 1.2 in the table are those whose clean-checkout runs
@@ -156,6 +168,7 @@ the hand-off package.
 | `tb/` | self-checking top-level testbench of record and its register checker |
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/` | model tests, the tests of the project's own checks and the second bench of the same top; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
+| `verif/` | proofs that each restructured unit keeps the ports of release 1.2, cycle by cycle |
 | `views/` | abstract and timing models of the final layout, written by `make views`; the 1.2 abstract, which the pin check compares with, in `views/1.2/` |
 | `constraints/` | SDC for modes `func` and `shift`; the core period is 833 ps unless `CORE_PERIOD` is set |
 | `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, report and picture scripts |
@@ -179,7 +192,8 @@ applies the release bars. The layout depends on the thread count, so a
 rebuild that is to match the recorded one uses `THREADS=8`. `make handoff`
 builds the hand-off package for chip integration (`doc/integration.rst`).
 `make views` copies the abstract and the timing models into `views/`, and
-the sign-off fails when the committed ones differ from a fresh build.
+the sign-off fails when the committed ones differ from a fresh build. `make
+unit-proofs` runs the unit proofs against the release 1.2 RTL, outside CI.
 
 Reports of the final layout, each written by a committed script: `make
 stage-timing` (`runs/stage_timing.rst`), `make path-classes`, `make clones`
@@ -190,7 +204,7 @@ whose power it reads), `make scan-enable`, `make picture-units`
 congestion` and `make spare-power` (after a whole sign-off run).
 
 Required tools: the `signoff` command (the project's sign-off), Verilator,
-OpenROAD, KLayout, Python 3 with NumPy and pytest, and the
+OpenROAD, KLayout, Yosys with SBY, Python 3 with NumPy and pytest, and the
 synthesis, layout, simulation and equivalence tools listed in
 `tools/README.rst`, with the ASAP7 platform of OpenROAD-flow-scripts in
 `$FLOW_HOME` (`/opt/orfs/flow` when unset).
