@@ -26,7 +26,10 @@ module transform_miter (
   context_schedule u_context (.clk, .block_next, .blk_valid_s02, .context_held);
   block_schedule u_schedule (.clk, .rst_n, .blk_valid_s02, .hold_left, .hold_next, .reset_seen, .stage_valid);
 
-  // the QP is held in cycles 3 to 15
+  // the QP lies in 0 to 11 and is held in cycles 3 to 15
+  always_comb
+    assume (rc_qp_s03 <= 4'(dsce_pkg::QP_MAX));
+
   always_ff @(posedge clk) begin
     rst_n <= rst_n_next;
     if (!hold_next) begin

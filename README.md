@@ -187,6 +187,7 @@ with its reason. Nothing is on a pending list.
 | `eco/` | release 1.2: the RTL and bench patches, applied by `make eco-src` to a copy under `build/eco/src`, and the design file of the 1.2 sign-off |
 | `tb/` | self-checking top-level testbench (release 1.1; `eco/tb.patch` for 1.2) |
 | `model/` | bit-exact reference model and the vector generator |
+| `verif/` | `units/`: proofs that the units restructured for the 1.2 GHz grade keep the ports of release 1.2 cycle for cycle (`make unit-proofs`, outside CI; `verif/units/README.rst`, record in `runs/unit_proofs.rst`) |
 | `tests/` | model tests and the tests of the project's own checks; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back (for 1.2 also two in the patch itself), in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
 | `views/` | abstract and timing models of the final layout, written by `make views`; those of 1.2 in `views/1.2/` (`make views-eco`) |
 | `constraints/` | SDC for modes `func` and `shift` |
