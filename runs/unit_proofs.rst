@@ -15,19 +15,19 @@ unit                restructured     task                                    tim
 ==================  ===============  ======================================  ========  ===========
 pattern trial       rtl-pat          layers 1 to 4 by induction, 9 tasks     1,262     pass
                     ``f469a4e``      outputs by induction                    11        pass
-                                     bounded, 40 cycles, lemmas assumed      (below)   (below)
+                                     bounded, 40 cycles, lemmas assumed      3,010     pass
 midpoint trial      rtl-pat          layers 1 and 2 by induction, 7 tasks    291       pass
                     ``f469a4e``      outputs by induction                    4         pass
                                      bounded, 48 cycles, lemmas assumed      923       pass
-colour conversion   rtl-ms           bounded, 48 cycles                      37        pass
-                    ``40bac17``      induction, depth 4                      3         pass
-mode select         rtl-ms           bounded, 48 cycles                      288       pass
-                    ``40bac17``      induction, depth 20                     38        pass
-rate control        rtl-ms           bounded, 48 cycles                      275       pass
-                    ``40bac17``      induction, depth 20                     43        pass
-block prediction    rtl-bp           bounded, 40 cycles                      (below)   (below)
+colour conversion   rtl-ms           bounded, 48 cycles                      38        pass
+                    ``40bac17``      induction, depth 4                      2         pass
+mode select         rtl-ms           bounded, 48 cycles                      316       pass
+                    ``40bac17``      induction, depth 20                     41        pass
+rate control        rtl-ms           bounded, 48 cycles                      324       pass
+                    ``40bac17``      induction, depth 20                     65        pass
+block prediction    rtl-bp           bounded, 40 cycles                      5,402     time-out
                     ``72f8c39``
-transform trial     rtl-tr           bounded, 40 cycles                      (below)   (below)
+transform trial     rtl-tr           bounded, 40 cycles                      5,402     time-out
                     ``768b6bc``
 ==================  ===============  ======================================  ========  ===========
 
@@ -72,10 +72,10 @@ B 69, where the restructured unit gave Y 0 against 256.
 What is not proved
 ------------------
 
-The block-prediction and transform trials have no proof. The bounded runs
-give no answer at their first compared cycle: the block-prediction trial's
-earlier run had none after 35 minutes. Its distortion, the 24 folded errors
-of a line summed in a chain by release 1.2 and in a carry-save tree by the
-restructured trial, had no answer after 15 minutes on its own, and the
-restructured unit has no register inside that tree to split the sum at.
-``make unit-proofs`` therefore fails on both.
+The block-prediction and transform trials have no proof. Both bounded runs
+spent their 90 minutes on cycle 13, the first cycle that compares results,
+without an answer either way. The block-prediction trial's distortion, the 24
+folded errors of a line summed in a chain by release 1.2 and in a carry-save
+tree by the restructured trial, had no answer after 15 minutes on its own,
+and the restructured unit has no register inside that tree to split the sum
+at. ``make unit-proofs`` therefore fails on both units.
