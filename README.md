@@ -170,19 +170,11 @@ the hand-off package.
 | `rtl/` | SystemVerilog, one module per file, top `dsce` |
 | `tb/` | self-checking top-level testbench of record and its register checker |
 | `model/` | bit-exact reference model and the vector generator |
-<<<<<<< HEAD
 | `tests/` | model tests, the tests of the project's own checks and the second bench of the same top; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
-| `verif/` | proofs that each restructured unit keeps the ports of release 1.2, cycle by cycle |
+| `verif/` | `units/`: proofs that the units restructured for the 1.2 GHz grade keep the ports of release 1.2 cycle for cycle (`make unit-proofs`, outside CI; record in `runs/unit_proofs.rst`) |
 | `views/` | abstract and timing models of the final layout, written by `make views`; the 1.2 abstract, which the pin check compares with, in `views/1.2/` |
 | `constraints/` | SDC for modes `func` and `shift`; the core period is 833 ps unless `CORE_PERIOD` is set |
 | `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, report and picture scripts |
-=======
-| `verif/` | `units/`: proofs that the units restructured for the 1.2 GHz grade keep the ports of release 1.2 cycle for cycle (`make unit-proofs`, outside CI; `verif/units/README.rst`, record in `runs/unit_proofs.rst`) |
-| `tests/` | model tests and the tests of the project's own checks; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back (for 1.2 also two in the patch itself), in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
-| `views/` | abstract and timing models of the final layout, written by `make views`; those of 1.2 in `views/1.2/` (`make views-eco`) |
-| `constraints/` | SDC for modes `func` and `shift` |
-| `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, metal-only rehearsal, the metal-only change of 1.2 (net search and spare choice in Python), report and picture scripts |
->>>>>>> proof
 | `tools/` | everything that names a particular tool: make include, synthesis script, equivalence job, hooks, versions |
 | `signoff/` | the layout's sign-off configuration, shared by the 1.2 GHz grade (`dsce_1200.toml`) and the 1.0625 GHz grade (`dsce.toml`), and the locked limits of each |
 | `scripts/` | the project's own checks and the scripts of its reports and hand-off package |
