@@ -169,6 +169,129 @@ protocol. The bridge's ``clk``-side handshake is reset only by ``cfg_rst_n``,
 synchronized into ``clk``, so a core reset can neither repeat an access nor
 drop an acknowledge.
 
+Power
+-----
+
+On the workload at the power check's corner the block of release 2.0 draws
+68.7 mW at 1.2 GHz and 61.0 mW at 1.0625 GHz. Most of it is the SRAMs. The
+specification counts a fixed 4.52 mW for each SRAM at 1.2 GHz (4 mW at
+1.0625 GHz), 36.2 mW in all, which no change of the design moves. The SRAM's
+Liberty view adds its own power, and nearly all of that is the energy of its
+clock pin, 2.69 pJ a cycle, which the view charges at every edge whether or
+not the macro is enabled. A line-buffer SRAM is accessed in 2 of every 32
+cycles at most, so in 2.0 about 94% of that energy bought nothing. The logic
+draws the rest, and its clock network is the largest part of it.
+
+=====================================  ===========  ============
+part, 1.2 GHz, release 2.0             mW           share
+=====================================  ===========  ============
+SRAM figure of the specification       36.2         53%
+SRAM view, clock pin and the rest      26.9         39%
+SRAM view, leakage                     1.03         1.5%
+clock tree, free-running               1.53         2.2%
+clock tree, behind clock gates         0.46         0.7%
+registers                              1.74         2.5%
+combinational logic and repair         1.71         2.5%
+logic leakage (0.167 mW in SLVT)       0.19         0.3%
+=====================================  ===========  ============
+
+These are estimates, because the SRAM's view is typical only and charges
+its clock energy whatever the enable. A real macro that draws little from
+an idle clock saves less from the gates below. The run record Power of
+release 2.0 gives the breakdown by class at both grades.
+
+Release 2.1 recovers power without a change at the pins or in the cycles.
+
+=================================  ==============================================  =================
+change                             how                                             saving at 1.2 GHz
+=================================  ==============================================  =================
+SRAM clock gates                   each macro clocked only in its access cycles    about 24 mW
+register clock gates               groups on the free-running clock that mostly    about 0.3 mW
+                                   hold their value get a gate of their own
+spare flops on gated leaves        the spare flops' clock buffers hang on gated    about 0.25 mW
+                                   clock nets
+SRAM clock plan for hold           each SRAM's gate is clocked ahead for hold      hold buffers
+                                   at the SRAM inputs instead of delay cells       (1,495 in 2.0)
+leakage recovery                   cells with room for it go from SLVT to LVT      about 0.1 mW
+                                   after routing
+=================================  ==============================================  =================
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+``dsce_sram_256x64`` puts a ``dsce_clock_gate`` ahead of its macro, so each
+of the eight macros has a gate of its own. Its enable is the macro's chip
+enable (``ce`` and not ``scan_en``), which the macro also receives, and its
+test enable is ``scan_en``. The gate's latch is open while ``clk`` is low
+and takes the enable that the macro would have sampled at the rising edge,
+so the macro sees exactly the edges at which it is enabled and no other.
+
+Each chip enable comes from registers through at most a few gates. A raw
+line macro's enable is the read of a segment or the write of its pixel pair,
+decoded from the color converter's valid register and the input's column and
+line registers. A recon line macro's enable is the OR of reconstruction's
+stage valid flags 14 and 16. At 833 ps the enable settles within about
+150 ps of the edge, so the gate keeps its setup even when it is clocked one
+or two tree levels ahead of the registers (section SRAM clock plan).
+
+A macro's read data is valid from the edge of its read until its next
+clocked edge. Block forming captures the raw line one cycle after the read
+(``read_pending_q``), and reconstruction captures the recon line in stage 16
+from a read in stage 14 through the gated stage clock of stage 15's valid
+flag, so each capture takes the edge after the read, before the macro can be
+clocked again. The fixed access schedule (section Memories) never puts a
+write in the cycle after a read. Assertions in the wrapper and in both units
+hold these rules in every bench run.
+
+In scan shift the gate's test enable keeps the macro clocked while its chip
+enable is held low, as in 2.0, so the macro neither reads nor writes and the
+mode's timing is unchanged. In capture the gate follows the functional
+enable. The gate has no reset of its own. A core reset clears the valid
+flags from which every enable is built, so no access starts while the core
+is in reset, and from a random start before the reset has acted a macro
+can be written but its data is never used, because each line is written
+before it is read. A register-port reset does not reach the pipeline.
+
+Register clock gates
+~~~~~~~~~~~~~~~~~~~~
+
+In 2.0, 427 flops ran on the free-running clock. 116 of them are spare flops,
+and the stage valid flags and the port's valid registers make the enables
+and change often, so they stay. The groups that hold their value in most
+cycles get a gate whose enable is built from registers outside the group:
+the packer's output word, block prediction's SAD part and above registers,
+the register block's block counter and the input's column, row and closing
+counters. A gated register whose reset must still act has the reset in its
+enable. The run record Power of release 2.1 lists each gate with the share
+of edges at which its group changed in 2.0.
+
+The spare flops' clock buffers are fed from a nearby gated clock net rather
+than from the free-running tree. A fix that uses a spare flop for a register
+of the free-running clock moves its buffer's input to a free-running net
+in the same metal change.
+
+SRAM clock plan
+~~~~~~~~~~~~~~~
+
+The SRAM's view asks for about 50 ps of hold at its inputs at every corner,
+more than a register's clock to output at the fast corner, so a macro
+clocked with its writers needs delay cells on every input. In 2.0 the raw
+line macros could not be clocked ahead, because one tree level cost setup
+into them its floor, and 283 hold buffers stood at SRAM inputs. In 2.1 each
+gate stands beside its macro's clock pin, and the flow feeds it from the
+tree net that sets the macro's arrival for hold at its inputs. The choice is
+bounded by setup into the macro, by the gate's enable setup, and by hold of
+the read data at the registers behind the macro at both corners.
+
+Leakage
+~~~~~~~
+
+After routing, a scripted stage swaps cells from SLVT to LVT where the
+extracted setup slack of every path through them keeps the ECO margin, and
+re-times after each batch. The footprints are equal, so the routing stands.
+The SRAM views' own leakage, 8 times 0.129 mW, does not move, so the block's
+leakage can fall by at most the logic's share of it.
+
 Scan
 ----
 
