@@ -19,6 +19,14 @@ $(OWN_DIR)/stages/stages.rpt: FORCE
 	    $(LAYOUT_RUN) -no_splash flow/report_stages.tcl > $(@D)/stages.log 2>&1 || { tail -20 $(@D)/stages.log; exit 1; }
 	@mv $@.new $@
 
+$(OWN_DIR)/stages/stages_941.rpt: FORCE
+	@mkdir -p $(@D)
+	@echo "report_stages.tcl at 941 ps > $(@D)/stages_941.log"
+	@CORE_PERIOD=941 FLOW_CHECK_DB=$(CHECK_DB) FLOW_SPEF=$(CHECK_SPEF) FLOW_CLOCKS=$(CHECK_CLOCKS) \
+	    FLOW_STAGE_TABLE=$@.new $(LAYOUT_RUN) -no_splash flow/report_stages.tcl > $(@D)/stages_941.log 2>&1 \
+	    || { tail -20 $(@D)/stages_941.log; exit 1; }
+	@mv $@.new $@
+
 # a run passes with exit status 0, $(3) PASS as its last verdict and no error
 # message; $(1) is the run folder with its files.f, $(2) the bench
 define own_sim
