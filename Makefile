@@ -41,6 +41,7 @@ CHECK_SPEF ?= $(wildcard $(CHECK_DB:.odb=.spef))
 CHECK_CLOCKS ?= $(if $(filter $(PLACED),$(CHECK_DB)),ideal,propagated)
 CHECK_NETLIST ?= $(OWN_DIR)/netlist/dsce.v
 CHECK_STAGES ?= $(OWN_DIR)/stages/stages.rpt
+CHECK_STAGES_941 ?= $(OWN_DIR)/stages/stages_941.rpt
 SCAN_DIR := $(OWN_DIR)/scan_shift
 XCHECK_DIR := $(OWN_DIR)/reset_xcheck
 XCHECK_RTL ?= $(RTL)
@@ -190,19 +191,47 @@ unit-proofs-planted:
 	@echo "unit proofs: the planted change was found"
 
 # targets that the sign-off run does not measure; every check runs even
-# after another has failed
-.PHONY: own-checks check-targets signoff
+# after another has failed. A check that fails while signoff/pending lists
+# it under its own name stays open, and a listed check that passes fails,
+# so that its row is removed
+OWN_CHECKS := scan-shift reset-xcheck check-targets check-targets-941 check-hold-buffers equivalence-final \
+    check-spares check-pins
+PENDING := signoff/pending
+.PHONY: own-checks check-targets check-targets-941 check-hold-buffers signoff
 own-checks:
-	@failed=""; \
-	for check in scan-shift reset-xcheck check-targets equivalence-final check-spares check-pins; do \
-	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	@failed=""; open=""; \
+	for check in $(OWN_CHECKS); do \
+	  listed=$$(test -f $(PENDING) && awk -v key=$$check '$$1 == key' $(PENDING)); \
+	  if $(MAKE) --no-print-directory $$check; then \
+	    if [ -n "$$listed" ]; then echo "$$check passed but stands in $(PENDING)"; failed="$$failed $$check"; fi; \
+	  elif [ -n "$$listed" ]; then open="$$open $$check"; \
+	  else failed="$$failed $$check"; fi; \
 	done; \
+	if [ -n "$$open" ]; then echo "own checks: open in $(PENDING):$$open"; fi; \
 	if [ -z "$$failed" ]; then echo "own checks: passed"; else echo "own checks: failed:$$failed"; exit 1; fi
 
 check-targets: $(CHECK_STAGES)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES) --outline $(OUTLINE) \
 	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
 	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
+
+# the same targets with the loop stages judged at the period of the
+# 1.0625 GHz grade, which is sold from the same layout
+check-targets-941: $(CHECK_STAGES_941)
+	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES_941) --outline $(OUTLINE) \
+	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
+	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
+
+# hold buffers of the final layout against the targets of release 2.1, the
+# counts of release 1.2
+HOLD_LIMITS := all=877 sram=84
+check-hold-buffers: $(CHECK_DB) $(CHECK_SPEF) flow/report_hold.tcl scripts/hold_buffers.py
+	@mkdir -p $(OWN_DIR)/hold
+	@echo "report_hold.tcl > $(OWN_DIR)/hold/hold.log"
+	@FLOW_CHECK_DB=$(CHECK_DB) FLOW_SPEF=$(CHECK_SPEF) FLOW_HOLD_TABLE=$(OWN_DIR)/hold/hold.tsv \
+	    $(LAYOUT_RUN) flow/report_hold.tcl > $(OWN_DIR)/hold/hold.log 2>&1 || { tail -20 $(OWN_DIR)/hold/hold.log; exit 1; }
+	python3 scripts/hold_buffers.py $(OWN_DIR)/hold/hold.tsv --label "the layout under check" \
+	    $(addprefix --limit ,$(HOLD_LIMITS))
 
 # the pins of the abstract, which the chip floorplan of release 1.2 placed
 .PHONY: check-pins

@@ -42,7 +42,15 @@ def main():
     parser.add_argument("--power", help="instance power of the sign-off's power check (instances.tsv)")
     parser.add_argument("--label", required=True, help="name of the layout, for the caption")
     parser.add_argument("--generator", help="command named in the first line")
+    parser.add_argument("--limit", action="append", default=[], metavar="CLASS=COUNT",
+                        help="most buffers allowed in a class, or in all of them")
     args = parser.parse_args()
+    limits = {}
+    for text in args.limit:
+        key, _, count = text.partition("=")
+        if key not in CLASSES and key != "all" or not count.isdigit():
+            raise ValueError(f"cannot read the limit '{text}'")
+        limits[key] = int(count)
 
     rows = read_table(args.table)
     power = read_power(args.power) if args.power else None
@@ -94,6 +102,17 @@ def main():
     for line in lines:
         print("  ".join(f"{text:<{width}}" for text, width in zip(line, widths)))
     print(rule)
+
+    over = []
+    for key, most in limits.items():
+        count = total["cells"] if key == "all" else sums.get(key, {"cells": 0})["cells"]
+        if count > most:
+            over.append(f"{CLASSES.get(key, key)} {count:,} over {most:,}")
+    if limits:
+        print()
+        print("hold buffers: " + ("FAILED, " + ", ".join(over) if over else "within their limits"), file=sys.stderr)
+        if over:
+            sys.exit(1)
 
 
 if __name__ == "__main__":
