@@ -11,3 +11,9 @@ vars = { CORE_PERIOD = "941" }
 [[mode]]
 name = "shift"
 sdc = ["constraints/dsce_shift.sdc"]
+
+# power target of release 2.1: 32 mW of the specification's SRAM figure plus
+# at most 40% of the 29.0 mW that the design controlled in release 2.0
+[[goal]]
+figure = "power_mw"
+max = 43.6
