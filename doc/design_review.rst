@@ -35,6 +35,19 @@ checks (setup 6.8 ps at SS, hold 7.1 ps at FF, IR drop 2.13% on the worst
 rail, SLVT 22.2%). The findings below are what remained, each with the test
 or run that would fail if the fault came back.
 
+Findings R36 onward came from reading the requirements of release 2.1 and
+the specification's section Power against the RTL of the SRAM wrapper at
+``d959dd8``, the two units that use the SRAMs, the clock stage of the flow
+and the records of release 2.0. The cycle rules were worked through the RTL
+by hand, and the input unit was simulated alone to see which of its
+registers change while the closing counter runs. Timing figures are read
+from the kit's Liberty tables at SS with an input slew of 20 ps. No layout
+was built. The gated wrapper itself holds: accepted pixels are at least 2
+cycles apart and blocks at least 16, so no macro is clocked in the cycle
+after a read, each read is captured at the next edge while the macro's
+clock is stopped, and neither a core reset, a register-port reset nor a
+random start lets the data of a stray access be used.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 22 9 26 26
@@ -499,3 +512,169 @@ or run that would fail if the fault came back.
      - The section gives the measured path, about 215 ps from the register's
        clock, and the slack of the final layout.
      - Class report of the final layout, row ``bs_`` outputs.
+   * - R36
+     - The leakage target cannot be met. Release 2.0 leaks 1.22 mW at the
+       power check's corner, 1.03 mW of it in the eight SRAM views
+       (0.129 mW each) and 0.19 mW in the logic, so 80% is 0.976 mW. The
+       SRAM views alone are 84.4% of 2.0's figure, and no design change
+       moves them. With the planned 0.1 mW of Vt recovery the block leaks
+       about 1.12 mW, 91.8%.
+     - serious
+     - The target is restated for the logic's leakage (at most 0.152 mW),
+       which the planned recovery would meet at about 0.09 mW, or the
+       release is held to 91.8% at best. The section Leakage gives the
+       bound in figures.
+     - Power check of both grades with the SRAM views' and the logic's
+       leakage reported apart and each compared with its target.
+   * - R37
+     - The hold buffer target of 877 cannot be met by the SRAM clock plan,
+       the plan's only hold measure. Of 2.0's 1,495 hold buffers 283 stand
+       at SRAM inputs and 1,047 at register data inputs. With every SRAM
+       input buffer gone the layout still has 1,212, 335 over the target,
+       and the register data inputs alone exceed it.
+     - serious
+     - The plan names a measure for the register data inputs and counts
+       its effect, for instance the 10 ps hold padding of the ECO stage and
+       the 58 ps skew bound that the 1.2 GHz grade brought in, or the
+       target is restated.
+     - Table Hold buffers of the final layout, with the total held to 877
+       and the SRAM input row to 84.
+   * - R38
+     - The raw line SRAMs still cannot be clocked ahead. In 2.0 their input
+       paths had 62 to 100 ps of setup at their leaf against the 60 ps
+       floor, and one level (a BUFx4 is about 41 ps at SS) took them under
+       it. The wrapper change leaves every path into these macros as it
+       was (``pos_column[10:3]``, ``write_pair``, ``ycc_s01`` and
+       ``pair_even_q``), and the gate's own delay only moves the tap up
+       without moving the arrival. The raw line therefore keeps the roughly
+       200 hold buffers by which 2.0's 283 exceed the 84 of the 1.0625 GHz
+       layout, and the SRAM input target fails.
+     - serious
+     - Copies of the registers that drive the raw line's address, write
+       flag, enable and data are placed beside the two raw line pairs and
+       loaded exactly as the originals, so the paths into the macros become
+       short and the macros can be clocked a level or two ahead with no
+       change of cycle.
+     - Clock stage log line of each raw line SRAM (levels above its leaf,
+       setup into it, hold behind it) and the SRAM input row of the hold
+       buffer table.
+   * - R39
+     - The wrapper instantiates ``ICGx1_ASAP7_75t_R``, and the plan puts it
+       beside the macro's clock pin with nothing between. The pin is 25 fF,
+       and with about 3 fF of wire the RVT SS table gives the gate a rising
+       edge of about 399 ps and a delay of 198 ps. The clock slew limit is
+       60 ps (2.0 signed off at 25.5 ps). Even ``ICGx5`` gives 88 ps. The BUFx8 of 2.0 gives 50 ps and 46 ps at the same load.
+     - serious
+     - A BUFx8 stays between the gate and the pin, both beside the macro,
+       and the tap is chosen for the arrival through both cells.
+     - Sign-off clock slew check, which reads the SRAM clock pins.
+   * - R40
+     - The clock stage of the flow, unchanged for 2.1, miswires the gated
+       macros. Its step that takes the SRAM clock pins off the tree cuts
+       each pin from its own gate's output. The step that joins them again
+       walks up from that net to the clock port, stops at the ICG and finds
+       no port, and then joins the macro to the nearest leaf buffer whose
+       walk also found none, which is a leaf behind another unit's gate
+       (the stage gates of block forming and block prediction lie near the
+       raw line pairs). The macro would be clocked by another enable, and
+       its own gate would drive nothing. The step that clocks SRAMs ahead
+       climbs only through buffers, so it cannot move the gate either.
+     - serious
+     - The clock stage leaves each macro on its gate, takes the gate's clock
+       input off the tree instead, places the gate and its buffer (R39)
+       beside the pin and climbs the gate's input. The stage stops with an
+       error when a macro clock net is driven by anything but its own gate
+       and buffer.
+     - Equivalence check of the routed netlist against the RTL, which
+       compares the macros at their pins, and the bench on the routed
+       netlist.
+   * - R41
+     - The section gates block prediction's SAD part and above registers,
+       while the section Clocks and resets keeps the clock buffers of their
+       own that clock the launch registers of the worst paths ahead. On 2.0's
+       final layout 12 of the ``sad_part_q`` registers were clocked ahead,
+       and the s03 path of block prediction from ``sad_part_q[3]`` had
+       20.9 ps of setup with it. Behind an ICG the launch register step can
+       climb only to the gate's output, since it walks through buffers only.
+       One level lost is about 41 ps at SS, which puts s03 near -20 ps.
+     - serious
+     - ``sad_part_q`` and ``sad_above_q`` (48 flops) stay on the
+       free-running clock, or their gate is fed from above the level that
+       the lift needs and its enable (``blk_valid_s02`` and stage valid
+       flags 3 to 5, two gates from registers) is timed against that clock.
+     - Stage timing table, row s03 of block prediction, and the clock
+       stage's log of launch registers.
+   * - R42
+     - The input's closing counter cannot be gated by an enable built only
+       from registers outside it. In the unit harness a slice was cut short
+       by a slice start 41 cycles after its last block, with the host idle
+       afterwards. Over the 22 edges up to the one at which ``slice_close``
+       rises, ``close_count_q`` steps from 22 down to 1 and no other
+       register of the unit changes, and the last block's pipeline has
+       drained. An enable
+       without ``close_count_q != 0`` stops the count, and the closing word
+       after edge ``e + 26`` never comes.
+     - serious
+     - The gate's enable is ``close_event``, ``close_count_q != 0`` and the
+       reset, and the section states that this group's enable reads its own
+       register. With 6 flops the counter can also stay ungated.
+     - Unit harness of the input with a slice cut during an upper line and
+       the host idle for 30 cycles, checking ``slice_close`` at the cycle
+       the interface gives.
+   * - R43
+     - The table of 2.0's power adds to 69.76 mW, not 68.7 mW, and its
+       shares to 101.7%. The clock pin alone is 2.69 pJ a cycle times
+       1.2 GHz times 8, 25.8 mW, so the row of 26.9 mW already holds the
+       views' 1.03 mW of leakage, which the next row counts again.
+     - minor
+     - The row reads 25.9 mW (clock pin and the rest, without leakage), so
+       the rows add to 68.7 mW and the logic to 5.6 mW.
+     - None by test. The table is read against the power check's figures
+       by class.
+   * - R44
+     - The logic power target is not met by the plan's own figures. The
+       logic of 2.0 draws 68.7 - 36.2 - 26.9 = 5.6 mW, so 85% asks for
+       0.84 mW less. The register gates, the spare flops and the Vt
+       recovery add to 0.65 mW, 88% of 2.0's logic. The eight new gates on
+       the free-running clock cost about 0.03 mW. What the plan leaves out
+       is small: the SRAM clock branches switch in 2 of 32 cycles
+       (8 x 25 fF at 0.7 V and 1.2 GHz is 0.12 mW before the buffers'
+       own power), and the 283 SRAM input hold buffers draw 33 uW, so the
+       logic stays at about 86% at best.
+     - serious
+     - The section counts every logic item in mW at both grades and finds
+       at least 0.2 mW more, for example from the remaining free-running
+       registers, or the target is restated.
+     - Power check of both grades, with the logic figure (total less the
+       macros') compared with 85% of 2.0's.
+   * - R45
+     - The section says that assertions in the wrapper and in both units
+       hold the access rules in every bench run. The wrapper and block
+       forming have none. Reconstruction checks only that stage valid flags
+       14 and 16 are not both set, which says nothing of the capture edge
+       or of a write after a read. The runs from a random start also switch
+       assertions off. A change that captured the recon line one cycle late
+       would pass while the view's data is held.
+     - minor
+     - Block forming asserts that no raw line macro is enabled while
+       ``read_pending_q`` is set, reconstruction that ``line_ce`` is low
+       while stage valid flag 15 is set, and the wrapper that no write
+       follows a read at the next edge. The section names these and the
+       runs that carry them.
+     - Bench runs with assertions, and a mutant that moves either capture
+       one cycle later, which must fail them.
+   * - R46
+     - The section Spare cells still says that each group's flops hang on a
+       leaf fed from the nearest ungated ``clk`` leaf and that a fix finds
+       its flop's clock already on the tree. With 2.1's plan a fix of the
+       kind made in release 1.2 (a ``STATUS`` bit, on the free-running
+       clock) also needs the buffer's input moved, and after the register
+       gates the free-running leaves are the valid flags and port valid
+       registers, which may lie far from a group. The spare check does not
+       read which net feeds a spare leaf.
+     - minor
+     - The section Spare cells states the gated feed, and the spare check
+       reports, for each group, the gate that feeds its leaf and the
+       distance to the nearest free-running leaf.
+     - Spare check on the final layout, with a case of a spare leaf fed
+       from the free-running tree in its model tests.
