@@ -182,18 +182,21 @@ not the macro is enabled. A line-buffer SRAM is accessed in 2 of every 32
 cycles at most, so in 2.0 about 94% of that energy bought nothing. The logic
 draws the rest, and its clock network is the largest part of it.
 
-=====================================  ===========  ============
-part, 1.2 GHz, release 2.0             mW           share
-=====================================  ===========  ============
-SRAM figure of the specification       36.2         53%
-SRAM view, clock pin and the rest      26.9         39%
-SRAM view, leakage                     1.03         1.5%
-clock tree, free-running               1.53         2.2%
-clock tree, behind clock gates         0.46         0.7%
-registers                              1.74         2.5%
-combinational logic and repair         1.71         2.5%
-logic leakage (0.167 mW in SLVT)       0.19         0.3%
-=====================================  ===========  ============
+=======================================  ===========  ============
+part, 1.2 GHz, release 2.0               mW           share
+=======================================  ===========  ============
+SRAM figure of the specification         36.16        52.6%
+SRAM view, clock pin and the rest        25.95        37.8%
+SRAM view, leakage                       1.03         1.5%
+clock tree and gates, free-running       1.53         2.2%
+clock tree behind clock gates, gates     0.50         0.7%
+registers                                1.74         2.5%
+combinational logic, repair, spares      1.79         2.6%
+all                                      68.71        100%
+=======================================  ===========  ============
+
+The logic's rows hold its leakage, 0.19 mW, of which 0.167 mW is in SLVT
+cells.
 
 These are estimates, because the SRAM's view is typical only and charges
 its clock energy whatever the enable. A real macro that draws little from
