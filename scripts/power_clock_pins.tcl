@@ -1,16 +1,6 @@
-# The clock-pin part of each register's internal power, in an OpenROAD
-# session of its own on a sign-off run's layout. scripts/power_report.py
-# writes a preamble that sets ::pcp::libs, ::pcp::odb, ::pcp::spef,
-# ::pcp::ports (the run's power/ports.sdc), ::pcp::activity (the run's
-# activity/activity.tcl), ::pcp::masters (the register cells), ::pcp::clock_pin
-# and ::pcp::table, then sources this file.
-#
-# The session loads what the run's power/power.tcl loads, in its order, and
-# records each register's power as the run computed it. It then sets the
-# toggle rate of every other pin of each register (data, scan, outputs) to 0,
-# keeping its duty, so that the state-dependent tables of the clock pin keep
-# their weights, and records the register's power again: what is left of the
-# internal power is the clock pin's own.
+# the clock-pin part of each register's internal power: the other pins of
+# every register lose their toggles, keeping their duty, and what internal
+# power is left is the clock pin's
 
 fconfigure stdout -buffersize 1000000
 if {[catch {

@@ -1,20 +1,5 @@
 #!/usr/bin/env python3
-"""Power of whole sign-off runs by class, with the registers on the
-free-running clock and the SRAM accesses, as reStructuredText.
-
-Each RUN is a sign-off run folder (build/signoff/NAME). The script reads its
-report.json, power/instances.tsv, activity/activity.tcl and layout/final.v,
-and a table of each register's clock-pin power: given with --clock-pins, or
-made by an OpenROAD session of its own (scripts/power_clock_pins.tcl) in the
---work folder, from what the run's power/power.tcl loads.
-
-Every instance of the power table goes to one class, a register's power split
-into its clock pin's internal power and the rest. The classes must add up to
-the run's power_mw within --tolerance percent. Anything that cannot be read or
-classified stops the script with an error: a missing file or figure, a line
-of the activity that does not parse, an instance that no class takes, a clock
-net that reaches a pin the trace does not know.
-"""
+"""Workload power of whole sign-off runs by class, as reStructuredText."""
 
 import argparse
 import concurrent.futures
