@@ -243,8 +243,13 @@ clocked edge. Block forming captures the raw line one cycle after the read
 from a read in stage 14 through the gated stage clock of stage 15's valid
 flag, so each capture takes the edge after the read, before the macro can be
 clocked again. The fixed access schedule (section Memories) never puts a
-write in the cycle after a read. Assertions in the wrapper and in both units
-hold these rules in every bench run.
+write in the cycle after a read. Three assertions hold these rules in every
+bench run with assertions on: ``macro_clock_follows_enable`` in the wrapper
+(the macro clock pulses exactly at the edges at which the chip enable or
+``scan_en`` was high), ``upper_capture_after_read`` in block forming and
+``above_capture_after_read`` in reconstruction (each capture of read data
+follows its read by one edge). They sample on the falling edge of ``clk``,
+while a gated pulse is still high.
 
 In scan shift the gate's test enable keeps the macro clocked while its chip
 enable is held low, as in 2.0, so the macro neither reads nor writes and the
@@ -258,15 +263,34 @@ before it is read. A register-port reset does not reach the pipeline.
 Register clock gates
 ~~~~~~~~~~~~~~~~~~~~
 
-In 2.0, 427 flops ran on the free-running clock. 116 of them are spare flops,
-and the stage valid flags and the port's valid registers make the enables
-and change often, so they stay. The groups that hold their value in most
-cycles get a gate whose enable is built from registers outside the group:
-the packer's output word, block prediction's SAD part and above registers,
-the register block's block counter and the input's column, row and closing
-counters. A gated register whose reset must still act has the reset in its
-enable. The run record Power of release 2.1 lists each gate with the share
-of edges at which its group changed in 2.0.
+In 2.0, 427 flops ran on the free-running clock. 116 of them are spare
+flops, and the stage valid flags and the port's valid registers make the
+enables and change often, so they stay. Six groups that hold their value in
+most cycles now have a gate of their own. Each enable is built from valid
+flags and other registers outside the group, with the core reset added, so
+a gated register still takes its reset.
+
+===========================================  =====  ==========================================  ==============
+group                                        flops  enable                                      changed in 2.0
+===========================================  =====  ==========================================  ==============
+packer output word (``bs_data_q``)           64     a word to take, a flush or a word to clear  2.2% of edges
+block prediction SAD selects                 50     ``blk_valid_s02``, stage valid 3 to 5       5.5%
+(``sad_part_q``, ``sad_above_q``,
+``sad_continue_q``)
+register block count and ``STATUS``          35     a coded block, a status event or a write    0.2%
+input column counter                         11     a checked pixel or a slice start            8%
+input row counter and lower-line flag        13     a checked line start or a slice start       0.01%
+transform line selects of s03, s04, s07,     17     their two-cycle windows, 7 cycles of 32     5.5%
+s10
+===========================================  =====  ==========================================  ==============
+
+A gated register whose value differs from its idle value only inside its
+window returns to that value inside the window, so no gate opens only to
+clear it. The entropy coder's cycle counter and the input's closing counter
+stay on the free-running clock, because every enable that covers their
+steps reads the counter itself. The packer's word counter and the smaller
+selects stay too, since a gate and its leaf buffer would cost about what
+they save.
 
 The spare flops' clock buffers are fed from a nearby gated clock net rather
 than from the free-running tree. A fix that uses a spare flop for a register

@@ -124,3 +124,18 @@ built = "build/views/*.lib"
 patch = "tests/cases/faults/status_write_wins.patch"
 command = "make tb-simulator TB_RUNS=errors TB_DIR=build/tb-fault"
 says = "STATUS bit 0 cleared by a write that met its event"
+
+# line buffer clock gates of release 2.1: a gate that opens a cycle after the
+# macro's access, and captures of read data a cycle away from their read,
+# which the assertions of the wrapper and of both units must stop
+[[fault]]
+patch = "tests/cases/faults/sram_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/upper_capture_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/above_read_early.patch"
+fails = "bench"
