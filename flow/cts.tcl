@@ -10,15 +10,27 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# the tree builder would give the SRAMs a macro tree of their own, clocked
-# well ahead of the registers, and every SRAM input would then need hold
-# buffers. They are taken off here and joined to the register tree below
-set sram_clock_pins {}
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return ""
+}
+
+# SRAM gates off the tree
+# each SRAM is clocked through its own clock gate. Left on the net, the gates
+# would be sinks of the register tree and the SRAMs would be clocked a gate
+# delay after the registers that write them. The gates are taken off here and
+# joined to the tree below, at an arrival chosen for hold into the SRAM
+set sram_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $sram_master} continue
-    set pin [$inst findITerm clk]
-    lappend sram_clock_pins $pin [[$pin getNet] getName]
+    set gate [net_driver [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "[$inst getName] has no clock gate of its own"
+    }
+    set pin [$gate findITerm CLK]
+    lappend sram_gates $inst $gate [[$pin getNet] getName]
     $pin disconnect
 }
 
@@ -40,17 +52,11 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     {*}[tree_skew_options $clock_max_skew]
 set_propagated_clock [all_clocks]
 
-# SRAM clock pins on the register tree
-# each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# that feeds the nearest leaf buffer of ungated registers, so the SRAM is
-# clocked at the depth of those registers
+# free-running leaves
 proc clock_source_port {net} {
     while {$net ne "NULL"} {
         if {[llength [$net getBTerms]]} { return [[lindex [$net getBTerms] 0] getName] }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-        }
+        set driver [net_driver $net]
         if {$driver eq "" || ![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} { return "" }
         set net [[$driver findITerm A] getNet]
     }
@@ -71,12 +77,8 @@ foreach net [$block getNets] {
     lappend leaf_buffers [list $driver [clock_source_port $net]]
 }
 
-set sram_clock_buffer BUFx8_ASAP7_75t_L
-foreach {pin source_net} $sram_clock_pins {
-    set port [clock_source_port [$block findNet $source_net]]
-    set box [$pin getBBox]
-    set x [$box xCenter]
-    set y [$box yCenter]
+proc nearest_leaf {x y port} {
+    global leaf_buffers
     set nearest ""
     set nearest_distance 1e30
     foreach entry $leaf_buffers {
@@ -89,55 +91,118 @@ foreach {pin source_net} $sram_clock_pins {
             set nearest_distance $distance
         }
     }
-    if {$nearest eq ""} { error "no $port leaf buffer near [[$pin getInst] getName]" }
+    return $nearest
+}
+
+# SRAM gates beside their macros
+# each gate moves beside the SRAM clock pin and drives the pin through a
+# BUFx8, because the ICGx1 alone would take about 200 ps to switch the 25 fF
+# pin. The gate starts on the net that feeds the nearest leaf buffer of the
+# free-running registers of its clock
+set sram_clock_buffer BUFx8_ASAP7_75t_L
+foreach {sram gate port_net} $sram_gates {
+    set pin [$sram findITerm clk]
+    set box [$pin getBBox]
+    set x [$box xCenter]
+    set y [$box yCenter]
+    set port [clock_source_port [$block findNet $port_net]]
+    set nearest [nearest_leaf $x $y $port]
+    if {$nearest eq ""} { error "no $port leaf buffer near [$sram getName]" }
     set feed [[$nearest findITerm A] getNet]
-    set name "[string map {\\ {} . _ \[ _ \] {}} [[$pin getInst] getName]]_clock"
+
+    set name "[string map {\\ {} . _ \[ _ \] {}} [$sram getName]]_clock"
+    set gate_net [$pin getNet]
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] ${name}_buffer]
     set net [odb::dbNet_create $block $name]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
+    $gate_net setSigType CLOCK
+    $pin disconnect
+    [$buffer findITerm A] connect $gate_net
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "cts: [[$pin getInst] getName] beside [$nearest getName], fed from [$feed getName]"
+    [$gate findITerm CLK] connect $feed
+    foreach inst [list $gate $buffer] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "cts: [$gate getName] beside [$sram getName], fed from [$feed getName]"
 }
 detailed_placement
 
-# spare flops on the register tree
-# each group's two spare flops get a leaf buffer of their own beside them,
-# fed from the net that feeds the nearest leaf buffer of ungated clk
-# registers, so they sit at leaf depth without loading a leaf. As sinks of
-# the tree builder they changed its clustering and cost the gated stages
-# 29 ps, and hung on the nearest leaf they had the block's worst clock slew
-# (48.6 ps), from the leaf's long wire to them
+# spare flops behind clock gates
+# each group's two spare flops get a BUFx2 of their own beside them, fed from
+# the nearest leaf net behind one of the clk gates, so that they toggle only
+# when that gate runs. On free-running leaves the 58 buffers and 116 flops
+# drew about 0.28 mW at 1.2 GHz. An ECO that takes a spare flop for a
+# free-running register must move that buffer's input in metal to a
+# free-running leaf net. As sinks of the tree builder the flops changed its
+# clustering and cost the gated stages 29 ps, and hung on a leaf themselves
+# they had the block's worst clock slew (48.6 ps), from the leaf's long wire
+proc gated_port {net} {
+    set gated 0
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return [expr {$gated ? [[lindex [$net getBTerms] 0] getName] : ""}]
+        }
+        set driver [net_driver $net]
+        if {$driver eq ""} { return "" }
+        set master [[$driver getMaster] getName]
+        if {[string match ICG* $master]} {
+            set gated 1
+            set net [[$driver findITerm CLK] getNet]
+        } elseif {[regexp {^BUF} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } else {
+            return ""
+        }
+    }
+    return ""
+}
+
+set gated_leaves {}
+foreach net [$block getNets] {
+    set points {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[[$iterm getMTerm] getName] eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]
+                && ![string match spare_* [$inst getName]]} {
+            lappend points [$inst getLocation]
+        }
+    }
+    if {[llength $points] && [gated_port $net] eq "clk"} {
+        lappend gated_leaves $net $points
+    }
+}
+if {![llength $gated_leaves]} { error "no gated clk leaf for the spare flops" }
+
 set spare_clock_buffer BUFx2_ASAP7_75t_L
 set spare_flops {}
 foreach inst [$block getInsts] {
     if {[regexp {^spare_(\w+)_flop\d+$} [$inst getName]]} { lappend spare_flops $inst }
 }
 set spare_groups [lsort -unique [lmap flop $spare_flops { regsub {_flop\d+$} [$flop getName] {} }]]
+set spare_reach 0.0
 foreach group $spare_groups {
     set flops [lmap flop $spare_flops { expr {[string match ${group}_flop* [$flop getName]] ? $flop : [continue]} }]
     lassign [[lindex $flops 0] getLocation] x y
     set nearest ""
     set nearest_distance 1e30
-    foreach entry $leaf_buffers {
-        lassign $entry driver leaf_port
-        if {$leaf_port ne "clk"} continue
-        lassign [$driver getLocation] driver_x driver_y
-        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $driver
-            set nearest_distance $distance
+    foreach {leaf points} $gated_leaves {
+        foreach point $points {
+            lassign $point point_x point_y
+            set distance [expr {abs($point_x - $x) + abs($point_y - $y)}]
+            if {$distance < $nearest_distance} {
+                set nearest $leaf
+                set nearest_distance $distance
+            }
         }
     }
-    if {$nearest eq ""} { error "no clk leaf near $group" }
+    set spare_reach [expr {max($spare_reach, double($nearest_distance) / $dbu)}]
     set name "clock_spare_[string range $group [string length spare_] end]"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $spare_clock_buffer] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect $nearest
     [$buffer findITerm Y] connect $net
     foreach flop $flops {
         [$flop findITerm CLK] connect $net
@@ -149,71 +214,8 @@ detailed_placement
 if {[llength $spare_flops]} {
     set_dont_touch [get_cells [lmap flop $spare_flops { $flop getName }]]
 }
-puts "cts: [llength $spare_flops] spare flops on [llength $spare_groups] leaf buffers of their own"
-
-# SRAM clocks ahead of their writers
-# the SRAM needs 50 ps of hold at its inputs, more than a register's clock
-# to output at the fast corner, so with the SRAM clocked at register depth
-# every input needs delay cells. Each SRAM buffer is fed from one level
-# higher in the tree at a time until hold into the SRAM meets the repair
-# margin. It stops earlier where setup into the SRAM would lose its floor
-# for the routed wires, or where the read data, launched that much earlier,
-# would miss hold at the registers behind it at either corner. The buffer
-# stays beside the SRAM, because moved to the tree buffer it taps it drove
-# the long wire itself, and one SRAM then climbed to the clk port and missed
-# hold behind it by 84 ps at the slow corner on global routes
-set sram_hold_target 10
-set sram_setup_floor 60
-proc sram_input_slack {cell delay corner} {
-    set pins {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
-    }
-    set path [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
-    get_property $path slack
-}
-proc sram_output_hold {cell} {
-    set pins [get_pins -of_objects $cell -filter "direction == output"]
-    set worst 1e9
-    foreach corner {slow fast} {
-        set path [lindex [find_timing_paths -from $pins -path_delay min -corner $corner -group_path_count 1] 0]
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
-}
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
-estimate_parasitics -placement
-foreach sram [$block getInsts] {
-    if {[[$sram getMaster] getName] ne $sram_master} continue
-    set cell [get_cells [$sram getName]]
-    set buffer [net_driver [[$sram findITerm clk] getNet]]
-    set levels 0
-    set hold [sram_input_slack $cell min fast]
-    while {$hold < $sram_hold_target} {
-        set feed [[$buffer findITerm A] getNet]
-        set driver [net_driver $feed]
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-        set upper [[$driver findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-        [$buffer findITerm A] connect $upper
-        estimate_parasitics -placement
-        if {[sram_input_slack $cell max slow] < $sram_setup_floor || [sram_output_hold $cell] < $sram_hold_target} {
-            [$buffer findITerm A] disconnect
-            [$buffer findITerm A] connect $feed
-            estimate_parasitics -placement
-            break
-        }
-        set hold [sram_input_slack $cell min fast]
-        incr levels
-    }
-    puts [format "cts: %s clocked %d levels above its leaf, hold into it %.1f ps, setup %.1f ps, hold behind it %.1f ps" \
-        [get_full_name $cell] $levels $hold [sram_input_slack $cell max slow] [sram_output_hold $cell]]
-}
+puts [format "cts: %d spare flops on %d buffers of their own behind clock gates, the farthest %.1f um from its leaf" \
+    [llength $spare_flops] [llength $spare_groups] $spare_reach]
 
 # scan chains in the order of the tree
 # placement stitched the chains by location, before the tree, so neighbours
@@ -341,7 +343,133 @@ write_stage_summary $flow_dir/cts/reports/tree
 set setup_margin 10
 set hold_margin 10
 repair_design
+
+# hold into the SRAMs is left to their clocks, which are chosen below, after
+# setup repair. Setup repair also mends the hold misses it finds, and with the
+# SRAM gates still at their leaves it put 165 buffers on SRAM inputs, which
+# then took the setup that the climb below needs. The exception lasts only
+# for this repair
+set sram_inputs {}
+foreach {sram gate port_net} $sram_gates {
+    foreach pin [get_pins -of_objects [get_cells [$sram getName]] -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend sram_inputs $pin }
+    }
+}
+set_false_path -hold -to $sram_inputs
 repair_timing -setup -setup_margin $setup_margin
+unset_path_exceptions -hold -to $sram_inputs
+
+# SRAM clocks ahead of their writers
+# the SRAM needs 50 ps of hold at its inputs, more than a register's clock
+# to output at the fast corner, so with the SRAM clocked at register depth
+# every input needs delay cells. Each SRAM gate is fed from higher in the
+# tree, a step at a time, until hold into the SRAM meets the repair margin.
+# A step is either a whole tree level or that level through a delay cell
+# beside the gate, which lands between two levels. The climb stops where
+# setup into the SRAM or into the gate's enable would lose its floor for the
+# routed wires, or where the read data, launched that much earlier, would
+# miss hold at the registers behind it at either corner. The gate stays beside
+# the SRAM, because a clock buffer moved to the tree buffer it tapped drove
+# the long wire itself, and one SRAM then climbed to the clk port and missed
+# hold behind it by 84 ps at the slow corner on global routes.
+# The climb runs after setup repair. Before it, the enable of the gate of
+# u_raw_line[3] missed its setup by 83 ps with the gate at its leaf, and the
+# raw line SRAMs could not be clocked ahead; repair took it to +154 ps
+set sram_hold_target 10
+set sram_setup_floor 60
+set sram_delay_cell BUFx2_ASAP7_75t_L
+proc sram_input_slack {cell delay corner} {
+    set pins {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+        if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
+    }
+    set path [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
+    get_property $path slack
+}
+proc sram_output_hold {cell} {
+    set pins [get_pins -of_objects $cell -filter "direction == output"]
+    set worst 1e9
+    foreach corner {slow fast} {
+        set path [lindex [find_timing_paths -from $pins -path_delay min -corner $corner -group_path_count 1] 0]
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+proc gate_enable_slack {gate} {
+    set pin [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name == ENA"]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
+    get_property $path slack
+}
+
+# the gate's clock from a tree net, straight or through its delay cell
+proc feed_gate {gate feed delayed} {
+    global block sram_delay_cell
+    set clock_pin [$gate findITerm CLK]
+    set name "[string map {\\ {} . _ \[ _ \] {}} [$gate getName]]_delay"
+    set delay [$block findInst $name]
+    $clock_pin disconnect
+    if {$delayed} {
+        if {$delay eq "NULL"} {
+            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_cell] $name]
+            set net [odb::dbNet_create $block ${name}_net]
+            $net setSigType CLOCK
+            [$delay findITerm Y] connect $net
+            $delay setLocation {*}[$gate getLocation]
+            $delay setPlacementStatus PLACED
+        }
+        [$delay findITerm A] disconnect
+        [$delay findITerm A] connect $feed
+        $clock_pin connect [[$delay findITerm Y] getNet]
+    } else {
+        $clock_pin connect $feed
+        if {$delay ne "NULL"} {
+            set net [[$delay findITerm Y] getNet]
+            odb::dbInst_destroy $delay
+            odb::dbNet_destroy $net
+        }
+    }
+    estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+foreach {sram gate port_net} $sram_gates {
+    set cell [get_cells [$sram getName]]
+    set feed [[$gate findITerm CLK] getNet]
+    set feeds {}
+    while {$feed ne "NULL"} {
+        lappend feeds $feed
+        set driver [net_driver $feed]
+        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
+        set feed [[$driver findITerm A] getNet]
+    }
+    set steps {}
+    foreach feed [lrange $feeds 1 end] {
+        lappend steps [list $feed 1] [list $feed 0]
+    }
+    set chosen [list [lindex $feeds 0] 0]
+    set taken 0
+    foreach step $steps {
+        if {[sram_input_slack $cell min fast] >= $sram_hold_target} break
+        feed_gate $gate {*}$step
+        set setup [sram_input_slack $cell max slow]
+        set enable [gate_enable_slack $gate]
+        set behind [sram_output_hold $cell]
+        puts [format "cts: %s from %s%s, hold into it %.1f ps, setup %.1f ps, enable %.1f ps, hold behind it %.1f ps" \
+            [get_full_name $cell] [[lindex $step 0] getName] [expr {[lindex $step 1] ? " through a delay cell" : ""}] \
+            [sram_input_slack $cell min fast] $setup $enable $behind]
+        if {$setup < $sram_setup_floor || $enable < $sram_setup_floor || $behind < $sram_hold_target} {
+            feed_gate $gate {*}$chosen
+            break
+        }
+        set chosen $step
+        incr taken
+    }
+    lassign $chosen feed delayed
+    puts [format "cts: %s clocked %d steps ahead from %s%s, hold into it %.1f ps, setup %.1f ps, enable %.1f ps, hold behind it %.1f ps" \
+        [get_full_name $cell] $taken [$feed getName] [expr {$delayed ? " through a delay cell" : ""}] \
+        [sram_input_slack $cell min fast] [sram_input_slack $cell max slow] [gate_enable_slack $gate] [sram_output_hold $cell]]
+}
+detailed_placement
 
 # launch registers clocked ahead
 # in the builds with spare cells the failing paths at global route started
