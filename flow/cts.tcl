@@ -376,7 +376,11 @@ unset_path_exceptions -hold -to $sram_inputs
 # u_raw_line[3] missed its setup by 83 ps with the gate at its leaf, and the
 # raw line SRAMs could not be clocked ahead; repair took it to +154 ps
 set sram_hold_target 10
-set sram_setup_floor 60
+# the floor is lower than the launch registers' because the paths into the
+# SRAMs are far from settled here. On the first layout with SRAM gates the
+# climb read 74 to 83 ps of setup into the recon line SRAMs and stopped at
+# a 60 ps floor, while the finished layout read 180 to 208 ps at the same pins
+set sram_setup_floor 30
 set sram_delay_cell BUFx2_ASAP7_75t_L
 proc sram_input_slack {cell delay corner} {
     set pins {}
@@ -578,7 +582,12 @@ for {set step 0} {$step < $early_registers} {incr step} {
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+
+# only the ends under the margin are mended, as behind the router. With the
+# repair's default, which also pads ends that meet the margin, this step put
+# 509 buffers into the first layout with SRAM gates for 254 ends under it, and
+# that layout finished with 498 buffers at register data inputs
+repair_timing -hold -hold_margin $hold_margin {*}[hold_misses_options]
 detailed_placement
 check_placement
 global_connect
