@@ -23,7 +23,11 @@ SPARES := $(FLOW)/spares/dsce_spares.odb
 SPARE_PLAN := $(FLOW)/spares/plan.json
 CTS := $(FLOW)/cts/dsce_cts.odb
 ROUTED := $(FLOW)/route/dsce_routed.odb
-ECO_ENDS := $(FLOW)/route/reports/eco_ends.csv
+ROUTE_ENDS := $(FLOW)/route/reports/eco_ends.csv
+LEAKAGE := $(FLOW)/leakage/dsce_leakage.odb
+LEAKAGE_DEF := $(FLOW)/leakage/dsce_leakage.def
+ECO_ENDS := $(FLOW)/leakage/reports/eco_ends.csv
+LEAKAGE_REPORTS := $(FLOW)/route/reports/leakage.rpt $(FLOW)/leakage/reports/leakage.rpt
 ECO_LIST := $(FLOW)/eco/eco_list.tsv
 ECO := $(FLOW)/eco/dsce_eco.odb
 ECO_DEF := $(FLOW)/eco/dsce_eco.def
@@ -56,7 +60,7 @@ export FLOW_OUTLINE := $(OUTLINE)
 export FLOW_PLACEMENT := $(PLACEMENT)
 
 .PHONY: all synth floorplan place report picture ci-flow early outline FORCE
-.PHONY: clone spares cts route eco finish gds picture-routed clones handoff
+.PHONY: clone spares cts route leakage eco finish gds picture-routed clones handoff
 all: place
 
 # a stage reruns only when the content of its inputs changes, because it
@@ -81,7 +85,8 @@ $(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl fl
 $(eval $(call inputs_hash,spares,$(CLONED) flow/spares.tcl flow/spares.py flow/settings.tcl $(FUNC_SDC)))
 $(eval $(call inputs_hash,cts,$(SPARES) flow/cts.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
 $(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,eco,$(ROUTED) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,leakage,$(ROUTED) flow/leakage.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,eco,$(LEAKAGE) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,gds,$(FINAL_DEF) flow/gds.py))
 $(eval $(call inputs_hash,picture_routed,$(FINAL_DEF) flow/picture_routed.tcl))
@@ -98,8 +103,9 @@ clone: $(CLONED)
 spares: $(SPARES)
 cts: $(CTS)
 route: $(ROUTED)
+leakage: $(LEAKAGE) $(LEAKAGE_REPORTS)
 eco: $(ECO)
-finish: $(FINAL)
+finish: $(FINAL) $(LEAKAGE_REPORTS)
 gds: $(GDS)
 picture-routed: $(ROUTED_PICTURE)
 clones: runs/clones_table.rst
@@ -140,6 +146,19 @@ $(PICTURE): $(FLOW)/hash/picture.sha
 $(ECO_LIST): $(FLOW)/hash/eco.sha
 	@mkdir -p $(@D)
 	python3 flow/eco.py $(ECO_ENDS) $@
+
+# leakage at TT of the routed cells and of the same cells after the swap;
+# make leakage-final adds the final layout
+$(FLOW)/route/reports/leakage.rpt: LEAKAGE_DB = $(ROUTED)
+$(FLOW)/route/reports/leakage.rpt: $(ROUTED)
+$(FLOW)/leakage/reports/leakage.rpt: LEAKAGE_DB = $(LEAKAGE)
+$(FLOW)/leakage/reports/leakage.rpt: $(LEAKAGE)
+$(FLOW)/finish/reports/leakage.rpt: LEAKAGE_DB = $(FINAL)
+$(FLOW)/finish/reports/leakage.rpt: $(FINAL)
+
+.PHONY: leakage-final
+leakage-final: $(LEAKAGE_REPORTS) $(FLOW)/finish/reports/leakage.rpt
+	@tail -n 1 $^
 
 # the GDS is streamed from the folder of the DEF, with the kit's cell
 # layouts merged in

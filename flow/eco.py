@@ -245,8 +245,8 @@ def write_list(path, ends, changes, notes):
 
 
 def main():
-    parser = argparse.ArgumentParser(description="ECO list from the route stage's ends under the margin")
-    parser.add_argument("ends", type=Path, help="eco_ends.csv of the route stage")
+    parser = argparse.ArgumentParser(description="ECO list from the ends that the leakage stage leaves under the margin")
+    parser.add_argument("ends", type=Path, help="eco_ends.csv of the leakage stage")
     parser.add_argument("output", type=Path, help="ECO list to write")
     parser.add_argument("--settings", type=Path, default=Path(__file__).with_name("settings.tcl"))
     parser.add_argument("--liberty-dir", type=Path,

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage route dsce_routed
+load_corner_stage leakage dsce_leakage
 set clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 set_parasitics
 add_shift_scene $::env(FLOW_SHIFT_SDC)
 foreach corner {slow fast shift_fast} {
-    read_spef -corner $corner $flow_dir/route/dsce_routed.spef
+    read_spef -corner $corner $flow_dir/leakage/dsce_leakage.spef
 }
 read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 
@@ -45,9 +45,9 @@ if {$header ne {kind target cell count slack scene} || ![regexp {^# rows (\d+)$}
 }
 
 if {[llength $changes] == 0} {
-    puts "eco: the ECO list is empty, so the routed database is copied unchanged"
+    puts "eco: the ECO list is empty, so the swapped database is copied unchanged"
     foreach extension {odb def spef} {
-        file copy -force $flow_dir/route/dsce_routed.$extension $eco_dir/dsce_eco.$extension
+        file copy -force $flow_dir/leakage/dsce_leakage.$extension $eco_dir/dsce_eco.$extension
     }
 } else {
     global_route -start_incremental

@@ -75,6 +75,13 @@ set m6_strap_pitch 5.4
 set m7_strap_pitch 10.8
 set v6_cut_pitch 0.078
 
+# leakage recovery
+# every setup end keeps the ECO margin of 10 ps and 2 ps for the extraction
+# after the ECO reroute. Swaps go in steps of slack above that margin
+set leakage_setup_margin 12.0
+set leakage_hold_margin 10.0
+set leakage_guards {80 40 20 10 5 0}
+
 # reports
 set slvt_limit 32.0
 
