@@ -52,8 +52,20 @@ $(CTS): $(FLOW)/hash/cts.sha
 	$(call run_logged,$(LAYOUT_RUN) flow/cts.tcl,cts)
 
 # detailed routing always runs on 8 threads
-$(ROUTED) $(ECO_ENDS) &: $(FLOW)/hash/route.sha
+$(ROUTED) $(ROUTE_ENDS) &: $(FLOW)/hash/route.sha
 	$(call run_logged,laypnr -threads 8 -exit flow/route.tcl,route)
+
+$(LEAKAGE) $(LEAKAGE_DEF) $(ECO_ENDS) &: $(FLOW)/hash/leakage.sha
+	$(call run_logged,$(LAYOUT_RUN) flow/leakage.tcl,leakage)
+
+$(FLOW)/route/reports/leakage.rpt $(FLOW)/leakage/reports/leakage.rpt $(FLOW)/finish/reports/leakage.rpt: \
+    flow/report_leakage.tcl flow/settings.tcl
+	@mkdir -p $(@D)
+	@echo "report_leakage.tcl on $(LEAKAGE_DB) > $(@D)/leakage.log"
+	@FLOW_CHECK_DB=$(LEAKAGE_DB) FLOW_LEAKAGE_REPORT=$@.new $(LAYOUT_RUN) -no_splash flow/report_leakage.tcl \
+	    > $(@D)/leakage.log 2>&1 || { tail -20 $(@D)/leakage.log; exit 1; }
+	@mv $@.new $@
+	@echo "$(notdir $(LEAKAGE_DB)): $$(tail -n 1 $@)"
 
 $(ECO) $(ECO_DEF) &: $(ECO_LIST)
 	$(call run_logged,$(LAYOUT_RUN) flow/eco.tcl,eco)
