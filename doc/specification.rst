@@ -304,20 +304,36 @@ The SRAM's view asks for about 50 ps of hold at its inputs at every corner,
 more than a register's clock to output at the fast corner, so a macro
 clocked with its writers needs delay cells on every input. In 2.0 the raw
 line macros could not be clocked ahead, because one tree level cost setup
-into them its floor, and 283 hold buffers stood at SRAM inputs. In 2.1 each
-gate stands beside its macro's clock pin, and the flow feeds it from the
-tree net that sets the macro's arrival for hold at its inputs. The choice is
-bounded by setup into the macro, by the gate's enable setup, and by hold of
-the read data at the registers behind the macro at both corners.
+into them its floor, and 283 hold buffers stood at SRAM inputs.
+
+In 2.1 each macro's gate is taken off the clock net before the tree is
+built and placed beside the macro's clock pin after it. The ICGx1 cannot
+switch the 25 fF pin within the clock slew limit, so it drives the pin
+through a BUFx8 beside it. Once the first setup repair has run, the gate's
+clock input climbs the tree from its nearest leaf, one step at a time,
+until hold into the macro meets the repair margin of 10 ps. Each level is
+tried first through a BUFx2 delay cell, which lands between two levels, and
+then directly. A step is refused where setup into the macro or into the
+gate's enable at SS would fall under 30 ps, or where hold of the read data
+at the registers behind the macro would fall under 10 ps at either corner.
+Hold into the macros is left out of that first repair, because buffers put
+there would take the setup that the climb needs. The run record Clock plan
+of release 2.1 gives each macro's steps and margins.
 
 Leakage
 ~~~~~~~
 
-After routing, a scripted stage swaps cells from SLVT to LVT where the
-extracted setup slack of every path through them keeps the ECO margin, and
-re-times after each batch. The footprints are equal, so the routing stands.
-The SRAM views' own leakage, 8 times 0.129 mW, does not move, so the block's
-leakage can fall by at most the logic's share of it.
+After routing, a scripted stage swaps cells from SLVT to LVT and then from
+LVT to RVT where the extracted setup slack allows, in steps of slack from
+80 ps down, and re-times after each step. Every end keeps 12 ps of setup
+(the ECO margin of 10 ps and 2 ps for the extraction after the ECO's
+reroute) and 10 ps of hold. An end that falls under its floor takes back
+swapped cells on its path, then those that load it. Cells on a clock
+network, spares and cells marked ``dont_touch`` are never swapped. The
+footprints are equal, so the routing stands, and the ECO stage mends what
+the swap leaves under its margin. The SRAM views' own leakage, 8 times
+0.129 mW, does not move, so the block's leakage can fall by at most the
+logic's share of it, 0.19 mW of 1.22 mW in 2.0.
 
 Scan
 ----
@@ -392,11 +408,13 @@ Every input of a group's cells but the flops' clock hangs on the group's
 tie-low cell (net ``<group>_lo``), so each gate has a defined output and no
 input floats. Every output is left open. The gates and tie cells are marked
 ``dont_touch``, so that repair neither resizes nor removes them. The flops'
-clock pins are joined once the clock tree stands, so a fix needs no clock
-wire, and the flops are ``dont_touch`` from then on. Each group's two flops
-get a leaf buffer of their own beside them, fed from the net that feeds the
-nearest leaf of ungated ``clk`` registers, so they are clocked at leaf depth
-with a short wire. They are joined after the tree rather than given to the
+clock pins are joined once the clock tree stands, and the flops are
+``dont_touch`` from then on. Each group's two flops get a buffer of their
+own beside them, fed from the nearest leaf net of ``clk`` behind a clock
+gate, so an idle spare flop is clocked only while that gate runs. A fix
+that puts a spare flop on a register of the free-running clock moves the
+buffer's input to a free-running net in the same metal change. The flops
+are joined after the tree rather than given to the
 tree builder as sinks, so that the tree is built for the design's own
 registers. The
 flops stay outside the scan chains, with ``SE``, ``SI`` and ``D`` tied low: a
@@ -438,7 +456,7 @@ role (``spare_g07_aoi22``), so every spare matches ``spare_*``.
 
 To use a gate, its inputs leave the tie net for the functional nets and its
 output is connected. To use a flop, ``D`` and ``QN`` are connected and its
-clock is already on the tree. A fix that needs a constant one takes it from
+buffer's input is joined to the net of the register's clock. A fix that needs a constant one takes it from
 the group's tie-high cell.
 
 Release 1.2 was such a fix. It took seven gates, one flop and one buffer
