@@ -190,6 +190,38 @@ unit-proofs-planted:
 	test $$status != 0 && grep -q 'color_convert bmc: FAIL' build/units/planted.log
 	@echo "unit proofs: the planted change was found"
 
+# proofs of the gated units of release 2.1 against release 2.0, outside CI,
+# up to UNIT_JOBS units side by side with one solver each
+UNITS_21 ?= packer_r20 regs_r20 input_r20 block_former_r20 recon_r20 bp_r20 transform_r20
+UNIT_JOBS ?= 4
+.PHONY: unit-proofs-2.1 unit-proofs-planted-2.1
+unit-proofs-2.1:
+	@mkdir -p build/units
+	@for unit in $(UNITS_21); do rm -f build/units/$$unit.log build/units/$$unit.status; done
+	@printf '%s\n' $(UNITS_21) | xargs -P $(UNIT_JOBS) -I UNIT sh -c \
+	    'verif/units/prove.sh UNIT $(UNIT_REV) > build/units/UNIT.log 2>&1; echo $$? > build/units/UNIT.status'
+	@failed=""; \
+	for unit in $(UNITS_21); do \
+	  cat build/units/$$unit.log; \
+	  [ "$$(cat build/units/$$unit.status 2>/dev/null)" = 0 ] || failed="$$failed $$unit"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "unit proofs 2.1: passed"; else echo "unit proofs 2.1: failed:$$failed"; exit 1; fi
+
+# the proofs must fail on a status register whose gate misses the cycles of
+# a skipped slice, and on a raw line buffer whose macro clock misses the
+# cycles of a write, each in a copy under build/
+unit-proofs-planted-2.1:
+	@mkdir -p build/units
+	@UNIT_PLANT='s/block_coded | status_write | slice_skipped/block_coded | status_write/' \
+	    verif/units/prove.sh regs_r20 $(UNIT_REV) > build/units/planted_regs.log; \
+	status=$$?; cat build/units/planted_regs.log; \
+	test $$status != 0 && grep -q 'regs_r20 bmc: FAIL' build/units/planted_regs.log
+	@UNIT_PLANT='s/\.enable      (chip_enable)/.enable      (chip_enable \& ~we)/' UNIT_PLANT_FILE=dsce_sram_256x64.sv \
+	    verif/units/prove.sh block_former_r20 $(UNIT_REV) > build/units/planted_block_former.log; \
+	status=$$?; cat build/units/planted_block_former.log; \
+	test $$status != 0 && grep -q 'block_former_r20 bmc: FAIL' build/units/planted_block_former.log
+	@echo "unit proofs 2.1: both planted changes were found"
+
 # targets that the sign-off run does not measure; every check runs even
 # after another has failed. A check that fails while signoff/pending lists
 # it under its own name stays open, and a listed check that passes fails,
