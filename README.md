@@ -171,7 +171,7 @@ the hand-off package.
 | `tb/` | self-checking top-level testbench of record and its register checker |
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/` | model tests, the tests of the project's own checks and the second bench of the same top; `tests/cases/` holds the generated bench vectors, in `faults/` the planted faults that the sign-off puts back, in `stages/` and `cell_growth/` the bad inputs that the project's reports are seen to fail on, and in `spares/` the small layout of the spare check |
-| `verif/` | `units/`: proofs that the units restructured for the 1.2 GHz grade keep the ports of release 1.2 cycle for cycle (`make unit-proofs`, outside CI; record in `runs/unit_proofs.rst`) |
+| `verif/` | `units/`: proofs that the units restructured for the 1.2 GHz grade keep the ports of release 1.2 cycle for cycle (`make unit-proofs`, outside CI; record in `runs/unit_proofs.rst`), and that the units gated in release 2.1 keep the ports of release 2.0 (`make unit-proofs-2.1`, outside CI; record in `runs/unit_proofs_2_1.rst`) |
 | `views/` | abstract and timing models of the final layout, written by `make views`; the 1.2 abstract, which the pin check compares with, in `views/1.2/` |
 | `constraints/` | SDC for modes `func` and `shift`; the core period is 833 ps unless `CORE_PERIOD` is set |
 | `flow/` | floorplan (with the SRAM and pin positions in Python), scan, power grid, placement, copies, spare cells (positions in Python), clock tree and scan reorder, route, ECO (list in Python), finish, GDS, report and picture scripts |
@@ -196,7 +196,9 @@ rebuild that is to match the recorded one uses `THREADS=8`. `make handoff`
 builds the hand-off package for chip integration (`doc/integration.rst`).
 `make views` copies the abstract and the timing models into `views/`, and
 the sign-off fails when the committed ones differ from a fresh build. `make
-unit-proofs` runs the unit proofs against the release 1.2 RTL, outside CI.
+unit-proofs` runs the unit proofs against the release 1.2 RTL, and `make
+unit-proofs-2.1` those of the gated units against the release 2.0 RTL, both
+outside CI.
 
 Reports of the final layout, each written by a committed script: `make
 stage-timing` (`runs/stage_timing.rst`), `make path-classes`, `make clones`
