@@ -126,6 +126,13 @@ synthesis (`runs/first_synthesis.rst`); the restructured RTL synthesizes to
   rate control); the block-prediction and transform proofs timed out at
   cycle 13 of 40 with no answer, so the target fails on them
   (`runs/unit_proofs.rst`).
+- The units gated in release 2.1 were compared with their 2.0 versions by
+  `make unit-proofs-2.1` (outside CI): the packer, register block, input
+  unit, block former and reconstruction (with the SRAM wrapper, on a
+  four-word macro model) are proved cycle-equivalent by induction; in the
+  block-prediction and transform trials only the gated selects are proved,
+  and the comparison of their outputs had no answer at cycle 13 in 30
+  minutes, so the target fails on them (`runs/unit_proofs_2_1.rst`).
 - The rule that an event wins over a clearing write of `STATUS` is checked
   by a checker bound into the register block in the project's own bench runs
   and by the sign-off's faults check through the simulator; the sign-off's
