@@ -63,10 +63,10 @@ A check that fails
 copy of the SRAM wrapper under ``build/``::
 
     planted:     .enable      (block_coded | status_write | line_error | rate_error | ~rst_n),
-  regs_r20 bmc: FAIL after 1 s (work tree at 91b1a58 against b90340f)
+  regs_r20 bmc: FAIL after 1 s (work tree at 033dc20 against b90340f)
     failed assertion regs_miter._witness_.check_463 at regs_r20.sv:87.7-87.49 step 2
     planted:     .enable      (chip_enable & ~we),
-  block_former_r20 bmc: FAIL after 3 s (work tree at 91b1a58 against b90340f)
+  block_former_r20 bmc: FAIL after 3 s (work tree at 033dc20 against b90340f)
     failed assertion block_former_miter._witness_.check_991 at block_former_r20.sv:156.9-156.91 step 2
   unit proofs 2.1: both planted changes were found
 
