@@ -10,12 +10,7 @@ estimate_parasitics -placement
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return ""
-}
+source [file dirname [info script]]/sram_clocks.tcl
 
 # SRAM gates off the tree
 # each SRAM is clocked through its own clock gate. Left on the net, the gates
@@ -382,96 +377,11 @@ set sram_hold_target 10
 # a 60 ps floor, while the finished layout read 180 to 208 ps at the same pins
 set sram_setup_floor 30
 set sram_delay_cell BUFx2_ASAP7_75t_L
-proc sram_input_slack {cell delay corner} {
-    set pins {}
-    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-        if {[get_property $pin lib_pin_name] ne "clk"} { lappend pins $pin }
-    }
-    set path [lindex [find_timing_paths -to $pins -path_delay $delay -corner $corner -group_path_count 1] 0]
-    get_property $path slack
-}
-proc sram_output_hold {cell} {
-    set pins [get_pins -of_objects $cell -filter "direction == output"]
-    set worst 1e9
-    foreach corner {slow fast} {
-        set path [lindex [find_timing_paths -from $pins -path_delay min -corner $corner -group_path_count 1] 0]
-        set worst [expr {min($worst, [get_property $path slack])}]
-    }
-    return $worst
-}
-proc gate_enable_slack {gate} {
-    set pin [get_pins -of_objects [get_cells [$gate getName]] -filter "lib_pin_name == ENA"]
-    set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow -group_path_count 1] 0]
-    get_property $path slack
-}
-
-# the gate's clock from a tree net, straight or through its delay cell
-proc feed_gate {gate feed delayed} {
-    global block sram_delay_cell
-    set clock_pin [$gate findITerm CLK]
-    set name "[string map {\\ {} . _ \[ _ \] {}} [$gate getName]]_delay"
-    set delay [$block findInst $name]
-    $clock_pin disconnect
-    if {$delayed} {
-        if {$delay eq "NULL"} {
-            set delay [odb::dbInst_create $block [[ord::get_db] findMaster $sram_delay_cell] $name]
-            set net [odb::dbNet_create $block ${name}_net]
-            $net setSigType CLOCK
-            [$delay findITerm Y] connect $net
-            $delay setLocation {*}[$gate getLocation]
-            $delay setPlacementStatus PLACED
-        }
-        [$delay findITerm A] disconnect
-        [$delay findITerm A] connect $feed
-        $clock_pin connect [[$delay findITerm Y] getNet]
-    } else {
-        $clock_pin connect $feed
-        if {$delay ne "NULL"} {
-            set net [[$delay findITerm Y] getNet]
-            odb::dbInst_destroy $delay
-            odb::dbNet_destroy $net
-        }
-    }
-    estimate_parasitics -placement
-}
-
+proc sram_wires_open {} {}
+proc sram_wires_close {} { estimate_parasitics -placement }
 estimate_parasitics -placement
 foreach {sram gate port_net} $sram_gates {
-    set cell [get_cells [$sram getName]]
-    set feed [[$gate findITerm CLK] getNet]
-    set feeds {}
-    while {$feed ne "NULL"} {
-        lappend feeds $feed
-        set driver [net_driver $feed]
-        if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-        set feed [[$driver findITerm A] getNet]
-    }
-    set steps {}
-    foreach feed [lrange $feeds 1 end] {
-        lappend steps [list $feed 1] [list $feed 0]
-    }
-    set chosen [list [lindex $feeds 0] 0]
-    set taken 0
-    foreach step $steps {
-        if {[sram_input_slack $cell min fast] >= $sram_hold_target} break
-        feed_gate $gate {*}$step
-        set setup [sram_input_slack $cell max slow]
-        set enable [gate_enable_slack $gate]
-        set behind [sram_output_hold $cell]
-        puts [format "cts: %s from %s%s, hold into it %.1f ps, setup %.1f ps, enable %.1f ps, hold behind it %.1f ps" \
-            [get_full_name $cell] [[lindex $step 0] getName] [expr {[lindex $step 1] ? " through a delay cell" : ""}] \
-            [sram_input_slack $cell min fast] $setup $enable $behind]
-        if {$setup < $sram_setup_floor || $enable < $sram_setup_floor || $behind < $sram_hold_target} {
-            feed_gate $gate {*}$chosen
-            break
-        }
-        set chosen $step
-        incr taken
-    }
-    lassign $chosen feed delayed
-    puts [format "cts: %s clocked %d steps ahead from %s%s, hold into it %.1f ps, setup %.1f ps, enable %.1f ps, hold behind it %.1f ps" \
-        [get_full_name $cell] $taken [$feed getName] [expr {$delayed ? " through a delay cell" : ""}] \
-        [sram_input_slack $cell min fast] [sram_input_slack $cell max slow] [gate_enable_slack $gate] [sram_output_hold $cell]]
+    climb_sram_gate cts $sram $gate $sram_hold_target
 }
 detailed_placement
 

@@ -22,6 +22,37 @@ global_route -congestion_report_file $report_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
 write_stage_summary $report_dir/global
 
+# SRAM clocks on global routes
+# the tree stage chose each SRAM gate's tap on placement estimates, and the
+# wire from the tapped tree net to the gate beside the SRAM reads slower on
+# global routes. Behind the delay cell of u_raw_line[3]'s gate it took
+# 51.8 ps against 35.4 ps, hold into the SRAM fell from +11.0 to -18.7 ps and
+# hold repair then padded its inputs. A gate whose SRAM misses the target
+# here climbs further, with the tree stage's floors, before repair runs
+source [file dirname [info script]]/sram_clocks.tcl
+set block [ord::get_db_block]
+set sram_hold_target 10
+set sram_setup_floor 30
+set sram_delay_cell BUFx2_ASAP7_75t_L
+proc sram_wires_open {} { global_route -start_incremental }
+proc sram_wires_close {} {
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $sram_master} { lappend srams $inst }
+}
+set sram_steps 0
+foreach sram $srams {
+    set buffer [net_driver [[$sram findITerm clk] getNet]]
+    set gate [net_driver [[$buffer findITerm A] getNet]]
+    incr sram_steps [climb_sram_gate route $sram $gate $sram_hold_target]
+}
+puts "route: SRAM gates climbed $sram_steps steps on global routes"
+write_stage_summary $report_dir/global_sram
+
 # scan_en tree
 # functional mode holds scan_en by case analysis, which hides the slews of
 # its tree from repair, so the case is lifted while the tree is repaired
