@@ -132,7 +132,10 @@ detailed_placement
 # free-running register must move that buffer's input in metal to a
 # free-running leaf net. As sinks of the tree builder the flops changed its
 # clustering and cost the gated stages 29 ps, and hung on a leaf themselves
-# they had the block's worst clock slew (48.6 ps), from the leaf's long wire
+# they had the block's worst clock slew (48.6 ps), from the leaf's long wire.
+# Only leaves driven by a tree buffer are taken. A gate with few registers
+# drives its leaf itself, and the ICGx1 of u_regs.g_setting_gate[5] with two
+# spare buffers on its net set the block's worst clock slew (41.3 ps at TT)
 proc gated_port {net} {
     set gated 0
     while {$net ne "NULL"} {
@@ -164,6 +167,8 @@ foreach net [$block getNets] {
             lappend points [$inst getLocation]
         }
     }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
     if {[llength $points] && [gated_port $net] eq "clk"} {
         lappend gated_leaves $net $points
     }
