@@ -520,12 +520,12 @@ random start lets the data of a stray access be used.
        moves them. With the planned 0.1 mW of Vt recovery the block leaks
        about 1.12 mW, 91.8%.
      - serious
-     - The target is restated for the logic's leakage (at most 0.152 mW),
-       which the planned recovery would meet at about 0.09 mW, or the
-       release is held to 91.8% at best. The section Leakage gives the
-       bound in figures.
-     - Power check of both grades with the SRAM views' and the logic's
-       leakage reported apart and each compared with its target.
+     - The sign-off goal logic_leakage_mw holds the logic's leakage to 80% of
+       its 0.1931 mW of 2.0 (at most 0.1544 mW), and the bar on the whole
+       figure stands in the pending list with its cause. The section Leakage
+       gives the bound.
+     - Goals check of the 1.2 GHz sign-off (logic_leakage_mw), and the
+       pending row leakage-total.
    * - R37
      - The hold buffer target of 877 cannot be met by the SRAM clock plan,
        the plan's only hold measure. Of 2.0's 1,495 hold buffers 283 stand
@@ -533,12 +533,12 @@ random start lets the data of a stray access be used.
        input buffer gone the layout still has 1,212, 335 over the target,
        and the register data inputs alone exceed it.
      - serious
-     - The plan names a measure for the register data inputs and counts
-       its effect, for instance the 10 ps hold padding of the ECO stage and
-       the 58 ps skew bound that the 1.2 GHz grade brought in, or the
-       target is restated.
-     - Table Hold buffers of the final layout, with the total held to 877
-       and the SRAM input row to 84.
+     - The clock stage's hold repair mends only the ends under its margin
+       instead of padding every end to it (509 buffers on 254 ends before),
+       and the SRAM inputs are clocked ahead (R38). The flow reached 688 hold
+       buffers in all.
+     - Own check check-hold-buffers on the final layout, with the total held
+       to 877 and the SRAM inputs to 84.
    * - R38
      - The raw line SRAMs still cannot be clocked ahead. In 2.0 their input
        paths had 62 to 100 ps of setup at their leaf against the 60 ps
@@ -550,14 +550,12 @@ random start lets the data of a stray access be used.
        200 hold buffers by which 2.0's 283 exceed the 84 of the 1.0625 GHz
        layout, and the SRAM input target fails.
      - serious
-     - Copies of the registers that drive the raw line's address, write
-       flag, enable and data are placed beside the two raw line pairs and
-       loaded exactly as the originals, so the paths into the macros become
-       short and the macros can be clocked a level or two ahead with no
-       change of cycle.
-     - Clock stage log line of each raw line SRAM (levels above its leaf,
-       setup into it, hold behind it) and the SRAM input row of the hold
-       buffer table.
+     - The raw line gates climb after the first setup repair, with hold into
+       the SRAMs left out of that repair, and climb again on the first global
+       routes of the route stage before hold repair. The registers are not
+       copied. The flow reached 28 hold buffers at SRAM inputs.
+     - Clock and route stage logs (steps, hold into each SRAM, setup into it,
+       hold behind it) and the SRAM input row of check-hold-buffers.
    * - R39
      - The wrapper instantiates ``ICGx1_ASAP7_75t_R``, and the plan puts it
        beside the macro's clock pin with nothing between. The pin is 25 fF,
@@ -565,9 +563,9 @@ random start lets the data of a stray access be used.
        edge of about 399 ps and a delay of 198 ps. The clock slew limit is
        60 ps (2.0 signed off at 25.5 ps). Even ``ICGx5`` gives 88 ps. The BUFx8 of 2.0 gives 50 ps and 46 ps at the same load.
      - serious
-     - A BUFx8 stays between the gate and the pin, both beside the macro,
-       and the tap is chosen for the arrival through both cells.
-     - Sign-off clock slew check, which reads the SRAM clock pins.
+     - A BUFx8 stays between the gate and the pin, both beside the macro, and
+       the climb times the arrival through both.
+     - Sign-off clock and electrical checks on the final layout.
    * - R40
      - The clock stage of the flow, unchanged for 2.1, miswires the gated
        macros. Its step that takes the SRAM clock pins off the tree cuts
@@ -580,14 +578,10 @@ random start lets the data of a stray access be used.
        its own gate would drive nothing. The step that clocks SRAMs ahead
        climbs only through buffers, so it cannot move the gate either.
      - serious
-     - The clock stage leaves each macro on its gate, takes the gate's clock
-       input off the tree instead, places the gate and its buffer (R39)
-       beside the pin and climbs the gate's input. The stage stops with an
-       error when a macro clock net is driven by anything but its own gate
-       and buffer.
-     - Equivalence check of the routed netlist against the RTL, which
-       compares the macros at their pins, and the bench on the routed
-       netlist.
+     - The clock stage keeps each macro on its own gate and buffer, takes the
+       gate's clock input off the tree instead, and climbs that input.
+     - Equivalence of the final netlist with the RTL (own checks), the bench
+       on the netlists (sign-off gatesim) and the clock stage log.
    * - R41
      - The section gates block prediction's SAD part and above registers,
        while the section Clocks and resets keeps the clock buffers of their
@@ -598,12 +592,11 @@ random start lets the data of a stray access be used.
        climb only to the gate's output, since it walks through buffers only.
        One level lost is about 41 ps at SS, which puts s03 near -20 ps.
      - serious
-     - ``sad_part_q`` and ``sad_above_q`` (48 flops) stay on the
-       free-running clock, or their gate is fed from above the level that
-       the lift needs and its enable (``blk_valid_s02`` and stage valid
-       flags 3 to 5, two gates from registers) is timed against that clock.
-     - Stage timing table, row s03 of block prediction, and the clock
-       stage's log of launch registers.
+     - The gate stays. Its enable is timed at the gate's own clock, and the
+       s03 path of block prediction is judged in the stage table and the
+       slack check of the final layout.
+     - Stage timing table, row s03 of block prediction, and the sign-off
+       slack check.
    * - R42
      - The input's closing counter cannot be gated by an enable built only
        from registers outside it. In the unit harness a slice was cut short
@@ -615,22 +608,20 @@ random start lets the data of a stray access be used.
        without ``close_count_q != 0`` stops the count, and the closing word
        after edge ``e + 26`` never comes.
      - serious
-     - The gate's enable is ``close_event``, ``close_count_q != 0`` and the
-       reset, and the section states that this group's enable reads its own
-       register. With 6 flops the counter can also stay ungated.
-     - Unit harness of the input with a slice cut during an upper line and
-       the host idle for 30 cycles, checking ``slice_close`` at the cycle
-       the interface gives.
+     - The closing counter and the entropy coder's cycle counter stay on the
+       free-running clock. The section Register clock gates says why.
+     - Bench runs link and errors (cut slices and their closing words) and
+       the unit proof of the input unit against release 2.0.
    * - R43
      - The table of 2.0's power adds to 69.76 mW, not 68.7 mW, and its
        shares to 101.7%. The clock pin alone is 2.69 pJ a cycle times
        1.2 GHz times 8, 25.8 mW, so the row of 26.9 mW already holds the
        views' 1.03 mW of leakage, which the next row counts again.
      - minor
-     - The row reads 25.9 mW (clock pin and the rest, without leakage), so
-       the rows add to 68.7 mW and the logic to 5.6 mW.
-     - None by test. The table is read against the power check's figures
-       by class.
+     - The table reads 25.95 mW for the view without its leakage and adds up
+       to 68.71 mW.
+     - None by test. The table is read against the power record of release
+       2.0, made by make power-record.
    * - R44
      - The logic power target is not met by the plan's own figures. The
        logic of 2.0 draws 68.7 - 36.2 - 26.9 = 5.6 mW, so 85% asks for
@@ -642,11 +633,12 @@ random start lets the data of a stray access be used.
        own power), and the 283 SRAM input hold buffers draw 33 uW, so the
        logic stays at about 86% at best.
      - serious
-     - The section counts every logic item in mW at both grades and finds
-       at least 0.2 mW more, for example from the remaining free-running
-       registers, or the target is restated.
-     - Power check of both grades, with the logic figure (total less the
-       macros') compared with 85% of 2.0's.
+     - The spare flops hang on gated nets and the gated groups take their
+       leaf buffers off the free-running tree, which the plan had not
+       counted. The logic's power is measured by the sign-off's power check
+       and held by the goal logic_power_mw.
+     - Goals check of the 1.2 GHz sign-off (logic_power_mw at most 4.73 mW)
+       and the power record of release 2.1.
    * - R45
      - The section says that assertions in the wrapper and in both units
        hold the access rules in every bench run. The wrapper and block
@@ -656,13 +648,13 @@ random start lets the data of a stray access be used.
        assertions off. A change that captured the recon line one cycle late
        would pass while the view's data is held.
      - minor
-     - Block forming asserts that no raw line macro is enabled while
-       ``read_pending_q`` is set, reconstruction that ``line_ce`` is low
-       while stage valid flag 15 is set, and the wrapper that no write
-       follows a read at the next edge. The section names these and the
-       runs that carry them.
-     - Bench runs with assertions, and a mutant that moves either capture
-       one cycle later, which must fail them.
+     - The wrapper asserts macro_clock_follows_enable, block forming
+       upper_capture_after_read and reconstruction above_capture_after_read,
+       each sampled on the falling edge. Three planted faults (a gate a cycle
+       late, a capture a cycle late, a read a cycle early) must fail the
+       bench.
+     - Sign-off faults check (sram_gate_late, upper_capture_late,
+       above_read_early).
    * - R46
      - The section Spare cells still says that each group's flops hang on a
        leaf fed from the nearest ungated ``clk`` leaf and that a fix finds
@@ -673,8 +665,8 @@ random start lets the data of a stray access be used.
        registers, which may lie far from a group. The spare check does not
        read which net feeds a spare leaf.
      - minor
-     - The section Spare cells states the gated feed, and the spare check
-       reports, for each group, the gate that feeds its leaf and the
-       distance to the nearest free-running leaf.
-     - Spare check on the final layout, with a case of a spare leaf fed
-       from the free-running tree in its model tests.
+     - The section Spare cells states the gated feed and what a fix must
+       move. The spare check still does not report which net feeds a spare
+       buffer.
+     - Spare check on the final layout for reach and ties only. The feed is
+       read from the clock stage log.
