@@ -1,18 +1,26 @@
 Own checks
 ==========
 
-The sign-off command judges most of the block. Six checks of the project
+The sign-off command judges most of the block. Eight checks of the project
 cover what it does not measure: a shift of every scan chain in a simulation
 of the netlist, a four-state simulation that looks for X on the control
 outputs after reset, a check of the targets of the specification, section
-Targets, that no sign-off item holds, a proof that the final routed
-netlist equals the RTL (``make equivalence-final``, described with the other
-proofs in ``tools/README.rst``), and a check of the spare cells against the
-floorplan chapter, section Spare cells (``make check-spares``), and a
-comparison of the abstract's pins with those of release 1.2
-(``make check-pins``). ``make own-checks`` runs all six and fails if any of
-them fails. Each check runs even after another has failed, and the
-last line names the failing ones.
+Targets, that no sign-off item holds (``make check-targets``), the same
+check with the loop stages timed at the 941 ps of the 1.0625 GHz grade
+(``make check-targets-941``), the hold buffers of the layout against the
+targets of release 2.1, at most 877 in all and 84 at SRAM inputs (``make
+check-hold-buffers``), a proof that the final routed netlist equals the RTL
+(``make equivalence-final``, described with the other proofs in
+``tools/README.rst``), a check of the spare cells against the floorplan
+chapter, section Spare cells (``make check-spares``), and a comparison of
+the abstract's pins with those of release 1.2 (``make check-pins``).
+``make own-checks`` runs them all. Each check runs even after another has
+failed, and the last line names the failing ones.
+
+A miss that is known stands in ``signoff/pending`` under the check's name,
+with its figure and cause. A listed check that fails is reported as open
+and does not fail ``make own-checks``, and a listed check that passes
+fails it, so that its row is removed.
 
 ``make signoff`` rebuilds the layout through the final stage of the back end
 (targets ``final`` and ``gds``), runs the sign-off command on
@@ -217,52 +225,57 @@ when no source gives a latency figure.
 Results on the final layout
 ---------------------------
 
-All six checks pass on the layout of release 2.0 built from commit
-``366a01b`` (final DEF SHA-256 ``9ba0d09591e4``, 72,838 placed cells), run
+All eight checks pass on the layout of release 2.1 built from commit
+``fed56da`` (final DEF SHA-256 ``77da03642935``, 73,673 placed cells), run
 by ``make own-checks`` after the recorded whole sign-off run of the 1.2 GHz
-grade, whose latency figure the target check reads.
+grade, whose latency figure the target checks read. The run listed
+``check-targets-941`` in ``signoff/pending`` from release 2.0, and the
+check passed, so the run failed on that row alone, which was then removed.
 
 =====  =====  ==========  ===========  ===================================
 chain  flops  inversions  scan_out     lockup latch
 =====  =====  ==========  ===========  ===================================
-0      1,529  1,623       inverted
-1      1,529  1,625       inverted     ``scan_lockup_1``, then 65 cfg_clk
+0      1,529  1,579       inverted     ``scan_lockup_0``, then 65 cfg_clk
                                        flops
-2      1,529  1,605       inverted
-3      1,529  1,677       inverted
-4      1,529  1,615       inverted
-5      1,529  1,587       inverted
-6      1,528  1,656       true
-7      1,528  1,828       true
+1      1,529  1,711       inverted
+2      1,529  1,671       inverted
+3      1,529  1,605       inverted
+4      1,529  1,627       inverted
+5      1,529  1,617       inverted
+6      1,529  1,691       inverted
+7      1,529  1,867       inverted
 =====  =====  ==========  ===========  ===================================
 
 The 116 spare flops stand outside the chains with ``SE`` and ``SI`` tied
-low. The X check saw no X on either run and 16 correct words with one slice
-end. The target check gave:
+low. The X check passed on both runs. The target checks gave:
 
 ====================================  =====================================
 target                                value
 ====================================  =====================================
 outline                               290.790 x 96.930 um
-SLVT share                            24.3 % of 72,838 cells
+SLVT share                            5.9 % of 73,673 cells
 starting utilization at RTL freeze    52.9 %
-starting utilization of this netlist  56.2 % (reported, not judged)
-worst stage slack at SS               13.1 ps (s10, ``u_trial_bp``)
-least loop stage delay                599.1 ps, 72 % of 833 ps (s16,
-                                      ``u_recon``)
+worst stage slack at SS               11.0 ps at 833 ps, 119.0 ps at
+                                      941 ps (s12, ``u_trial_bp``)
+least loop stage delay                701.8 ps (s16, ``u_recon``), 84 % of
+                                      833 ps and 75 % of 941 ps
 loop stage count                      14 (s03 to s16)
 latency                               24 cycles
 clone report                          present
+hold buffers                          688 in all, 28 at SRAM inputs
 ====================================  =====================================
 
-The proof of the final netlist ended with exit 0 in both jobs, in 37 s and
-3 s. The spare check found 58 groups, 986 cells and 116.7 um2, with the
-worst point of the rows 19.2 um from a group. The pin check found the 201
-pins and the outline equal to those of release 1.2.
+The least loop stage delay rose from 599.1 ps in release 2.0, because the
+leakage stage moved most cells of the loop to slower thresholds where
+their paths had room, so the loop rule now holds at the 1.0625 GHz grade's
+period too. The proof of the final netlist ended with exit 0 in both jobs,
+in 37 s and 3 s. The spare check found 58 groups, 986 cells and
+116.7 um2, with the worst point of the rows 19.2 um from a group. The pin
+check found the 201 pins and the outline equal to those of release 1.2.
 
-On the layout of ``027dbbf`` before it, the same checks passed but the spare
-check, which failed on ``spare_regs1``, 19.0 um from the register block's
-median register against 15 um (run record Closure of the 1.2 GHz grade).
+On the layout of release 2.0 the two checks of release 2.1 fail:
+``check-targets-941`` on s16 at 599.1 ps, 64 % of 941 ps, and
+``check-hold-buffers`` on 1,495 buffers in all and 283 at SRAM inputs.
 
 Seen to fail
 ------------

@@ -46,6 +46,10 @@ port registers' leaves     route       12.3       0         3.4        0        
 833 ps, restructured       clock tree  0.1        0         10.1       n/a       n/a    n/a
 833 ps, restructured       route       13.2       0         3.1        19        0      10,937.4
 833 ps, restructured       finish      13.1       0         10.1       n/a       0      10,940.1
+2.1, gated clocks          clock tree  10.1       0         10.0       n/a       n/a    n/a
+2.1, gated clocks          route       11.0       0         3.9        5         0      n/a
+2.1, gated clocks          leakage     11.4       0         3.9        n/a       n/a    n/a
+2.1, gated clocks          finish      11.0       0         10.1       n/a       0      10,993.9
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
@@ -59,4 +63,6 @@ slacks of the first global route. The records are in the floorplan,
 placement, register copies, back-end, sign-off, closure and review-fix files
 of this folder. The rows at 833 ps are those of the trial and the closure
 records of the 1.2 GHz grade; the hold of their route rows is that before
-the ECO stage, and the finish row gives the layout after it.
+the ECO stage, and the finish row gives the layout after it. The rows of
+release 2.1 are those of its closure record, and its leakage row is the
+stage that moves cells to slower thresholds after routing.
