@@ -37,6 +37,62 @@ clock-to-output nor the driver of the clock port is counted into the fast
 model. Paths into and out of the SRAMs rest on the SRAM's typical view with
 a 10% derate, so the models' figures there are estimates.
 
+Release 2.1
+-----------
+
+Release 2.1 is the layout of release 2.0 made to draw less power. It drops
+into the place of release 2.0 unchanged:
+
+- the outline, every pin and the supply straps are those of release 1.2
+  (``make check-pins`` compares the abstract with ``views/1.2/dsce.lef``);
+- every port shows the same words in the same cycles: latency 24 cycles,
+  one block every 32 cycles, the register map of release 1.2;
+- one layout serves both grades, 1.2 GHz and 1.0625 GHz.
+
+Each SRAM is clocked only in the cycles of an access, six register groups
+that mostly hold their value have clock gates of their own, the spare
+flops are clocked from gated nets, and cells with room for it were moved
+to slower thresholds after routing. Power on the workload, from the
+sign-off's power check (the run record Power of release 2.1 gives every
+class):
+
+==========================  ==========================  ==========================
+item                        1.2 GHz grade               1.0625 GHz grade
+==========================  ==========================  ==========================
+power on the workload       43.12 mW (2.0: 68.71 mW)    38.34 mW (2.0: 60.99 mW)
+SRAMs, the specification's  36.16 mW                    32.00 mW
+figure
+SRAMs, their view's own     2.49 mW (2.0: 26.98 mW)     2.34 mW (2.0: 24.00 mW)
+logic                       4.47 mW (2.0: 5.57 mW)      4.01 mW (2.0: 4.99 mW)
+leakage                     1.109 mW, of it 1.031 mW    1.109 mW
+                            in the SRAM views
+static IR drop              1.19% with 4.52 mW per      1.06% with 4 mW per SRAM
+                            SRAM
+==========================  ==========================  ==========================
+
+The SRAM's Liberty view charges its clock energy at every edge whatever the
+enable, so most of the saving comes from gating the macros' clocks. For a
+real macro whose idle clock draws less, the saving is smaller. The figures
+that rest on the view are estimates, and the saving from the SRAM clock
+gates is an upper bound.
+
+What changes for the integrator:
+
+- the timing models are those of the new layout (``dsce_SS.lib`` and
+  ``dsce_FF.lib`` at 833 ps). The mean ``clk`` arrival at the registers is
+  278.1 ps at SS and 159.1 ps at FF (2.0: 264.6 ps and 155.3 ps), with
+  107 ps of skew among the ``clk`` registers and port registers within
+  17.4 ps of the mean at SS;
+- the scan chains are those of the new netlist: 1,529 flops in each of the
+  eight chains, with the 65 ``cfg_clk`` flops at the end of chain 0 behind
+  its lockup latch, and every chain passes a pattern inverted, so patterns
+  of release 2.0 do not apply;
+- all 986 spare cells of the 58 groups are free, as in release 2.0. Each
+  group's spare flops hang on a buffer fed from a leaf of ``clk`` behind a
+  clock gate, so a fix that puts a spare flop on a register of the
+  free-running clock also moves that buffer's input to a free-running
+  clock net.
+
 Release 2.0
 -----------
 
@@ -97,28 +153,28 @@ and its early one exceeds the layout's by the early derate.
 
 .. model timing table, written by make handoff
 
-Measured by ``make handoff`` at commit 5a3b604d72de with local changes, on
-the layout whose DEF has SHA-256 ``9ba0d09591e4``.
+Measured by ``make handoff`` at commit 0a0bad223157 with local changes, on
+the layout whose DEF has SHA-256 ``77da03642935``.
 
 =================  ======================  ======  ==========  ===========  ===========================
 ports              figure                  corner  model (ps)  layout (ps)  largest bit difference (ps)
 =================  ======================  ======  ==========  ===========  ===========================
-``pix_*``          setup                   SS      -13.2       -13.2        0.1
-``pix_*``          hold                    SS      188.0       188.0        0.1
-``bs_*``           clock to output, late   SS      449.3       449.1        0.6
-``bs_*``           clock to output, early  SS      357.2       357.2        0.2
-``cfg_*`` inputs   setup                   SS      -32.3       -32.3        0.1
-``cfg_*`` inputs   hold                    SS      233.5       233.4        0.1
-``cfg_*`` outputs  clock to output, late   SS      633.2       633.0        0.6
-``cfg_*`` outputs  clock to output, early  SS      418.9       419.7        0.8
-``pix_*``          setup                   FF      -33.8       -33.8        0.1
-``pix_*``          hold                    FF      120.9       120.9        0.1
-``bs_*``           clock to output, late   FF      254.5       254.4        0.4
-``bs_*``           clock to output, early  FF      205.7       205.8        0.2
-``cfg_*`` inputs   setup                   FF      -37.1       -37.1        0.1
-``cfg_*`` inputs   hold                    FF      137.6       137.7        0.1
-``cfg_*`` outputs  clock to output, late   FF      320.2       320.1        0.4
-``cfg_*`` outputs  clock to output, early  FF      226.7       226.9        0.3
+``pix_*``          setup                   SS      -36.5       -36.5        0.1
+``pix_*``          hold                    SS      182.4       182.4        0.1
+``bs_*``           clock to output, late   SS      465.3       465.0        0.5
+``bs_*``           clock to output, early  SS      365.5       365.7        0.3
+``cfg_*`` inputs   setup                   SS      -40.3       -40.3        0.1
+``cfg_*`` inputs   hold                    SS      229.2       229.3        0.1
+``cfg_*`` outputs  clock to output, late   SS      630.8       630.8        0.6
+``cfg_*`` outputs  clock to output, early  SS      441.4       441.6        0.8
+``pix_*``          setup                   FF      -44.2       -44.2        0.1
+``pix_*``          hold                    FF      119.8       119.7        0.1
+``bs_*``           clock to output, late   FF      252.1       251.7        0.5
+``bs_*``           clock to output, early  FF      204.7       204.7        0.2
+``cfg_*`` inputs   setup                   FF      -39.3       -39.3        0.1
+``cfg_*`` inputs   hold                    FF      137.4       137.4        0.1
+``cfg_*`` outputs  clock to output, late   FF      322.7       322.5        0.5
+``cfg_*`` outputs  clock to output, early  FF      243.5       243.5        0.3
 =================  ======================  ======  ==========  ===========  ===========================
 
 None of these paths passes through an SRAM. No path starts or ends at
@@ -139,7 +195,7 @@ The supplies ``VDD`` and ``VSS`` are brought out as M7 straps across the full
 height of the block, 10.8 um apart for each net. The chip's horizontal M8
 straps must cross them and drop vias at every crossing. The static IR
 analysis assumed M8 straps every 20 um, alternating ``VDD`` and ``VSS``, and
-gave 2.13% drop in the block at 1.2 GHz with 4.52 mW in each SRAM (an
+gave 1.19% drop in the block at 1.2 GHz with 4.52 mW in each SRAM (an
 estimate, since the SRAM's power is the specification's figure and not a
 model's). A wider strap pitch adds
 drop, and the block's share must then be budgeted against the chip's.
@@ -158,11 +214,13 @@ the slice it holds open, because that slice gets no closing word.
 Clocks and resets
 -----------------
 
-``clk`` reaches the registers 265 ps after the pin on average at SS, with
-84 ps of skew (the sign-off's ``clock_arrival_clk_func_SS_ns`` and
+``clk`` reaches the registers 278 ps after the pin on average at SS, with
+107 ps of skew (the sign-off's ``clock_arrival_clk_func_SS_ns`` and
 ``clock_skew_ns``), part of it set on purpose: the registers that launch the
-worst paths into the gated stages are clocked up to two tree levels ahead.
-The registers on port paths lie within 19 ps of the mean arrival at SS. ``cfg_clk`` is
+worst paths into the gated stages are clocked up to two tree levels ahead,
+and each SRAM's clock gate is fed from above its leaf for hold at the SRAM's
+inputs. The registers on port paths lie within 18 ps of the mean arrival at
+SS. ``cfg_clk`` is
 balanced to ``clk`` so that the two can be shifted as one domain in test. The port budgets of the constraints count from the mean
 arrival, so the chip's clock tree must balance its own sinks to the pin and
 not to the registers. Both resets are asynchronous to the block and are
@@ -173,12 +231,11 @@ Test
 ----
 
 The eight scan chains run from ``scan_in[i]`` to ``scan_out[i]``, with 1,529
-scan flops in chains 0 to 5 and 1,528 in chains 6 and 7. Each chain takes its
+scan flops in each. Each chain takes its
 flops in the order of the clock tree, so the order says nothing about the
 registers' function. A scan flop passes its data inverted, and with the
-inverters on the way a pattern leaves chains 0 to 5 inverted and chains 6
-and 7 as it went in. Chain 1 holds the 65 ``cfg_clk`` flops at its end,
-behind a lockup latch. In shift both clocks run at 10 ns from the tester, and every
+inverters on the way a pattern leaves every chain inverted. Chain 0 holds
+the 65 ``cfg_clk`` flops at its end, behind a lockup latch. In shift both clocks run at 10 ns from the tester, and every
 port, ``scan_en`` among them, is budgeted at 4 ns against the mean arrival
 of the clock of its registers. The ``scan_en`` tree reaches its last pin
 about 1.6 ns after the port at SS, so ``scan_en`` may change between two
@@ -216,6 +273,7 @@ all                        17     986
 
 Every spare input but a flop's clock is tied low within its group and every
 output is open, so the spares do nothing in either mode. The spare flops are
-clocked from the nearest leaf of ``clk``, hold 0 and are in no scan chain.
+clocked from the nearest gated leaf of ``clk``, hold 0 and are in no scan
+chain.
 The netlist lists them like any other cell, and the chip's checks must
 accept unloaded outputs on ``spare_*`` cells.
