@@ -287,7 +287,11 @@ standard-cell area after routing from 9,899 um2 in release 1.2 to
 10,940 um2, and the utilization with the SRAMs from 56.7% to 60.5%. The
 closure record gives the figures of the final layout and its congestion.
 
-The loop rule of 65% is judged at 833 ps, the period the layout is built
-and timed for. The 1.0625 GHz grade is the same layout clocked slower, so
-its stages keep the balance of the faster grade: s16 of reconstruction, at
-599.1 ps on the final layout, is 72% of 833 ps and 64% of 941 ps.
+In release 2.0 the loop rule of 65% was judged at 833 ps, the period the
+layout is built and timed for. The 1.0625 GHz grade is the same layout
+clocked slower, so its stages kept the balance of the faster grade: s16 of
+reconstruction, at 599.1 ps on the final layout, was 72% of 833 ps and 64%
+of 941 ps. Release 2.1 judges the rule at both periods. Its leakage stage
+moves cells with room to slower thresholds, which lengthens the short
+stages most, and s16 is now the shortest loop stage at 701.8 ps, 84% of
+833 ps and 75% of 941 ps.

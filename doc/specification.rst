@@ -39,8 +39,8 @@ latency                          24 cycles from a block's last pixel to its
                                  last field in the packer, for every block;
                                  at most 28
 reconstruction loop              at most 16 stages, each stage's worst path
-                                 at least 65% of the period of the 1.2 GHz
-                                 grade, for which the layout is built
+                                 at least 65% of the period, judged at the
+                                 periods of both grades
 layers                           M1 to M7
 static IR drop                   under 3% per rail, with 4.52 mW per SRAM
                                  at 833 ps and 4 mW at 941 ps
