@@ -358,7 +358,7 @@ def session_inputs(run):
     values["libs"] = re.findall(r'"([^"]*)"', match.group(1))
     for path in values["libs"] + [values["odb"], values["annotate"]] + ([values["spef"]] if values["spef"] else []):
         need(path)
-    values["ports"] = str(need(run / "power" / "ports.sdc"))
+    values["ports"] = str(need(run / "power" / "ports.sdc").resolve())
     return values
 
 
