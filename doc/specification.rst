@@ -219,6 +219,11 @@ leakage recovery                   cells with room for it go from SLVT to LVT   
                                    after routing
 =================================  ==============================================  =================
 
+The savings in the table are the plan's estimates. The release 2.1 layout
+draws 43.12 mW at 1.2 GHz and 38.34 mW at 1.0625 GHz, with the view's own
+SRAM power at 2.49 mW and the logic at 4.47 mW at 1.2 GHz (run record Power
+of release 2.1).
+
 SRAM clock gates
 ~~~~~~~~~~~~~~~~
 
