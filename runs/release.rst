@@ -10,6 +10,84 @@ the clean-checkout run of both grades.
 In the excerpts below, the clone's line of ``lock`` is paraphrased, since
 the tool's own words name the folder that holds the locked copies.
 
+Release 2.1
+-----------
+
+Release 2.1 is the layout built from commit ``fed56da`` (final DEF SHA-256
+``77da03642935``), signed off in both grades by ``signoff/dsce_1200.toml``
+and ``signoff/dsce.toml``, whose recorded runs were both made on this layout
+(``runs/signoff_pass_1200.txt``, ``runs/signoff_pass_941.txt``). The
+project's copies of the locked files were compared with the lock by
+``signoff lock``: ``LOCK PASS``, 42 locked files equal and no pending row
+outside the lock's list.
+
+Rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``1c913db`` with an empty ``build/`` ran::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It rebuilt the design from synthesis to GDS and wrote the final DEF with the
+SHA-256 ``77da03642935`` again. The flow stages took 540 s (synthesis 53 s,
+placement 43 s, spares 64 s, clock tree 133 s, route 91 s, leakage 55 s,
+ECO 43 s). It then ran the whole sign-off of the 1.2 GHz grade, the own
+checks and the whole sign-off of the 1.0625 GHz grade, with the release
+bars, in 4,195 s in all:
+
+::
+
+    SIGNOFF PASS dsce_1200: 30 passed; not applicable: lock, frozen, antenna, levels
+    own checks: passed
+    SIGNOFF PASS dsce: 30 passed; not applicable: lock, frozen, antenna, levels
+
+The clone has no lock folder beside it, so ``lock`` had nothing to compare
+there. The ``record`` check of each grade found every main figure within
+2 % of ``runs/signoff.csv``, and the goals of release 2.1 passed in both.
+The own checks passed as in the project: eight chains shifted through, no
+X after reset, the targets at 833 ps and at 941 ps, 688 hold buffers with
+28 at SRAM inputs, the final netlist proved equal to the RTL, the spare
+plan and the pins.
+
+The 1.2 GHz grade's lines::
+
+    signoff 1.6d: dsce_1200 (block, asap7); logs in build/signoff/dsce_1200
+    N/A   lock         (the clone has no lock folder beside it, so nothing was compared)
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 69 s
+    PASS  size         2 of 2 items passed, 84 s
+    PASS  grid         7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 99 s
+    PASS  structure    7 of 7 items passed, 104 s
+    PASS  lvs          7 of 7 items passed, 460 s
+    PASS  macros       7 of 7 items passed, 526 s
+    PASS  parasitics   3 of 3 items passed, 583 s
+    PASS  electrical   13 of 13 items passed, 583 s
+    PASS  slack        36 of 36 items passed, 586 s
+    PASS  corners      11 of 11 items passed, 586 s
+    PASS  bench        16 of 16 items passed, 686 s
+    PASS  crossings    9 of 9 items passed, 696 s
+    PASS  coverage     3 of 3 items passed, 1028 s
+    PASS  routing      6 of 6 items passed, 1303 s
+    PASS  power        4 of 4 items passed, 1332 s
+    PASS  equiv        6 of 6 items passed, 1413 s
+    PASS  exceptions   3 of 3 items passed, 1458 s
+    PASS  constrained  19 of 19 items passed, 1458 s
+    PASS  clocks       16 of 16 items passed, 1459 s
+    PASS  sdc          21 of 21 items passed, 1459 s
+    PASS  gatesim      24 of 24 items passed, 1542 s
+    PASS  ir           2 of 2 items passed, 1558 s
+    PASS  drc          3 of 3 items passed, 1587 s
+    PASS  rtl          7 of 7 items passed, 1602 s
+    PASS  mutants      2 of 2 items passed, 1668 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        6 of 6 items passed, 0 s
+    PASS  faults       8 of 8 items passed, 164 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS dsce_1200: 30 passed; not applicable: lock, frozen, antenna, levels
+
 Release 2.0
 -----------
 

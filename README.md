@@ -37,7 +37,12 @@ leakage). The project's own checks pass on that layout (`make own-checks`:
 scan shift through all eight chains, no X after reset, the targets with the
 loop stages judged at 833 ps and at 941 ps, the hold buffers against the
 targets of 2.1, the final netlist proved equal to the RTL, the spare plan,
-and the pins against release 1.2). RELEASE_RUN
+and the pins against release 1.2). With the release bars, `make signoff
+SIGNOFF_FLAGS=--release THREADS=8` in a fresh clone of `1c913db` with an
+empty `build/` rebuilt the same final DEF and ended in `SIGNOFF PASS
+dsce_1200: 30 passed`, `own checks: passed` and `SIGNOFF PASS dsce: 30
+passed`, in 4,195 s (`runs/release.rst`). `signoff lock` found the locked
+files unchanged (`LOCK PASS`).
 
 The locked bench of release 1.2 passes unchanged on the RTL of 2.1: the same
 words in the same cycles, latency 24, one block every 32 cycles, the same
@@ -144,7 +149,7 @@ synthesis (`runs/first_synthesis.rst`); the RTL of 2.1 synthesizes to
 | change | closure at the frozen outline, hand-off package | spare cells in the base layers | `STATUS` bit 2 from spare cells, metal only | RTL restructured for 833 ps within the same schedule; 1.2 folded into the sources; spare flops on leaf buffers of their own; ECO margin 10 ps for hold | SRAM and register clock gates; spare flops on gated leaves; SRAM gates clocked ahead for hold; leakage recovery after routing |
 | sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` |
 | rebuild | `git checkout 3ecdc15`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` | `git checkout 7d46f20`, then the same | `git checkout a78edc5`, then the same, which builds 1.1 and makes the 1.2 change on it | `git checkout b90340f`, then the same | `make signoff SIGNOFF_FLAGS=--release THREADS=8` on main |
-| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF | RELEASE_CELL |
+| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF | 4,195 s, both PASS, the same final DEF |
 | records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst` | `runs/release.rst`, `runs/metal_eco.rst` | `runs/trial_1200.rst`, `runs/closure_1200.rst`, `runs/release.rst` | `runs/power_baseline.rst`, `runs/clock_plan_2_1.rst`, `runs/leakage_2_1.rst`, `runs/closure_2_1.rst`, `runs/power_2_1.rst`, `runs/release.rst` |
 
 The commits of 1.0 to 2.0 in the table are those whose clean-checkout runs
