@@ -33,7 +33,9 @@ section Power). One layout, built from commit `fed56da` with `THREADS=8`
 
 Both runs judge the power goals of release 2.1 that the sign-off's figures
 give (total power at each grade, the logic's power and the logic's
-leakage). The project's own checks pass on that layout (`make own-checks`:
+leakage). One target of 2.1 is not met and stands in `signoff/pending`:
+leakage at 80% of 2.0's on the whole figure, which the SRAM views' own
+leakage alone exceeds (Open points). The project's own checks pass on that layout (`make own-checks`:
 scan shift through all eight chains, no X after reset, the targets with the
 loop stages judged at 833 ps and at 941 ps, the hold buffers against the
 targets of 2.1, the final netlist proved equal to the RTL, the spare plan,
