@@ -1,6 +1,6 @@
 # the 1.0625 GHz grade, sold from the layout of the 1.2 GHz grade. Its design
 # file is design.json with the core clock at 941 ps, written by make
-include = ["signoff/dsce.limits.toml", "signoff/dsce_layout.toml"]
+include = ["signoff/dsce.limits.toml", "signoff/dsce_layout.toml", "signoff/dsce_common.toml"]
 design = "build/grade_941/design.json"
 
 [[mode]]

@@ -1,5 +1,5 @@
 # the 1.2 GHz grade, for which the layout is built
-include = ["signoff/dsce_1200.limits.toml", "signoff/dsce_layout.toml"]
+include = ["signoff/dsce_1200.limits.toml", "signoff/dsce_layout.toml", "signoff/dsce_common.toml"]
 design = "design.json"
 
 [[mode]]

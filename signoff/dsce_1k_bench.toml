@@ -1,0 +1,1 @@
+# benches and faults of the derivative dsce_1k
