@@ -1,8 +1,11 @@
 Interface
 =========
 
-The encoder ``dsce`` has three ports: a pixel input on ``clk``, a bitstream
-output on ``clk``, and a register port on ``cfg_clk``. The two clocks are
+The encoder has three ports: a pixel input on ``clk``, a bitstream output
+on ``clk``, and a register port on ``cfg_clk``. Both blocks, ``dsce`` and
+its 1,024-pixel derivative ``dsce_1k``, have the ports, registers and
+timing of this chapter. They differ only in the widest slice and in the
+register ``MAX_WIDTH``, as given below. The two clocks are
 asynchronous. Every input is sampled on the rising edge of its clock, and
 every output changes only just after a rising edge.
 
@@ -59,14 +62,23 @@ address  name                  access  reset         fields
                                                      [2] ``SLICE_SKIPPED``
 0x020    ``BLOCK_COUNT``       RO      0             blocks coded since reset,
                                                      wrapping at 2**32
+0x02C    ``MAX_WIDTH``         RO      1024          widest slice in pixels;
+                                                     ``dsce_1k`` only, unmapped
+                                                     in ``dsce``
 =======  ====================  ======  ============  ============================
+
+``MAX_WIDTH`` exists in ``dsce_1k`` alone. ``dsce`` leaves 0x02C unmapped,
+so there it reads as zero and ignores writes like every unlisted address,
+and a driver tells the blocks apart by reading it.
 
 The reset values form a working setting, so a slice can be coded straight
 after a core reset without any register access.
 
-The width must lie in 64 to 2048, the height in 2 to 4096, ``B`` must be at
-least 1024 and the initial fullness from 32 to ``B - 512``. Other settings
-give an unspecified bitstream.
+The width must lie in 64 to 2048 in ``dsce`` and in 64 to 1024 in
+``dsce_1k``, the height in 2 to 4096, ``B`` must be at least 1024 and the
+initial fullness from 32 to ``B - 512``. Other settings give an unspecified
+bitstream, except a width above 1024 in ``dsce_1k``, which stops the slice
+(section Wide slices in dsce_1k).
 
 All settings, ``ENABLE`` and ``BPP8`` among them, are sampled together when
 a slice's first pixel is accepted. They travel with the slice's blocks, and
@@ -141,6 +153,38 @@ Where the event meets something else:
 
 The bit is set by every slice that gives no word and no count because of
 ``ENABLE``, and by no other.
+
+Wide slices in dsce_1k
+----------------------
+
+The line buffers of ``dsce_1k`` hold 1,024 pixels, and a wider slice is
+stopped rather than coded. Let ``e`` be the edge that samples a slice's
+first pixel. The width is taken from ``SLICE_WIDTH`` as it holds after edge
+``e``, like every setting, so a write performed during a slice acts at the
+next slice. If that width exceeds 1024 and ``ENABLE`` is 1:
+
+- the first pixel and every later pixel of the slice are not accepted;
+- ``LINE_ERROR`` is set at edge ``e + 1``, and a read performed at edge
+  ``e + 2`` or later returns it set;
+- the slice forms no block and gives no word, no closing word and no count;
+- the next ``pix_slice_start`` starts a new slice normally.
+
+If ``ENABLE`` is 0, the slice is skipped as any other (section Skipped
+slices): ``SLICE_SKIPPED`` is set and ``LINE_ERROR`` is not.
+
+The pixels of a stopped slice are still checked, as after any line error
+(section Pixel input). A pixel one cycle after another sets
+``RATE_ERROR``, and a line that the checks find short or long sets
+``LINE_ERROR`` again.
+A stopped slice that starts while a coded slice is in progress ends that
+slice as any ``pix_slice_start`` does, with its closing word and, if it had
+not received all its lines, ``LINE_ERROR``.
+
+A ``SLICE_WIDTH`` of zero is outside the range of both blocks and is not
+stopped. Its bitstream is unspecified.
+
+In ``dsce`` a width above 2048 gives an unspecified bitstream, as stated
+under Registers.
 
 Pixel input
 -----------

@@ -8,7 +8,9 @@ and packs the code into 64-bit words. It sits in a mobile display engine
 between the compositor and the link controller, one instance per slice, and
 is hardened as one flat macro on ASAP7 with eight ``fakeram_256x64`` SRAMs.
 One layout serves two speed grades, 1.2 GHz and 1.0625 GHz, with the same
-pins, outline and cycle behaviour.
+pins, outline and cycle behaviour. A second macro, ``dsce_1k``, is built
+from the same RTL and flow with line buffers of half the depth, for slices
+of at most 1,024 pixels (section Derivative dsce_1k).
 
 The coded format is defined bit for bit in the chapter Coding algorithm. The
 ports, registers and their timing are defined in the chapter Interface, and
@@ -532,3 +534,299 @@ core     288.630 x 94.770      27,353.47
 The block is one flat level, so the sign-off timing, which reads the whole
 layout with its SRAMs by their Liberty views, is already flat timing. No
 separate flat run is needed.
+
+Derivative dsce_1k
+------------------
+
+``dsce_1k`` is a second hard macro for slices of at most 1,024 pixels. A
+phone application processor drives a panel of up to 1,440 by 3,200 pixels
+at 120 Hz through two encoders, so no slice there is wider than 1,024
+pixels and line buffers of half the depth are enough. The derivative is
+built from the RTL and the flow of ``dsce`` and sold at 1.0625 GHz. For
+every slice from 64 to 1,024 pixels wide it gives the words of ``dsce`` in
+the same cycles, bit-exact with the reference model (latency 24 cycles, one
+block every 32 cycles), with the same register map and ``ID``. ``dsce``
+stays as it is in release 2.1. Its synthesized netlist is that of release
+2.1 (SHA-256 ``bd154c613731``), and its layout is built and signed off at
+both grades as before.
+
+============================  ===============================  ===============================
+item                          ``dsce``                         ``dsce_1k``
+============================  ===============================  ===============================
+slice width                   64 to 2,048                      64 to 1,024
+line-buffer SRAM              ``fakeram_256x64``,              ``fakeram7_128x64``,
+                              16.72 x 42.0 um                  16.72 x 21.6 um
+SRAM address                  ``addr[7:0]``                    ``addr[6:0]``
+SRAM area, eight macros       5,617.9 um2                      2,889.2 um2
+wider slice                   unspecified bitstream            stopped at its first pixel,
+                                                               ``LINE_ERROR`` set
+``MAX_WIDTH`` (0x02C)         unmapped, reads zero             1024, read-only
+grades                        1.2 GHz and 1.0625 GHz           1.0625 GHz (941 ps)
+outline                       290.790 x 96.930 um              its own, fixed at its RTL
+                                                               freeze (section Floorplan of
+                                                               dsce_1k)
+limits                        one set for each grade           its own, with the port budgets
+                                                               of the 1.0625 GHz grade
+============================  ===============================  ===============================
+
+The derivative keeps every other target of the section Targets at 941 ps:
+M1 to M7, static IR drop under 3% with 4 mW per SRAM, SLVT at most 32% of
+cells, each reconstruction loop stage at least 65% of 941 ps, eight scan
+chains within one flop of each other, the clock gates on the pipeline
+enables and the SRAM clock gates of release 2.1, spare groups with no point of the rows over
+20 um from a group, and leakage recovery after routing.
+
+Variant selection
+~~~~~~~~~~~~~~~~~
+
+The define ``DSCE_1K`` selects the derivative. It sets the package
+parameter ``dsce_pkg::LINE_WORDS`` (256 for ``dsce``, 128 for ``dsce_1k``),
+names the top module ``dsce_1k``, puts ``fakeram7_128x64`` into the SRAM
+wrapper on ``addr[6:0]`` with the assertion ``access_in_range``, and adds
+the width check of the input unit and the ``MAX_WIDTH`` register. Without
+the define the RTL is that of release 2.1.
+
+A define is used rather than a parameter, because an SRAM instance chosen
+by a parameter would sit in a generate block and rename the base's macros
+(``genblk``), which would move the base's netlist. Under the define the
+flattened instance names of the derivative equal those of the base
+(``u_block_former.u_raw_line[0].u_macro`` to
+``u_recon.u_recon_line[3].u_macro``), so every script that finds the SRAMs
+by name serves both. The wrapper keeps the name ``dsce_sram_256x64`` in
+both blocks for the same reason.
+
+Both blocks define the same module names with different contents, so their
+RTL cannot be compiled into one simulation. A chip that holds both
+simulates at least one of them from its netlist or its timing model.
+
+The variant reaches the following files. Those marked open are changed
+with the flow's block variable, which selects ``dsce`` by default, so that
+``make signoff`` still builds and signs off the release 2.1 layout.
+
+=========================================  ================================================  ======
+file                                       what it takes for ``dsce_1k``                     state
+=========================================  ================================================  ======
+``rtl/dsce_pkg.sv``                        ``LINE_WORDS`` = 128                              done
+``rtl/dsce.sv``                            top module ``dsce_1k``                            done
+``rtl/dsce_sram_256x64.sv``                ``fakeram7_128x64`` on ``addr[6:0]``,             done
+                                           ``access_in_range``
+``rtl/dsce_input.sv``                      width check, halt and ``LINE_ERROR`` at the       done
+                                           first pixel
+``rtl/dsce_regs.sv``                       ``MAX_WIDTH`` at 0x02C                            done
+``verif/models/fakeram7_128x64.sv``        simulation model of the SRAM, which the kit       done
+                                           lacks, with read data that hold only until
+                                           the next edge, as in the 256x64 model
+``model/dsce_model.py``                    the widest slice as a setting (2,048 or           open
+                                           1,024); a wider slice gives no block, no word
+                                           and a line error
+``designs/dsce_1k.json``                   top, define, the bench of record through the      done
+                                           shell, instance ``dut.u_1k``, ten runs, macro
+                                           ``fakeram7_128x64``, ``clk`` at 941 ps
+``tests/dsce_1k_as_dsce.sv``               module ``dsce`` holding ``dsce_1k u_1k``          done
+``tests/dsce_1k_tb.sv``                    the derivative's own bench                        open
+``signoff/dsce_1k.toml``,                  sign-off of the derivative at 941 ps in modes     done
+``signoff/dsce_common.toml``               ``func`` and ``shift``; ports, crossings and
+                                           inserted logic shared with ``dsce``
+``signoff/dsce_1k_layout.toml``            layout files under ``build/flow_1k``, SRAM        part
+                                           model; the ``die_area_um2`` goal and the M7
+                                           feed points of its own die are open
+``signoff/dsce_1k_bench.toml``             the own bench and its planted faults              open
+``constraints/dsce_func.sdc``,             the SRAM's 10% derate names ``fakeram_256x64``    open
+``constraints/dsce_shift.sdc``             and must name the SRAM of either block;
+                                           ``CORE_PERIOD`` = 941 in every stage
+``tools/synth.tcl``                        top, define, SRAM Liberty and LEF, netlist        open
+                                           name
+``tools/eqcheck.mk``                       top, define and SRAM Liberty of the reference     open
+``tools/sim.mk``                           the project's own bench runs: define, shell,      open
+                                           the 128x64 model in place of the 256x64 one,
+                                           no ``width2048`` or ``link``
+``tools/flow.mk``                          hand-off views named after the top                open
+``Makefile``                               the block variable: flow folder                   open
+                                           ``build/flow_1k``, outline file
+                                           ``flow/outline_1k.tcl``, file names, the SRAM
+                                           LEF of ``cell-growth`` and ``picture-units``,
+                                           the references of the own checks
+``flow/settings.tcl``                      ``sram_master``, ``sram_channel`` and the         open
+                                           row's placement settings
+``flow/area.tcl``, ``flow/floorplan.tcl``  ``link_design`` of the top                        open
+``flow/floorplan.py``                      ``--top``                                         open
+``flow/gds.py``                            ``--top`` (the GDS top cell) and ``--macro``      open
+``flow/handoff.tcl``                       abstract and timing models named after the        open
+                                           top
+``scripts/model_timing.tcl``,              SRAM master and top of the model timing table     open
+``scripts/model_timing.py``
+``scripts/check_floorplan.py``             SRAM master and channel width                     open
+``scripts/scan_shift/*``,                  top module and the SRAM's cell model of the       open
+``scripts/reset_xcheck/*``                 netlist benches
+``scripts/check_pins.py``                  edge and order of every pin against the base's    open
+                                           abstract, since the positions scale with the
+                                           die
+=========================================  ================================================  ======
+
+Line buffers of 128 words
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A segment is 8 pixels, columns ``8s`` to ``8s + 7``, and word ``s`` of each
+of the four raw and four recon macros holds segment ``s`` (section
+Memories). A line of 1,024 pixels is 128 segments, so the address is the
+segment number ``[6:0]``. The wrapper takes it from the 8-bit segment of
+both units, whose bit 7 is zero for every width up to 1,024. The access
+slots are those of ``dsce``:
+
+- The raw buffer is written in upper lines, one pixel pair into macro
+  ``j`` at the pixel of column ``8s + 2j + 1``, at most one write every 4
+  cycles, and read in lower lines, all four macros at the first pixel of
+  segment ``s``. The largest address is that of the last segment,
+  ``W / 8 - 1``.
+- The recon buffer is read by block ``k`` in its cycle 14 at segment
+  ``k + 3`` of the line above, and written in its cycle 16 with the block's
+  lower line at segment ``k``. A read past the end of the row wraps to the
+  start: the last three blocks of a row read words 0 to 2, which their own
+  row has written by then, for the first block of the next row.
+
+The reference window of block ``k`` holds segments ``k - 2`` to ``k + 2`` of
+the line above. For a 1,024-pixel line (128 blocks a row) the ends are:
+
+========  ================  ==================  ================================
+block     read, cycle 14    write, cycle 16     window of the block
+========  ================  ==================  ================================
+0         3                 0                   words of the line above the
+                                                previous row at ``-2`` and
+                                                ``-1``, then segments 0 to 2
+1         4                 1                   ``-1``, then 0 to 3
+124       127               124                 122 to 126
+125       0                 125                 123 to 127
+126       1                 126                 124 to 127, then word 0 of its
+                                                own row at 128
+127       2                 127                 125 to 127, then words 0 and 1
+                                                of its own row at 128 and 129
+========  ================  ==================  ================================
+
+Reads run from 3 to 127 and then 0 to 2, and writes from 0 to 127, so no
+address reaches 128 for any width of at most 1,024. The window entries
+outside the line hold words of other segments and are never used, because a
+block-prediction candidate and the transform's above samples are available
+only inside the line (chapter Coding algorithm, section Block-prediction
+mode). A segment of the line above is overwritten only after block
+``k - 3`` has read it, as in ``dsce``.
+
+Slices wider than 1,024 pixels
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``SLICE_WIDTH`` keeps its 9-bit field [11:3]. A slice whose width, sampled
+at its first pixel like every setting, exceeds 1,024 is halted at that
+pixel when ``ENABLE`` is 1. The pixel and the rest of the slice are not
+accepted, ``LINE_ERROR`` is set at edge ``e + 1``, and the slice gives no
+block, word, closing word or count. No pixel of it reaches a line buffer,
+so no such setting writes outside a macro's 128 words, and the next
+``pix_slice_start`` starts normally. With ``ENABLE`` 0 the slice is skipped
+as in ``dsce``. The chapter Interface, section Wide slices in dsce_1k, gives
+the rule at the pins.
+
+A ``SLICE_WIDTH`` field of zero lies outside the range of both blocks and is
+not stopped by the check, which compares the field with 128. The line
+checks then take 2,048 pixels as the length of a line, so columns from
+1,024 on are written over the words of the columns 1,024 lower, and
+``access_in_range`` fails in simulation. The bitstream of such a slice is
+unspecified, as in ``dsce``. Stopping it too needs the check to take the
+field less one (``SLICE_WIDTH[11:3] - 1 >= 128`` in 9 bits), which is not
+in the RTL.
+
+Identification
+~~~~~~~~~~~~~~
+
+``MAX_WIDTH`` at 0x02C is read-only and holds the widest slice, 1024, in
+``dsce_1k``. ``dsce`` leaves the address unmapped, so it reads zero there
+and its register map does not change. The bench of record never reads
+0x02C (its unmapped reads are at 0x024, 0x028, 0x03C and above), so it
+judges both blocks alike. A driver reads ``ID`` to find the encoder and
+``MAX_WIDTH`` to tell the blocks apart.
+
+Verification of dsce_1k
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The bench of record runs on the derivative unchanged. The shell
+``tests/dsce_1k_as_dsce.sv`` is a module named ``dsce`` that holds
+``dsce_1k u_1k`` and connects every port by name, and the sign-off judges
+the instance ``dut.u_1k``. The bench takes every run whose slices fit in
+1,024 pixels: ``workload``, ``bpp6``, ``width64``, ``flat``, ``noisy``,
+``b2b``, ``core_reset``, ``cfg_reset``, ``errors`` and ``regs``. It leaves
+out ``width2048`` and ``link``, whose slices are 2,048 pixels wide.
+
+The derivative's own bench, ``tests/dsce_1k_tb.sv``, runs beside it in the
+sign-off and adds:
+
+- a 1,024-pixel slice at 8 and at 6 bits per pixel, which reads the recon
+  words past the end of the row and wraps;
+- slices 64 and 1,016 pixels wide;
+- slices 1,032 and 2,048 pixels wide, each followed by a valid slice that
+  must be coded correctly;
+- a width above 1,024 written in the middle of a valid slice, which acts at
+  the next slice;
+- a core reset in the middle of a slice;
+- ``MAX_WIDTH``, read and written.
+
+The model takes the widest slice as a setting, 2,048 for ``dsce`` and
+1,024 for ``dsce_1k``. Each check of the derivative is seen to fail once on
+a planted fault in ``signoff/dsce_1k_bench.toml``.
+
+Floorplan of dsce_1k
+~~~~~~~~~~~~~~~~~~~~
+
+The outline follows the rule of ``dsce``: three times as long as high,
+sized for 53% starting utilization of the derivative's own netlist at its
+RTL freeze, with every flop counted at scan-flop area, and fixed then. The
+core is (cell area with scan flops + SRAM area) / 0.53, the margin to the
+die is 4 rows of 0.27 um (1.08 um), and the die height is rounded up to
+whole rows. The outline goes into its own file and is held as a goal on
+``die_area_um2`` in the derivative's own sign-off configuration.
+
+=================================  ====================  ====================  ====================
+figure                             ``dsce`` at its       estimate from the     estimate from the
+                                   freeze                2.1 netlist           1.0 figure
+=================================  ====================  ====================  ====================
+cells with scan flops              8,841.7 um2           9,831.3 um2           8,841.7 um2
+SRAM area                          5,617.9 um2           2,889.2 um2           2,889.2 um2
+core needed at 53%                 27,282 um2            24,001 um2            22,134 um2
+rows                               351                   329                   316
+die                                290.790 x 96.930 um   272.970 x 90.990 um   262.440 x 87.480 um
+die area                           28,186.3 um2          24,837.5 um2          22,958.3 um2
+against ``dsce``                                         11.9% smaller         18.5% smaller
+=================================  ====================  ====================  ====================
+
+The derivative is the release 2.1 netlist with half-depth SRAMs, so its
+cell area is near that of 2.1 (60,809 cells and 12,206 flops, 9,831.3 um2
+with scan flops), not near the figure at which ``dsce`` was frozen in
+release 1.0. A trial synthesis of the derivative at 833 ps gave 9,785.3
+um2 with scan flops and the same outline, 272.970 by 90.990 um. The outline
+is frozen from the derivative's own synthesis at 941 ps and recorded in the
+run record Floorplan of dsce_1k, and that figure decides.
+
+The SRAMs stand in one row along the north edge in four face-to-face pairs,
+as in ``dsce``: the west macro of a pair mirrored (``MY``), the east one not
+(``R0``), the two raw-line pairs first from the west and then the two recon
+pairs, and 2.052 um between pairs. With 15 um channels the row is
+8 x 16.72 + 4 x 15 + 3 x 2.052 = 199.916 um long and leaves 70.9 um of the
+estimated core width of 270.81 um, 59% of it to the west. The band under
+the row is about 67 um high, against 52.8 um in ``dsce``.
+
+The pins stand on the same edges and in the same order as in ``dsce``:
+``pix_`` over the middle 60% of the west edge, ``bs_`` over the middle 80%
+of the east edge, and ``cfg_``, ``clk`` with ``rst_n``, and ``scan_``
+along the south edge in that order from the west. Their stretches are
+shares of the edges, so the positions scale with the die.
+
+Each ``fakeram7_128x64`` brings its 138 signal pins out on M4 along one
+21.6 um edge, 0.144 um apart (every third M4 track), where the 256x64 has
+139 pins 0.288 um apart on 42 um. A channel therefore carries the pins of
+two 21.6 um edges, 276 wires on half the height, or 12.8 wires for each
+micron of channel height against 6.6 in ``dsce``. The channel width is set from the
+congestion map of the global route, not by trial. The first placement uses
+the 15 um of ``dsce``. The global route runs with the route stage's layer
+adjustments, and the usage and overflow of the gcells in each channel and
+along each pin edge are read from its congestion report. The channel is
+widened until no gcell of a channel overflows, and every micron of channel
+takes 4 um of the free core width. The map, the width chosen and the
+routed result are recorded in the run record Floorplan of dsce_1k. The
+spare grid is computed from the rows and the SRAM halos as in ``dsce``, so
+the channels' groups follow from their size.
