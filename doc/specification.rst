@@ -764,7 +764,13 @@ sign-off and adds:
 - a width above 1,024 written in the middle of a valid slice, which acts at
   the next slice;
 - a core reset in the middle of a slice;
-- ``MAX_WIDTH``, read and written.
+- ``MAX_WIDTH``, read and written;
+- a wide slice with ``ENABLE`` 0, which is skipped without ``LINE_ERROR``;
+- a wide slice that starts in the middle of a coded slice, which still
+  gets its closing word.
+
+The second bench of ``dsce`` reads 0x02C as zero, since the bench of record
+does not read that address in either block.
 
 The model takes the widest slice as a setting, 2,048 for ``dsce`` and
 1,024 for ``dsce_1k``. Each check of the derivative is seen to fail once on
