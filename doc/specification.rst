@@ -569,12 +569,12 @@ limits                        one set for each grade           its own, with the
                                                                of the 1.0625 GHz grade
 ============================  ===============================  ===============================
 
-The derivative keeps every other target of the section Targets at 941 ps:
-M1 to M7, static IR drop under 3% with 4 mW per SRAM, SLVT at most 32% of
-cells, each reconstruction loop stage at least 65% of 941 ps, eight scan
-chains within one flop of each other, the clock gates on the pipeline
-enables and the SRAM clock gates of release 2.1, spare groups with no point of the rows over
-20 um from a group, and leakage recovery after routing.
+Every other target of the section Targets holds for the derivative at
+941 ps: M1 to M7, static IR drop under 3% with 4 mW per SRAM, SLVT at most
+32% of cells, each reconstruction loop stage at least 65% of 941 ps, eight
+scan chains within one flop of each other, the clock gates on the pipeline
+enables and the SRAM clock gates of release 2.1, spare groups with no point
+of the rows over 20 um from a group, and leakage recovery after routing.
 
 Variant selection
 ~~~~~~~~~~~~~~~~~
@@ -593,7 +593,7 @@ flattened instance names of the derivative equal those of the base
 (``u_block_former.u_raw_line[0].u_macro`` to
 ``u_recon.u_recon_line[3].u_macro``), so every script that finds the SRAMs
 by name serves both. The wrapper keeps the name ``dsce_sram_256x64`` in
-both blocks for the same reason.
+both blocks, so that the base's sources are not renamed.
 
 Both blocks define the same module names with different contents, so their
 RTL cannot be compiled into one simulation. A chip that holds both
@@ -756,8 +756,8 @@ out ``width2048`` and ``link``, whose slices are 2,048 pixels wide.
 The derivative's own bench, ``tests/dsce_1k_tb.sv``, runs beside it in the
 sign-off and adds:
 
-- a 1,024-pixel slice at 8 and at 6 bits per pixel, which reads the recon
-  words past the end of the row and wraps;
+- a 1,024-pixel slice at 8 and at 6 bits per pixel, whose last three
+  blocks of each row read recon words 0 to 2;
 - slices 64 and 1,016 pixels wide;
 - slices 1,032 and 2,048 pixels wide, each followed by a valid slice that
   must be coded correctly;
