@@ -161,7 +161,8 @@ The line buffers of ``dsce_1k`` hold 1,024 pixels, and a wider slice is
 stopped rather than coded. Let ``e`` be the edge that samples a slice's
 first pixel. The width is taken from ``SLICE_WIDTH`` as it holds after edge
 ``e``, like every setting, so a write performed during a slice acts at the
-next slice. If that width exceeds 1024 and ``ENABLE`` is 1:
+next slice. If that width exceeds 1024, or the field is zero, and
+``ENABLE`` is 1:
 
 - the first pixel and every later pixel of the slice are not accepted;
 - ``LINE_ERROR`` is set at edge ``e + 1``, and a read performed at edge
@@ -180,8 +181,9 @@ A stopped slice that starts while a coded slice is in progress ends that
 slice as any ``pix_slice_start`` does, with its closing word and, if it had
 not received all its lines, ``LINE_ERROR``.
 
-A ``SLICE_WIDTH`` of zero is outside the range of both blocks and is not
-stopped. Its bitstream is unspecified.
+A ``SLICE_WIDTH`` field of zero is outside the range of both blocks. In
+``dsce`` its bitstream is unspecified, and ``dsce_1k`` stops it as above,
+because its lines would otherwise run past the line buffers.
 
 In ``dsce`` a width above 2048 gives an unspecified bitstream, as stated
 under Registers.

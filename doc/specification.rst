@@ -723,14 +723,11 @@ so no such setting writes outside a macro's 128 words, and the next
 as in ``dsce``. The chapter Interface, section Wide slices in dsce_1k, gives
 the rule at the pins.
 
-A ``SLICE_WIDTH`` field of zero lies outside the range of both blocks and is
-not stopped by the check, which compares the field with 128. The line
-checks then take 2,048 pixels as the length of a line, so columns from
-1,024 on are written over the words of the columns 1,024 lower, and
-``access_in_range`` fails in simulation. The bitstream of such a slice is
-unspecified, as in ``dsce``. Stopping it too needs the check to take the
-field less one (``SLICE_WIDTH[11:3] - 1 >= 128`` in 9 bits), which is not
-in the RTL.
+A ``SLICE_WIDTH`` field of zero lies outside the range of both blocks. The
+line checks would take 2,048 pixels as the length of its lines, so the
+check compares the field less one with 128 in 9 bits
+(``SLICE_WIDTH[11:3] - 1 >= 128``) and stops a field of zero in the same
+way as a width above 1,024.
 
 Identification
 ~~~~~~~~~~~~~~
