@@ -77,8 +77,13 @@ after a core reset without any register access.
 The width must lie in 64 to 2048 in ``dsce`` and in 64 to 1024 in
 ``dsce_1k``, the height in 2 to 4096, ``B`` must be at least 1024 and the
 initial fullness from 32 to ``B - 512``. Other settings give an unspecified
-bitstream, except a width above 1024 in ``dsce_1k``, which stops the slice
-(section Wide slices in dsce_1k).
+bitstream, except a width above 1024 or a width field of zero in
+``dsce_1k``, which stops the slice (section Wide slices in dsce_1k).
+
+The width is the field ``SLICE_WIDTH[11:3]`` times 8, as the register reads
+back, and bits above 11 of a write are dropped. A driver that writes 4096 or
+more therefore sets the width modulo 4096: 4104 sets a width of 8, which is
+coded as any narrow slice and not stopped, and 4096 sets a field of zero.
 
 All settings, ``ENABLE`` and ``BPP8`` among them, are sampled together when
 a slice's first pixel is accepted. They travel with the slice's blocks, and
