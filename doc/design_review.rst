@@ -48,6 +48,26 @@ after a read, each read is captured at the next edge while the macro's
 clock is stopped, and neither a core reset, a register-port reset nor a
 random start lets the data of a stray access be used.
 
+Findings R47 onward came from reading the requirements of release 3.0 and
+the specification's section Derivative dsce_1k against the RTL at
+``96e523c``, which holds the derivative's RTL (``1cdaa4f``) and the fix for
+a width field of zero (``807b26b``). The bench of record passed on
+``dsce_1k`` through the sign-off (10 runs, 32 cycles a block, latency 24).
+A directed testbench, kept outside the repository, drove ``dsce`` and
+``dsce_1k`` with the same pixels and register accesses over 25 slices, with
+the wrapper assertions on. Every slice that fits in 1,024 pixels gave the
+same words in the same cycles in both blocks: 1,024 pixels at 8 and at
+6 bpp, 1,016, 64, 1,024 with pixels 3 cycles apart, a valid slice after
+each stopped one, a width written in mid-slice (which acted at the next
+slice), a core reset and a register port reset in mid-slice, and widths 8
+and 56 and a height of 0 followed by a valid slice. Slices of 1,032 and
+2,048 pixels and a field of zero were stopped in ``dsce_1k`` with
+``LINE_ERROR`` and no word, and a stopped slice that cut a coded one short
+gave that slice its closing word after edge ``e + 26``. No access reached
+a word past 127, and no setting left the block hung. A trial synthesis of
+``dsce_1k`` at 941 ps and a proof of its input unit against release 2.1
+were also run. The rows below are what remained.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 22 9 26 26
@@ -670,3 +690,134 @@ random start lets the data of a stray access be used.
        buffer.
      - Spare check on the final layout for reach and ties only. The feed is
        read from the clock stage log.
+   * - R47
+     - The fault ``skipped_every_slice`` of the base's sign-off no longer
+       applies. Its patch needs the line
+       ``assign line_error = structure_error | early_slice;`` right after the
+       ``slice_skipped`` assignment of ``dsce_input.sv``, and ``1cdaa4f``
+       put the derivative's ``ifdef`` there, so the hunk at line 177 fails.
+       The faults check of ``signoff/dsce_1200.toml`` and
+       ``signoff/dsce.toml`` then fails, and the 2.1 block, which must stay
+       signed off, is not.
+     - serious
+     - Needed in the tests: the patch is made again against the current
+       ``dsce_input.sv``. Every other patch under ``tests/cases/faults``
+       still applies.
+     - Sign-off faults check of both grades of ``dsce``
+       (``skipped_every_slice``), which fails now.
+   * - R48
+     - The bench of record reaches no line-buffer word above 31 in
+       ``dsce_1k``. Its widest case is ``workload`` at 256 pixels, so
+       address bits 5 and 6, words 32 to 127, the recon read that wraps at
+       128 and the width check at 1,024 are judged by no run. A width check
+       written ``slice_width >= 9'(LINE_WORDS)``, which stops every
+       1,024-pixel slice, or a wrapper that passes ``addr[5:0]``, passes
+       all ten runs.
+     - serious
+     - Needed in the tests and the model: the derivative's own bench with
+       1,024 pixels at both bit rates and 1,016, for which the model needs
+       its widest slice as a setting (both open in the plan). Until the
+       vectors exist, the words of ``dsce_1k`` can be compared with those of
+       ``dsce`` on the same pixels, which needs no model and matched on all
+       25 slices of the directed testbench.
+     - Needed: own bench cases at 1,024 (8 and 6 bpp) and 1,016.
+   * - R49
+     - The fix of ``807b26b`` has no covering case. The own bench in the
+       plan has slices of 1,032 and 2,048 but none with a width field of
+       zero, and the bench of record writes zero only with ``ENABLE`` at 0.
+       With the fix taken back (``slice_width > 9'(LINE_WORDS)``), a
+       field-0 slice of 2,048-pixel lines fails ``access_in_range`` in
+       ``u_raw_line[0]`` at the pixel pair of columns 1,024 and 1,025. With the
+       fix it is stopped, and the next 1,024-pixel slice is bit-exact.
+     - serious
+     - The fix holds (the field less one, in 9 bits, is 511). Needed in the
+       plan and the tests: a field of zero with ``ENABLE`` 1, followed by a
+       valid slice, in the own bench's list.
+     - Needed: own bench case of a field of zero followed by a 1,024-pixel
+       slice, with the wrapper assertions on.
+   * - R50
+     - The own bench cannot run as part of the bench of record. The
+       sign-off takes one bench top in the design file, which is the locked
+       bench, so a second top can only be an extra bench, and an extra bench
+       counts for coverage and mutants but not at a release. At a release,
+       the width check and ``MAX_WIDTH`` are reached by no run that counts,
+       and a mutant that holds ``too_wide`` at 0 survives if it is drawn.
+     - serious
+     - Needed in the plan: the section Verification of dsce_1k states the
+       own bench's standing, and the derivative's planted faults run the own
+       bench through a command of their own (as ``status_write_wins`` runs
+       the project's simulator), so that the faults check at a release still
+       sees each of them fail.
+     - Needed: faults of the derivative's bench file (a width check that
+       stops 1,024, a check without the field of zero, ``MAX_WIDTH``
+       reading zero), each failing the own bench.
+   * - R51
+     - The plan has no proof of the changed units against release 2.1,
+       which the requirements ask for. It lists only the equivalence of the
+       netlist with the RTL. A miter built from that of ``input_r20`` proved
+       the input unit under ``DSCE_1K`` equal to 2.1's for width fields 1 to
+       128 by k-induction, and BMC found the difference at field 129, as it
+       must. The register block and the wrapper were not proved.
+     - serious
+     - Needed in the plan and the proofs: the input unit (fields 1 to 128),
+       the register block (every address but 0x02C) and the wrapper
+       (addresses below 128) against 2.1, beside ``unit-proofs-2.1``. The
+       unit script must resolve the define in the new copy alone.
+     - Needed: a make target for the proofs of ``dsce_1k``, with a planted
+       width check of ``>= 128`` that it must find.
+   * - R52
+     - ``dsce_1k`` has one register fewer than ``dsce``.
+       ``u_recon.read_addr_s03_q[7]`` drives only ``addr[7]`` of the
+       wrapper, which the derivative leaves open, so synthesis drops it even
+       under the keep policy. The trial synthesis at 941 ps gave 57,611
+       cells and 12,205 registers against 12,206 in 2.1. The scan chains
+       then hold 1,526 flops in five chains and 1,525 in three, against six
+       and two in ``dsce``, and the plan's count of 12,206 flops is one too
+       many.
+     - minor
+     - Needed in the plan: the register and chain counts of the derivative,
+       and scan scripts that read the lengths from its own netlist (the
+       ``scan_shift`` row is open). The sign-off's register check of the
+       derivative must be seen to accept the missing bit.
+     - Sign-off rtl, structure and gatesim checks of ``dsce_1k``, and the
+       scan shift bench on its netlist.
+   * - R53
+     - ``MAX_WIDTH`` is judged in neither block. The plan says that the
+       second bench of ``dsce`` reads 0x02C as zero, but
+       ``tests/dsce_extra_tb.sv`` has no such read and the plan's file table
+       does not list it. Of the single-bit aliases of 0x02C, the locked
+       bench reads only 0x024, 0x028 and 0x03C, not 0x06C, 0x0AC, 0x12C,
+       0x22C, 0x42C or 0x82C. The RTL holds: the directed testbench read
+       0x400 at 0x02C to 0x02F in ``dsce_1k``, also after a write of ones,
+       zero at every alias, ``SLICE_HEIGHT`` at 0x00C, and zero at 0x02C in
+       ``dsce``.
+     - minor
+     - Needed in the plan and the tests: ``tests/dsce_extra_tb.sv`` in the
+       file table as open, and the reads of 0x02C and its six upper aliases
+       in that bench (zero) and in the own bench (1024 and zero).
+     - Needed: ``regs`` reads in the second bench of ``dsce`` and in the own
+       bench of ``dsce_1k``.
+   * - R54
+     - The section Registers of the interface chapter excepted only a width
+       above 1024 from the unspecified settings, and said nothing of a
+       written value of 4,096 or more. Such a value loses its upper bits:
+       4,104 sets a width of 8, which ``dsce_1k`` codes as a narrow slice
+       and does not stop, and 4,096 sets a field of zero, which it stops.
+     - minor
+     - Made: the section names the field of zero among the settings that
+       ``dsce_1k`` stops and gives the width as the field read back.
+     - None by test. A write of 4,104 could join the own bench's register
+       cases.
+   * - R55
+     - The derivative's sign-off runs neither the second bench nor any of
+       the eight planted faults of 2.1, because they stand in
+       ``signoff/dsce_layout.toml``, which only the base includes. The
+       faults that cover R45 (``sram_gate_late``, ``upper_capture_late``,
+       ``above_read_early``) therefore judge a wrapper whose macro, under
+       ``DSCE_1K``, lies in a branch of its own, in ``dsce`` alone.
+     - minor
+     - Needed in the sign-off configuration: the second bench and the
+       faults that apply to both blocks move to
+       ``signoff/dsce_common.toml``, or are repeated in the derivative's
+       bench file.
+     - Sign-off faults check of ``dsce_1k``.
