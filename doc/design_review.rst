@@ -696,9 +696,10 @@ were also run. The rows below are what remained.
        ``assign line_error = structure_error | early_slice;`` right after the
        ``slice_skipped`` assignment of ``dsce_input.sv``, and ``1cdaa4f``
        put the derivative's ``ifdef`` there, so the hunk at line 177 fails.
-       The faults check of ``signoff/dsce_1200.toml`` and
-       ``signoff/dsce.toml`` then fails, and the 2.1 block, which must stay
-       signed off, is not.
+       The faults check of ``signoff/dsce_1200.toml`` passed 7 of its 8
+       faults and failed on this one (patch exited with 1), and
+       ``signoff/dsce.toml`` holds the same fault, so the 2.1 block, which
+       must stay signed off, is not.
      - serious
      - Needed in the tests: the patch is made again against the current
        ``dsce_input.sv``. Every other patch under ``tests/cases/faults``
