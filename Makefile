@@ -496,13 +496,15 @@ congestion: $(REPORTS)/congestion_clone.log $(REPORTS)/congestion_spares.log $(R
 	python3 scripts/congestion_table.py $(addprefix --log ,$(CONGESTION_LOGS)) --output $(REPORTS)/congestion.rst
 	@cat $(REPORTS)/congestion.rst
 
-# spare groups of the final layout: contents, ties, open outputs and reach,
-# with the table of groups that the hand-off carries
+# spare groups of the final layout: contents, ties, open outputs, reach and
+# the leaf behind each spare flop's clock buffer, with the table of groups
+# that the hand-off carries
+SPARE_SUMMARY ?= runs/spare_groups.rst
 .PHONY: check-spares
-check-spares: $(FINAL_DEF) scripts/check_spares.py
+check-spares: $(FINAL_DEF) scripts/check_spares.py scripts/spare_plan.toml
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --summary $(REPORTS)/spare_groups.rst.new
-	@mv $(REPORTS)/spare_groups.rst.new runs/spare_groups.rst
+	@mv $(REPORTS)/spare_groups.rst.new $(SPARE_SUMMARY)
 
 # power of the spare cells, from the last whole sign-off run
 .PHONY: spare-power

@@ -1,82 +1,84 @@
 #!/usr/bin/env python3
-"""Check the spare cell groups of a placed or routed DEF of dsce for metal-only ECOs."""
+"""Check the spare cell groups of a placed or routed DEF against the spare plan, for metal-only ECOs."""
 
 import argparse
 import collections
+import fnmatch
 import json
 import os
+import pathlib
 import re
 import statistics
 import sys
+import tomllib
 
 import numpy
-
-# contents of every spare group, instance name <group>_<role>
-ROLES = {
-    "flop0": "SDFHx1_ASAP7_75t_R",
-    "flop1": "SDFHx1_ASAP7_75t_R",
-    "nand0": "NAND2x1_ASAP7_75t_L",
-    "nand1": "NAND2x1_ASAP7_75t_L",
-    "nand2": "NAND2x1_ASAP7_75t_L",
-    "nor0": "NOR2x1_ASAP7_75t_L",
-    "nor1": "NOR2x1_ASAP7_75t_L",
-    "inv0": "INVx1_ASAP7_75t_L",
-    "inv1": "INVx1_ASAP7_75t_L",
-    "aoi21": "AOI21x1_ASAP7_75t_L",
-    "oai21": "OAI21x1_ASAP7_75t_L",
-    "aoi22": "AOI22x1_ASAP7_75t_L",
-    "oai22": "OAI22x1_ASAP7_75t_L",
-    "buf0": "BUFx2_ASAP7_75t_L",
-    "buf1": "BUFx2_ASAP7_75t_L",
-    "tielo": "TIELOx1_ASAP7_75t_L",
-    "tiehi": "TIEHIx1_ASAP7_75t_L",
-}
-
-# pins of each master: on the tie-low net, open, connected elsewhere
-PINS = {
-    "SDFHx1_ASAP7_75t_R": (("D", "SE", "SI"), ("QN",), ("CLK",)),
-    "NAND2x1_ASAP7_75t_L": (("A", "B"), ("Y",), ()),
-    "NOR2x1_ASAP7_75t_L": (("A", "B"), ("Y",), ()),
-    "INVx1_ASAP7_75t_L": (("A",), ("Y",), ()),
-    "AOI21x1_ASAP7_75t_L": (("A1", "A2", "B"), ("Y",), ()),
-    "OAI21x1_ASAP7_75t_L": (("A1", "A2", "B"), ("Y",), ()),
-    "AOI22x1_ASAP7_75t_L": (("A1", "A2", "B1", "B2"), ("Y",), ()),
-    "OAI22x1_ASAP7_75t_L": (("A1", "A2", "B1", "B2"), ("Y",), ()),
-    "BUFx2_ASAP7_75t_L": (("A",), ("Y",), ()),
-    "TIELOx1_ASAP7_75t_L": ((), (), ()),
-    "TIEHIx1_ASAP7_75t_L": ((), ("H",), ()),
-}
-OUTPUT_PINS = ("Y", "QN", "L", "H")
-TIE_ROLE = "tielo"
-TIE_PIN = "L"
-
-GRID_GROUP = re.compile(r"spare_g\d+$")
-GRID_KIND = "grid"
-BLOCKS = {
-    "register block": ("u_regs.", "u_reg_bridge."),
-    "rate control": ("u_rate_control.",),
-}
-EXTRA_GROUPS = {
-    "spare_regs0": ("register block", 15.0),
-    "spare_regs1": ("register block", 15.0),
-    "spare_rc0": ("rate control", 30.0),
-    "spare_rc1": ("rate control", 30.0),
-}
-
-RADIUS_UM = 20.0
-MESH_STEP_UM = 0.5
-SITE_HEIGHT_UM = {"asap7sc7p5t": 0.27}
-LEF_FILES = [f"platforms/asap7/lef/asap7sc7p5t_28_{flavour}_1x_220121a.lef" for flavour in ("L", "R", "SL")]
 
 ROW = re.compile(r"ROW\s+(\S+)\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)\s+0\s*;")
 SKIPPED_SECTIONS = {"PROPERTYDEFINITIONS", "VIAS", "NONDEFAULTRULES", "STYLES", "REGIONS", "PINS",
                     "PINPROPERTIES", "BLOCKAGES", "SLOTS", "FILLS", "SPECIALNETS", "SCANCHAINS", "GROUPS",
                     "COMPONENTMASKSHIFT"}
 PLACEMENT = ("PLACED", "FIXED", "FIRM", "COVER")
+PLAN_FILE = pathlib.Path(__file__).resolve().with_name("spare_plan.toml")
+OUTPUT_PINS = ("Y", "QN", "L", "H")
 
 
 class ReadError(ValueError):
     pass
+
+
+class Plan:
+    """The spare plan of one block, read from a table of the plan."""
+
+    def __init__(self, table):
+        try:
+            self.designs = list(table["designs"])
+            self.radius = float(table["radius_um"])
+            self.mesh_step = float(table["mesh_step_um"])
+            self.site_height = dict(table["site_height_um"])
+            self.lef = list(table["lef"])
+            self.roles = dict(table["roles"])
+            self.pins = {master: tuple(tuple(pins) for pins in entry) for master, entry in table["pins"].items()}
+            self.tie_role = table["tie"]["role"]
+            self.tie_pin = table["tie"]["pin"]
+            self.grid_pattern = table["groups"]["grid"]
+            self.grid_group = re.compile(self.grid_pattern + "$")
+            self.units = {unit: tuple(prefixes) for unit, prefixes in table["units"].items()}
+            self.extra_groups = {group: (entry["unit"], float(entry["limit_um"]))
+                                 for group, entry in table["extra_groups"].items()}
+            self.clock = dict(table["clock"])
+            for key in ("port", "used_ports", "flop_pin", "buffer_prefix", "buffer_master", "buffer_input",
+                        "registers", "tree_buffers", "tree_buffer_input", "gates", "gate_input"):
+                self.clock[key]
+        except (KeyError, TypeError, ValueError) as error:
+            raise ReadError(f"spare plan: {error!r}") from None
+        for master in sorted(set(self.roles.values()) - self.pins.keys()):
+            raise ReadError(f"spare plan: master {master} has no pins entry")
+        for group, (unit, _) in self.extra_groups.items():
+            if unit not in self.units:
+                raise ReadError(f"spare plan: {group} stands beside {unit}, which has no prefixes")
+
+    def kind_of(self, group):
+        return self.extra_groups[group][0] if group in self.extra_groups else "grid"
+
+    def buffer_of(self, group):
+        return self.clock["buffer_prefix"] + group
+
+    def clock_input(self, master):
+        """The input pin through which a clock walk passes a cell of this master, or None."""
+        if fnmatch.fnmatchcase(master, self.clock["tree_buffers"]):
+            return self.clock["tree_buffer_input"]
+        if fnmatch.fnmatchcase(master, self.clock["gates"]):
+            return self.clock["gate_input"]
+        return None
+
+
+def read_plan(path):
+    try:
+        with open(path, "rb") as handle:
+            return Plan(tomllib.load(handle))
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise ReadError(f"spare plan: {error}") from None
 
 
 def unescape(name):
@@ -88,11 +90,14 @@ def group_of(instance):
 
 
 class Layout:
-    def __init__(self):
+    def __init__(self, units):
+        self.design = None
         self.units = None
         self.rows = []
         self.spares = {}
-        self.blocks = {kind: [] for kind in BLOCKS}
+        self.unit_prefixes = units
+        self.blocks = {kind: [] for kind in units}
+        self.masters = {}
         self.net_members = {}
         self.pin_net = {}
 
@@ -100,7 +105,8 @@ class Layout:
         if len(words) < 3 or words[0] != "-":
             raise ReadError(f"cannot read the component entry '{' '.join(words[:4])}'")
         name = unescape(words[1])
-        kind = next((kind for kind, prefixes in BLOCKS.items() if name.startswith(prefixes)), None)
+        self.masters[name] = words[2]
+        kind = next((kind for kind, prefixes in self.unit_prefixes.items() if name.startswith(prefixes)), None)
         if kind is None and not name.startswith("spare_"):
             return
         point = None
@@ -118,20 +124,17 @@ class Layout:
             self.blocks[kind].append(point)
 
     def add_net(self, name, members):
-        if not any(instance.startswith("spare_") for instance, _ in members):
-            return
         self.net_members[name] = members
         for member in members:
-            if member[0].startswith("spare_"):
-                self.pin_net[member] = name
+            self.pin_net[member] = name
 
     def um(self, point):
         return point[0] / self.units, point[1] / self.units
 
 
-def read_def(path):
-    """Rows, spare and block components and the nets of spare pins, read a line at a time."""
-    layout = Layout()
+def read_def(path, units):
+    """Rows, components, spare and unit places and every net's connections, read a line at a time."""
+    layout = Layout(units)
     section = None
     seen = set()
     entry = []
@@ -145,7 +148,9 @@ def read_def(path):
                 if not words:
                     continue
                 keyword = words[0]
-                if keyword == "UNITS":
+                if keyword == "DESIGN" and len(words) >= 2:
+                    layout.design = words[1]
+                elif keyword == "UNITS":
                     if words[1:3] != ["DISTANCE", "MICRONS"] or len(words) < 4 or not words[3].isdigit():
                         raise ReadError(f"cannot read '{line.strip()}'")
                     layout.units = int(words[3])
@@ -216,6 +221,8 @@ def read_def(path):
 
     if section is not None:
         raise ReadError(f"the file ends inside {section}")
+    if layout.design is None:
+        raise ReadError("no DESIGN")
     if layout.units is None:
         raise ReadError("no UNITS DISTANCE MICRONS")
     for needed in ("COMPONENTS", "NETS"):
@@ -226,24 +233,33 @@ def read_def(path):
     return layout
 
 
-def read_sizes(paths):
-    """Width and height in um of every macro in the LEF files."""
+def read_masters(paths):
+    """Width and height in um of every macro in the LEF files, and the output pins of each."""
     sizes = {}
+    outputs = {}
     for path in paths:
         macro = None
+        pin = None
         with open(path) as handle:
             for line in handle:
                 words = line.split()
                 if words[:1] == ["MACRO"] and len(words) > 1:
                     macro = words[1]
+                    outputs.setdefault(macro, set())
                 elif macro and words[:1] == ["SIZE"] and len(words) >= 4 and words[2] == "BY":
                     sizes.setdefault(macro, (float(words[1]), float(words[3])))
+                elif macro and words[:1] == ["PIN"] and len(words) > 1:
+                    pin = words[1]
+                elif pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+                    outputs[macro].add(pin)
+                elif pin and words == ["END", pin]:
+                    pin = None
                 elif macro and words == ["END", macro]:
                     macro = None
-    return sizes
+    return sizes, outputs
 
 
-def row_rectangles(layout, failures):
+def row_rectangles(layout, plan, failures):
     """Rows as (x0, y0, x1, y1) in um, with the site height taken from the row pitch."""
     heights = {}
     by_column = {}
@@ -256,7 +272,7 @@ def row_rectangles(layout, failures):
             heights[site] = min(heights.get(site, pitch), pitch)
     rectangles = []
     for name, site, x, y, width in layout.rows:
-        height = heights.get(site, SITE_HEIGHT_UM.get(site))
+        height = heights.get(site, plan.site_height.get(site))
         if height is None:
             failures.append(f"{name}: cannot tell the height of site {site}")
             continue
@@ -265,11 +281,11 @@ def row_rectangles(layout, failures):
     return rectangles
 
 
-def worst_point(rectangles, positions):
+def worst_point(rectangles, positions, step):
     """The mesh point of the rows farthest (Manhattan) from its nearest group position."""
     xs, ys = [], []
     for x0, y0, x1, y1 in rectangles:
-        along = x0 + MESH_STEP_UM * numpy.arange(int((x1 - x0) / MESH_STEP_UM) + 1)
+        along = x0 + step * numpy.arange(int((x1 - x0) / step) + 1)
         along = along[along < x1]
         along = numpy.append(along, x1)
         for y in (y0, (y0 + y1) / 2, y1):
@@ -293,59 +309,182 @@ def worst_point(rectangles, positions):
     return (float(xs[worst]), float(ys[worst])), float(distance[worst]), names[nearest[worst]]
 
 
-def kind_of(group):
-    return EXTRA_GROUPS[group][0] if group in EXTRA_GROUPS else GRID_KIND
+class TraceError(ValueError):
+    pass
 
 
-def check(layout, sizes, radius, used=frozenset()):
+def net_driver(layout, outputs, net):
+    """The one cell output on a net, else its port, else None."""
+    drivers = []
+    ports = []
+    for instance, pin in layout.net_members.get(net, ()):
+        if instance == "PIN":
+            ports.append(pin)
+            continue
+        if instance not in layout.masters:
+            raise TraceError(f"net {net} joins {instance}, which is no component")
+        master = layout.masters[instance]
+        if master not in outputs:
+            raise TraceError(f"cannot tell the driver of net {net}: {master} of {instance} is in no LEF file")
+        if pin in outputs[master]:
+            drivers.append((instance, pin))
+    if len(drivers) > 1:
+        raise TraceError(f"net {net} has {len(drivers)} drivers: "
+                         f"{', '.join(f'{instance} {pin}' for instance, pin in drivers)}")
+    if drivers:
+        return drivers[0]
+    if ports:
+        return ("PIN", ports[0])
+    return None
+
+
+def trace_clock(layout, plan, outputs, net):
+    """The cells from a net back to its source, through tree buffers and clock gates.
+
+    Returns the (net, instance, master) steps and the port reached, or None where the
+    walk stops at another cell or at a net without a driver.
+    """
+    steps = []
+    seen = set()
+    while net is not None and net not in seen:
+        seen.add(net)
+        driver = net_driver(layout, outputs, net)
+        if driver is None:
+            return steps, None
+        instance, _ = driver
+        if instance == "PIN":
+            return steps, driver[1]
+        master = layout.masters[instance]
+        steps.append((net, instance, master))
+        through = plan.clock_input(master)
+        if through is None:
+            return steps, None
+        net = layout.pin_net.get((instance, through))
+    return steps, None
+
+
+def check_clocks(layout, plan, outputs, groups, used):
+    """Each group's flops on their own buffer, fed from a leaf that the plan allows."""
+    clock = plan.clock
+    failures = []
+    feeds = {}
+    for group, cells in sorted(groups.items()):
+        flops = [f"{group}_{role}" for role, (master, _) in sorted(cells.items())
+                 if plan.pins.get(master, ((), (), ()))[2] == (clock["flop_pin"],)]
+        if not flops:
+            continue
+        buffer = plan.buffer_of(group)
+
+        # the group's own buffer
+        buffer_net = None
+        for flop in flops:
+            net = layout.pin_net.get((flop, clock["flop_pin"]))
+            if net is None:
+                continue
+            driver = net_driver(layout, outputs, net)
+            if driver is None:
+                failures.append(f"{flop}: {clock['flop_pin']} is on net {net}, which has no driver")
+            elif driver[0] != buffer:
+                source = f"port {driver[1]}" if driver[0] == "PIN" else f"{driver[0]} ({layout.masters[driver[0]]})"
+                failures.append(f"{flop}: {clock['flop_pin']} is on net {net} from {source}, "
+                                f"not on its clock buffer {buffer}")
+            else:
+                buffer_net = net
+        if buffer_net is None:
+            continue
+        master = layout.masters[buffer]
+        if master != clock["buffer_master"]:
+            failures.append(f"{buffer}: master {master}, expected {clock['buffer_master']}")
+        for instance, pin in layout.net_members[buffer_net]:
+            if instance != buffer and (instance, pin) not in [(flop, clock["flop_pin"]) for flop in flops]:
+                failures.append(f"{buffer}: drives {instance} {pin}, which is no spare flop of {group}")
+
+        # the leaf that feeds it
+        feed = layout.pin_net.get((buffer, clock["buffer_input"]))
+        if feed is None:
+            failures.append(f"{buffer}: input {clock['buffer_input']} is unconnected")
+            continue
+        steps, port = trace_clock(layout, plan, outputs, feed)
+        used_group = any(flop in used for flop in flops)
+        gates = [instance for _, instance, master in steps if fnmatch.fnmatchcase(master, clock["gates"])]
+        feeds[group] = {"buffer": buffer, "net": feed, "driver": steps[0][1] if steps else None,
+                        "gate": gates[0] if gates else None, "port": port, "used": used_group}
+        registers = [instance for instance, pin in layout.net_members[feed]
+                     if pin == clock["flop_pin"] and not instance.startswith("spare_")
+                     and fnmatch.fnmatchcase(layout.masters.get(instance, ""), clock["registers"])]
+        ports = clock["used_ports"] if used_group else [clock["port"]]
+        if not steps:
+            failures.append(f"{buffer}: fed from {feed}, which has no driver but port {port}" if port
+                            else f"{buffer}: fed from {feed}, which has no driver")
+        elif not fnmatch.fnmatchcase(steps[0][2], clock["tree_buffers"]):
+            failures.append(f"{buffer}: fed from {feed}, which {steps[0][1]} ({steps[0][2]}) drives, "
+                            f"not a tree buffer")
+        elif not registers:
+            failures.append(f"{buffer}: fed from {feed}, which clocks no register")
+        elif port is None:
+            failures.append(f"{buffer}: fed from {feed}, whose tree stops at {steps[-1][1]} ({steps[-1][2]}) "
+                            f"before a port")
+        elif port not in ports:
+            failures.append(f"{buffer}: fed from {feed}, a leaf of {port}, not of {' or '.join(ports)}")
+        elif not gates and not used_group:
+            failures.append(f"{buffer}: fed from {feed}, a free-running leaf of {port}, not a gated one")
+
+    for name in sorted(layout.masters):
+        if name.startswith(plan.clock["buffer_prefix"] + "spare_"):
+            if name[len(plan.clock["buffer_prefix"]):] not in groups:
+                failures.append(f"{name}: clock buffer of no spare group")
+    return failures, feeds
+
+
+def check(layout, plan, sizes, outputs, radius, used=frozenset()):
     failures = []
 
     # naming and contents
     groups = {}
     for name, (master, point) in sorted(layout.spares.items()):
         group, _, role = name.rpartition("_")
-        if not (GRID_GROUP.match(group) or group in EXTRA_GROUPS):
-            failures.append(f"{name}: not in a spare group (spare_gNN, spare_regs0/1, spare_rc0/1)")
+        if not (plan.grid_group.match(group) or group in plan.extra_groups):
+            failures.append(f"{name}: not in a spare group of the plan")
             continue
-        if role not in ROLES:
+        if role not in plan.roles:
             failures.append(f"{name}: {role} is not a spare role")
             continue
         groups.setdefault(group, {})[role] = (master, point)
-        if master != ROLES[role]:
-            failures.append(f"{name}: master {master}, expected {ROLES[role]}")
+        if master != plan.roles[role]:
+            failures.append(f"{name}: master {master}, expected {plan.roles[role]}")
         if point is None:
             failures.append(f"{name}: not placed")
     for group, cells in sorted(groups.items()):
-        for role in ROLES:
+        for role in plan.roles:
             if role not in cells:
                 failures.append(f"{group}: {role} is missing")
-    for group in EXTRA_GROUPS:
+    for group in plan.extra_groups:
         if group not in groups:
             failures.append(f"{group}: group is missing")
-    if not any(GRID_GROUP.match(group) for group in groups):
-        failures.append("spare_gNN: no grid group")
+    if not any(plan.grid_group.match(group) for group in groups):
+        failures.append(f"no grid group ({plan.grid_pattern})")
 
     # ties
     for group, cells in sorted(groups.items()):
-        tie = f"{group}_{TIE_ROLE}"
-        tie_net = layout.pin_net.get((tie, TIE_PIN))
-        if TIE_ROLE in cells and tie_net is None:
-            failures.append(f"{tie}: output {TIE_PIN} is unconnected")
+        tie = f"{group}_{plan.tie_role}"
+        tie_net = layout.pin_net.get((tie, plan.tie_pin))
+        if plan.tie_role in cells and tie_net is None:
+            failures.append(f"{tie}: output {plan.tie_pin} is unconnected")
         if tie_net is not None:
             for instance, pin in layout.net_members[tie_net]:
-                if (instance, pin) == (tie, TIE_PIN):
+                if (instance, pin) == (tie, plan.tie_pin):
                     continue
                 if instance == "PIN":
                     failures.append(f"{group}: tie net {tie_net} reaches port {pin}")
                 elif group_of(instance) != group:
                     failures.append(f"{group}: tie net {tie_net} reaches {instance} {pin} outside the group")
-                elif pin in OUTPUT_PINS:
+                elif pin in (outputs or {}).get(layout.masters.get(instance), ()):
                     failures.append(f"{group}: tie net {tie_net} has a second driver, {instance} {pin}")
         for role, (master, _) in cells.items():
-            if master not in PINS:
+            if master not in plan.pins:
                 continue
             instance = f"{group}_{role}"
-            tied, open_pins, connected = PINS[master]
+            tied, open_pins, connected = plan.pins[master]
             # a spare taken into the logic by a metal change has every pin in use
             if instance in used:
                 for pin in tied + open_pins + connected:
@@ -382,25 +521,34 @@ def check(layout, sizes, radius, used=frozenset()):
         if points:
             positions[group] = (statistics.fmean(x for x, _ in points), statistics.fmean(y for _, y in points))
 
+    # clocks of the spare flops, once the LEF files give the drivers
+    feeds = {}
+    if outputs is not None:
+        try:
+            found, feeds = check_clocks(layout, plan, outputs, groups, used)
+            failures += found
+        except TraceError as error:
+            failures.append(f"clock: {error}")
+
     # coverage
-    rectangles = row_rectangles(layout, failures)
+    rectangles = row_rectangles(layout, plan, failures)
     worst = None
     if not positions:
         failures.append("coverage: no placed spare group")
     elif rectangles:
-        worst = worst_point(rectangles, positions)
+        worst = worst_point(rectangles, positions, plan.mesh_step)
         (x, y), distance, nearest = worst
         if distance > radius:
             failures.append(f"coverage: point ({x:.2f}, {y:.2f}) um is {distance:.1f} um from the nearest group "
                             f"({nearest}), more than {radius:g} um")
 
     # extra groups
-    for group, (kind, limit) in EXTRA_GROUPS.items():
+    for group, (kind, limit) in plan.extra_groups.items():
         if group not in positions:
             continue
         points = [layout.um(point) for point in layout.blocks[kind]]
         if not points:
-            failures.append(f"{group}: no {' or '.join(BLOCKS[kind])} instance to place the group against")
+            failures.append(f"{group}: no {' or '.join(plan.units[kind])} instance to place the group against")
             continue
         centre = (statistics.median(x for x, _ in points), statistics.median(y for _, y in points))
         x, y = positions[group]
@@ -421,37 +569,42 @@ def check(layout, sizes, radius, used=frozenset()):
         failures.append(f"{instance}: listed as used, but no such spare cell")
     used_masters = collections.Counter(layout.spares[name][0] for name in used if name in layout.spares)
     figures = {"groups": len(groups), "cells": len(masters), "area": area, "worst": worst, "positions": positions,
-               "masters": collections.Counter(masters), "sizes": sizes, "used": used_masters}
+               "masters": collections.Counter(masters), "sizes": sizes, "used": used_masters, "feeds": feeds}
     return failures, figures
 
 
-def write_summary(path, def_path, figures):
+def table(header, rows, right=()):
+    """A simple reStructuredText table, with the columns named in right aligned right."""
+    widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
+    rule = "  ".join("=" * width for width in widths)
+
+    def line(cells):
+        return "  ".join(f"{cell:>{width}}" if index in right else f"{cell:<{width}}"
+                         for index, (cell, width) in enumerate(zip(cells, widths))).rstrip()
+
+    return [rule, line(header), rule] + [line(row) for row in rows] + [rule]
+
+
+def write_summary(path, def_path, plan, figures):
     positions = figures["positions"]
-    extras = list(EXTRA_GROUPS)
+    extras = list(plan.extra_groups)
     order = sorted(positions, key=lambda group: (extras.index(group) if group in extras else -1, group))
     sizes = figures["sizes"]
-    cell_rule = "====================  =====  =========="
-    lines = [
-        f".. generated by scripts/check_spares.py from {def_path}, do not edit",
-        "",
-        cell_rule,
-        f"{'cell':<20}  {'count':>5}  {'area (um2)':>10}",
-        cell_rule,
-    ]
-    for master, count in sorted(figures["masters"].items()):
-        width, height = sizes[master]
-        lines.append(f"{master:<20}  {count:>5}  {count * width * height:>10.2f}")
-    lines += [cell_rule, f"{'all':<20}  {figures['cells']:>5}  {figures['area']:>10.2f}", cell_rule, ""]
-    rule = "===========  ==============  ========  ========"
-    lines += [
-        rule,
-        f"{'group':<11}  {'kind':<14}  {'x (um)':>8}  {'y (um)':>8}",
-        rule,
-    ]
+    cells = [(master, count, f"{count * sizes[master][0] * sizes[master][1]:.2f}")
+             for master, count in sorted(figures["masters"].items())]
+    cells.append(("all", figures["cells"], f"{figures['area']:.2f}"))
+    lines = [f".. generated by scripts/check_spares.py from {def_path}, do not edit", ""]
+    lines += table(("cell", "count", "area (um2)"), cells, right=(1, 2)) + [""]
+
+    rows = []
     for group in order:
         x, y = positions[group]
-        lines.append(f"{group:<11}  {kind_of(group):<14}  {x:>8.2f}  {y:>8.2f}")
-    lines.append(rule)
+        feed = figures["feeds"].get(group, {})
+        net = f"``{feed['net']}``" if feed.get("net") else ""
+        gate = f"``{feed['gate']}``" if feed.get("gate") else "free-running"
+        rows.append((group, plan.kind_of(group), f"{x:.2f}", f"{y:.2f}", net, gate))
+    lines += table(("group", "kind", "x (um)", "y (um)", "clock buffer fed from", "behind clock gate"), rows,
+                   right=(2, 3))
     with open(path, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -459,46 +612,59 @@ def write_summary(path, def_path, figures):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="placed or routed layout")
-    parser.add_argument("--radius", type=float, default=RADIUS_UM,
-                        help="largest Manhattan distance in um from a row point to a group")
-    parser.add_argument("--summary", help="reStructuredText table of the group positions")
+    parser.add_argument("--plan", default=str(PLAN_FILE), help="spare plan (TOML), by default %(default)s")
+    parser.add_argument("--radius", type=float,
+                        help="largest Manhattan distance in um from a row point to a group, instead of the plan's")
+    parser.add_argument("--summary", help="reStructuredText tables of the spare cells and the group positions")
     parser.add_argument("--used", help="plan of a metal-only change (JSON with 'flop' and 'cells'): "
                         "the spares that it takes into the logic")
     parser.add_argument("--lef", action="append",
-                        help="LEF with the spare masters, instead of the ASAP7 libraries under FLOW_HOME")
+                        help="LEF with the spare masters, instead of the plan's libraries under FLOW_HOME")
     args = parser.parse_args()
 
     failures = []
+    try:
+        plan = read_plan(args.plan)
+    except ReadError as error:
+        print(f"FAIL: {args.plan}: {error}")
+        print("spare check: failed")
+        return 1
+
     lef_files = args.lef
     if not lef_files:
         if os.environ.get("FLOW_HOME"):
-            lef_files = [os.path.join(os.environ["FLOW_HOME"], path) for path in LEF_FILES]
+            lef_files = [os.path.join(os.environ["FLOW_HOME"], path) for path in plan.lef]
         else:
             failures.append("lef: FLOW_HOME is not set and no --lef is given")
-    sizes = None
+    sizes = outputs = None
     if lef_files:
         try:
-            sizes = read_sizes(lef_files)
+            sizes, outputs = read_masters(lef_files)
         except OSError as error:
             failures.append(f"lef: {error}")
 
     try:
-        layout = read_def(args.def_file)
+        layout = read_def(args.def_file, plan.units)
     except (OSError, ReadError) as error:
         failures.append(f"{args.def_file}: {error}")
+        layout = None
+    if layout is not None and layout.design not in plan.designs:
+        failures.append(f"{args.def_file}: design {layout.design} is not one of the plan's "
+                        f"({', '.join(plan.designs)})")
         layout = None
 
     used = set()
     if args.used:
         try:
             with open(args.used) as handle:
-                plan = json.load(handle)
-            used = {plan["flop"], *plan["cells"].values()}
+                change = json.load(handle)
+            used = {change["flop"], *change["cells"].values()}
         except (OSError, ValueError, KeyError, TypeError) as error:
             failures.append(f"{args.used}: {error!r}")
 
+    radius = plan.radius if args.radius is None else args.radius
     if layout is not None:
-        found, figures = check(layout, sizes, args.radius, frozenset(used))
+        found, figures = check(layout, plan, sizes, outputs, radius, frozenset(used))
         failures += found
     if failures:
         for failure in failures:
@@ -509,6 +675,20 @@ def main():
     (x, y), distance, _ = figures["worst"]
     print(f"spares: {figures['groups']} groups, {figures['cells']} cells, {figures['area']:.1f} um2, "
           f"worst point {distance:.1f} um from a group at ({x:.2f}, {y:.2f}) um")
+
+    feeds = figures["feeds"]
+    flop_count = sum(count for master, count in figures["masters"].items()
+                     if plan.pins.get(master, ((), (), ()))[2] == (plan.clock["flop_pin"],))
+    gates = {feed["gate"] for feed in feeds.values() if feed["gate"]}
+    free_running = sum(1 for feed in feeds.values() if not feed["gate"])
+    leaves = {feed["net"] for feed in feeds.values()}
+    print(f"spare clocks: {flop_count} flops on {len(feeds)} buffers, fed from {len(leaves)} "
+          f"{'leaf' if len(leaves) == 1 else 'leaves'} behind {len(gates)} clock "
+          f"{'gate' if len(gates) == 1 else 'gates'}, {free_running} free-running")
+    for group, feed in sorted(feeds.items()):
+        behind = f"behind {feed['gate']}" if feed["gate"] else "free-running"
+        print(f"  {feed['buffer']} fed from {feed['net']} ({feed['driver']}, {behind}, port {feed['port']})"
+              f"{', used' if feed['used'] else ''}")
     if args.used:
         used_count = sum(figures["used"].values())
         print(f"spares used: {used_count}, free: {figures['cells'] - used_count}")
@@ -516,7 +696,7 @@ def main():
             print(f"  {master:<22} used {figures['used'].get(master, 0):>3}, "
                   f"free {figures['masters'][master] - figures['used'].get(master, 0):>3}")
     if args.summary:
-        write_summary(args.summary, args.def_file, figures)
+        write_summary(args.summary, args.def_file, plan, figures)
     return 0
 
 

@@ -1,6 +1,8 @@
 # test case of tests/test_check_spares.py, a 60 x 10 um core with two grid spare groups and the four extra groups
 # the spare components and the tie nets were expanded from the role table of scripts/check_spares.py
 # by a one-off Python loop, the rest is hand-written
+# clock: clk feeds a free-running leaf, a clock gate of the register block that drives its register itself,
+# and the gate of rate control, whose leaf feeds the spare flops' buffers; cfg_clk clocks the bridge
 VERSION 5.8 ;
 DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
@@ -48,7 +50,7 @@ ROW ROW_35_1 asap7sc7p5t 1080 10530 FS DO 500 BY 1 STEP 54 0 ;
 ROW ROW_35_2 asap7sc7p5t 30294 10530 FS DO 570 BY 1 STEP 54 0 ;
 ROW ROW_36_1 asap7sc7p5t 1080 10800 N DO 500 BY 1 STEP 54 0 ;
 ROW ROW_36_2 asap7sc7p5t 30294 10800 N DO 570 BY 1 STEP 54 0 ;
-COMPONENTS 115 ;
+COMPONENTS 127 ;
     - u_regs.ctrl_q\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 19980 5130 ) FS ;
     - u_regs.ctrl_q\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_R + PLACED ( 21600 5940 ) N ;
     - u_regs.cfg_tie TIELOx1_ASAP7_75t_L + PLACED ( 23436 5940 ) N ;
@@ -165,12 +167,28 @@ COMPONENTS 115 ;
     - spare_rc1_tiehi TIEHIx1_ASAP7_75t_L + PLACED ( 41040 9180 ) N ;
     - u_rate_control.budget_q\[3\]$_DFF_P_ SDFHx1_ASAP7_75t_R
       + SOURCE NETLIST + PLACED ( 39960 5670 ) FS ;
+    - clkbuf_0_clk BUFx16f_ASAP7_75t_L + SOURCE TIMING + PLACED ( 31050 5940 ) N ;
+    - clkbuf_leaf_0_clk BUFx4_ASAP7_75t_L + SOURCE TIMING + PLACED ( 24300 6480 ) N ;
+    - clkbuf_0_cfg_clk BUFx4_ASAP7_75t_L + SOURCE TIMING + PLACED ( 1620 6210 ) FS ;
+    - u_regs.u_count_gate.u_icg ICGx1_ASAP7_75t_R + PLACED ( 22140 6480 ) N ;
+    - u_rate_control.u_cg_s03.u_icg ICGx1_ASAP7_75t_R + PLACED ( 37800 5940 ) N ;
+    - clkbuf_leaf_0__000500_ BUFx4_ASAP7_75t_L + SOURCE TIMING + PLACED ( 38880 5940 ) N ;
+    - clock_spare_g00 BUFx2_ASAP7_75t_L + PLACED ( 11394 5940 ) N ;
+    - clock_spare_g01 BUFx2_ASAP7_75t_L + PLACED ( 51354 5940 ) N ;
+    - clock_spare_regs0 BUFx2_ASAP7_75t_L + PLACED ( 22194 2970 ) FS ;
+    - clock_spare_regs1 BUFx2_ASAP7_75t_L + PLACED ( 22194 8910 ) FS ;
+    - clock_spare_rc0 BUFx2_ASAP7_75t_L + PLACED ( 40338 2970 ) FS ;
+    - clock_spare_rc1 BUFx2_ASAP7_75t_L + PLACED ( 40338 8910 ) FS ;
 END COMPONENTS
-PINS 4 ;
+PINS 5 ;
     - clk + NET clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -48 ) ( 12 48 )
         + PLACED ( 31077 0 ) N ;
+    - cfg_clk + NET cfg_clk + DIRECTION INPUT + USE SIGNAL
+      + PORT
+        + LAYER M4 ( -48 -12 ) ( 48 12 )
+        + PLACED ( 0 6300 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M5 ( -12 -48 ) ( 12 48 )
@@ -192,17 +210,33 @@ SPECIALNETS 2 ;
       + ROUTED M1 18 + SHAPE FOLLOWPIN ( 1080 1080 ) ( 61074 * )
       NEW M1 18 + SHAPE FOLLOWPIN ( 1080 1620 ) ( 61074 * ) ;
 END SPECIALNETS
-NETS 14 ;
-    - clk ( PIN clk ) ( spare_g00_flop0 CLK ) ( spare_g00_flop1 CLK ) ( spare_g01_flop0 CLK ) ( spare_g01_flop1 CLK )
-      ( spare_regs0_flop0 CLK ) ( spare_regs0_flop1 CLK ) ( spare_regs1_flop0 CLK ) ( spare_regs1_flop1 CLK )
-      ( spare_rc0_flop0 CLK ) ( spare_rc0_flop1 CLK ) ( spare_rc1_flop0 CLK ) ( spare_rc1_flop1 CLK )
-      ( u_regs.ctrl_q\[0\]$_DFF_P_ CLK ) ( u_regs.ctrl_q\[1\]$_DFF_P_ CLK ) ( u_reg_bridge.addr_q\[0\]$_DFF_P_ CLK ) ( u_reg_bridge.ack_q$_SDFFE_PP0P_ CLK )
-      ( u_rate_control.budget_q\[0\]$_DFF_P_ CLK ) ( u_rate_control.budget_q\[1\]$_DFF_P_ CLK ) ( u_rate_control.budget_q\[2\]$_DFF_P_ CLK ) ( u_rate_control.budget_q\[3\]$_DFF_P_ CLK )
+NETS 27 ;
+    - clk ( PIN clk ) ( clkbuf_0_clk A ) + USE CLOCK
+      + ROUTED M5 ( 31077 0 ) ( * 5990 ) VIA45
+      NEW M4 ( 31077 5990 ) ( 31100 * ) ;
+    - clknet_0_clk ( clkbuf_0_clk Y ) ( clkbuf_leaf_0_clk A ) ( u_regs.u_count_gate.u_icg CLK )
+      ( u_rate_control.u_cg_s03.u_icg CLK ) + USE CLOCK ;
+    - clknet_leaf_0_clk ( clkbuf_leaf_0_clk Y ) ( u_regs.ctrl_q\[0\]$_DFF_P_ CLK ) ( u_reg_bridge.ack_q$_SDFFE_PP0P_ CLK )
+      + USE CLOCK ;
+    - _000501_ ( u_regs.u_count_gate.u_icg GCLK ) ( u_regs.ctrl_q\[1\]$_DFF_P_ CLK ) + USE CLOCK ;
+    - _000500_ ( u_rate_control.u_cg_s03.u_icg GCLK ) ( clkbuf_leaf_0__000500_ A ) + USE CLOCK ;
+    - clknet_leaf_0__000500_ ( clkbuf_leaf_0__000500_ Y ) ( u_rate_control.budget_q\[0\]$_DFF_P_ CLK )
+      ( u_rate_control.budget_q\[1\]$_DFF_P_ CLK ) ( u_rate_control.budget_q\[2\]$_DFF_P_ CLK )
+      ( u_rate_control.budget_q\[3\]$_DFF_P_ CLK ) ( clock_spare_g00 A ) ( clock_spare_g01 A ) ( clock_spare_regs0 A )
+      ( clock_spare_regs1 A ) ( clock_spare_rc0 A ) ( clock_spare_rc1 A )
       + USE CLOCK
       + ROUTED M4 ( 9000 6100 ) ( 49000 * )
       NEW M3 ( 9000 6100 ) ( * 5990 ) VIA34
       NEW M2 ( 9000 5990 ) RECT ( -9 -9 9 9 ) ;
-    - scan_en ( PIN scan_en ) ( u_regs.ctrl_q\[0\]$_DFF_P_ SE ) ( u_regs.ctrl_q\[1\]$_DFF_P_ SE ) ( u_reg_bridge.addr_q\[0\]$_DFF_P_ SE ) ( u_reg_bridge.ack_q$_SDFFE_PP0P_ SE )
+    - clock_spare_g00_net ( clock_spare_g00 Y ) ( spare_g00_flop0 CLK ) ( spare_g00_flop1 CLK ) + USE CLOCK ;
+    - clock_spare_g01_net ( clock_spare_g01 Y ) ( spare_g01_flop0 CLK ) ( spare_g01_flop1 CLK ) + USE CLOCK ;
+    - clock_spare_regs0_net ( clock_spare_regs0 Y ) ( spare_regs0_flop0 CLK ) ( spare_regs0_flop1 CLK ) + USE CLOCK ;
+    - clock_spare_regs1_net ( clock_spare_regs1 Y ) ( spare_regs1_flop0 CLK ) ( spare_regs1_flop1 CLK ) + USE CLOCK ;
+    - clock_spare_rc0_net ( clock_spare_rc0 Y ) ( spare_rc0_flop0 CLK ) ( spare_rc0_flop1 CLK ) + USE CLOCK ;
+    - clock_spare_rc1_net ( clock_spare_rc1 Y ) ( spare_rc1_flop0 CLK ) ( spare_rc1_flop1 CLK ) + USE CLOCK ;
+    - cfg_clk ( PIN cfg_clk ) ( clkbuf_0_cfg_clk A ) + USE CLOCK ;
+    - clknet_0_cfg_clk ( clkbuf_0_cfg_clk Y ) ( u_reg_bridge.addr_q\[0\]$_DFF_P_ CLK ) + USE CLOCK ;
+    - scan_en ( PIN scan_en ) ( u_regs.u_count_gate.u_icg SE ) ( u_rate_control.u_cg_s03.u_icg SE ) ( u_regs.ctrl_q\[0\]$_DFF_P_ SE ) ( u_regs.ctrl_q\[1\]$_DFF_P_ SE ) ( u_reg_bridge.addr_q\[0\]$_DFF_P_ SE ) ( u_reg_bridge.ack_q$_SDFFE_PP0P_ SE )
       ( u_rate_control.budget_q\[0\]$_DFF_P_ SE ) ( u_rate_control.budget_q\[1\]$_DFF_P_ SE ) ( u_rate_control.budget_q\[2\]$_DFF_P_ SE ) ( u_rate_control.budget_q\[3\]$_DFF_P_ SE )
       + USE SCAN ;
     - scan_0 ( PIN scan_in ) ( u_regs.ctrl_q\[0\]$_DFF_P_ SI ) + USE SCAN ;
@@ -250,7 +284,8 @@ NETS 14 ;
       ( spare_rc1_buf1 A )
       + USE SIGNAL ;
     - u_regs.cfg_zero ( u_regs.cfg_tie L ) ( _000410_ B ) + USE SIGNAL ;
-    - u_regs.ctrl\[0\] ( u_regs.ctrl_q\[0\]$_DFF_P_ QN ) ( _000410_ A ) + USE SIGNAL ;
+    - u_regs.ctrl\[0\] ( u_regs.ctrl_q\[0\]$_DFF_P_ QN ) ( _000410_ A ) ( u_regs.u_count_gate.u_icg ENA )
+      ( u_rate_control.u_cg_s03.u_icg ENA ) + USE SIGNAL ;
     - _000412_ ( _000410_ Y ) ( _000411_ A ) + USE SIGNAL
       + ROUTED M2 ( 26100 5990 ) ( 30100 * )
       NEW M1 ( 26100 5990 ) VIA12
