@@ -666,7 +666,14 @@ random start lets the data of a stray access be used.
        read which net feeds a spare leaf.
      - minor
      - The section Spare cells states the gated feed and what a fix must
-       move. The spare check still does not report which net feeds a spare
-       buffer.
-     - Spare check on the final layout for reach and ties only. The feed is
-       read from the clock stage log.
+       move. Closed by the spare check, which follows each group's clock
+       buffer to the leaf on its input, the tree buffer and clock gate behind
+       it and the port, and fails on a buffer fed from a net that the spare
+       plan does not allow. On the release 2.1 layout (final DEF
+       ``77da03642935``) it found 116 flops on 58 buffers, fed from 55 gated
+       leaves of ``clk`` behind 27 clock gates of ten units, none
+       free-running.
+     - Spare check (``make check-spares``) on the final layout, which lists
+       the feeding net and gate of every group, and its bad cases in the
+       model tests (a buffer on a free-running leaf, flops without their
+       buffer).

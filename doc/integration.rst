@@ -20,7 +20,8 @@ file                   contents
 ``dsce_shift.sdc``
 ``stage_timing.rst``   timing of each pipeline stage at SS and FF
 ``clones_table.rst``   broadcast registers and their copies, loads and slack
-``spare_groups.rst``   spare cells by cell, and every spare group's place
+``spare_groups.rst``   spare cells by cell, every spare group's place, and
+                       the leaf and clock gate that clock its flops
 ``model_timing.rst``   timing models against the layout, as below
 ``integration.rst``    these notes
 ``manifest.txt``       SHA-256 of every other file, and the commit the

@@ -103,17 +103,48 @@ The check fails when:
 Spare cells
 -----------
 
-``scripts/check_spares.py`` reads the final DEF and fails when a group lacks
-a role of the specification's table or has a cell of the wrong master, when
-any other cell is named ``spare_*``, when a spare input is on another net
-than its group's tie-low net or that net reaches outside the group, when a
-gate or tie-high output is connected, when a flop's clock is open, or when a
-point of the standard-cell rows lies more than 20 um (Manhattan) from the
-mean of a group's cell centres. The four extra groups must lie within 15 um
-of the median of the register block's and bridge's instances and within
-30 um of rate control's. It also writes ``runs/spare_groups.rst``, the
-count of each spare cell and the place of every group, which the hand-off
-package carries.
+``scripts/check_spares.py`` reads the final DEF and holds it to the spare
+plan in ``scripts/spare_plan.toml``. The plan table names the blocks laid
+out from it (``dsce`` and ``dsce_1k``), and a DEF whose ``DESIGN`` is not
+listed fails. Every figure and name below is the table's, so a block with
+another plan gets a table of its own and the script is unchanged.
+
+The check fails when a group lacks a role of the specification's table or
+has a cell of the wrong master, when any other cell is named ``spare_*``,
+when a spare input is on another net than its group's tie-low net or that
+net reaches outside the group, when a gate or tie-high output is connected,
+when a flop's clock is open, or when a point of the standard-cell rows lies
+more than 20 um (Manhattan) from the mean of a group's cell centres. The
+four extra groups must lie within 15 um of the median of the register
+block's and bridge's instances and within 30 um of rate control's.
+
+The spare flops' clock is followed through the layout, with each cell's
+output pins taken from the kit's LEF files. Both flops of a group must hang
+on the group's own ``BUFx2_ASAP7_75t_L``, named ``clock_<group>``, which
+drives nothing else. While the flops are free, the net on that buffer's
+input must be a gated leaf of ``clk``, which is the net that the clock stage
+chooses:
+
+* it is driven by a tree buffer (``BUF*``), not by a clock gate itself;
+* it clocks at least one register of the design (an ``SDFH*`` that is no
+  spare);
+* the walk from it through tree buffers (``A`` to ``Y``) and clock gates
+  (``ICG*``, ``CLK`` to ``GCLK``) reaches the port ``clk`` and passes at
+  least one clock gate.
+
+Once a fix takes a flop of the group (``--used`` below), the buffer may
+also be fed from a free-running leaf, or from a leaf of ``cfg_clk``, since
+the fix joins it to the clock net of the register that the flop stands for.
+A walk that meets any other cell, a net without a driver, a net with two
+drivers or a master missing from the LEF files fails. A buffer named
+``clock_spare_*`` without its group fails too.
+
+The check prints the figures of the groups, then one line for each group's
+buffer with the leaf, the tree buffer that drives it and the clock gate
+behind it. It also writes ``runs/spare_groups.rst``, the count of each spare
+cell, the place of every group and the leaf and gate that clock its flops,
+which the hand-off package carries. ``SPARE_SUMMARY`` sets another path for
+that table, for a derivative built into another flow folder.
 
 After a metal-only change, ``--used`` gives the check a list of the spares
 that the change took into the logic, as JSON with the ``flop`` and the other
@@ -273,6 +304,32 @@ in 37 s and 3 s. The spare check found 58 groups, 986 cells and
 116.7 um2, with the worst point of the rows 19.2 um from a group. The pin
 check found the 201 pins and the outline equal to those of release 1.2.
 
+The spare check of release 3.0, which also follows the spare flops' clock,
+passes on the same final DEF::
+
+   spares: 58 groups, 986 cells, 116.7 um2, worst point 19.2 um from a group at (96.08, 32.00) um
+   spare clocks: 116 flops on 58 buffers, fed from 55 leaves behind 27 clock gates, 0 free-running
+     clock_spare_g00 fed from clknet_leaf_1__012752_ (clkbuf_leaf_1__012752_, behind u_rate_control.u_cg_s03.u_icg, port clk)
+
+Three pairs of groups share a leaf. The gates behind the 58 buffers belong
+to ten units:
+
+=======================  =======
+unit                     buffers
+=======================  =======
+``u_trial_bp``           12
+``u_trial_transform``    12
+``u_recon``              9
+``u_trial_pattern``      6
+``u_block_former``       5
+``u_rate_control``       4
+``u_regs``               3
+``u_packer``             3
+``u_entropy``            2
+``u_input``              2
+=======================  =======
+
+
 On the layout of release 2.0 the two checks of release 2.1 fail:
 ``check-targets-941`` on s16 at 599.1 ps, 64 % of 941 ps, and
 ``check-hold-buffers`` on 1,495 buffers in all and 283 at SRAM inputs.
@@ -286,7 +343,15 @@ model tests (``tests/test_check_targets.py``) on every run. The spare check's
 bad layouts are edits of the small layout in ``tests/cases/spares/``
 (``tests/test_check_spares.py``: a group removed, a gate output or input on
 a functional net, a missing role, an unknown ``spare_`` cell, a flop in a
-scan chain and more), and the chain trace's are small netlists written by
+scan chain and more). Two of them are kept as files beside it:
+``free_running_leaf.def`` feeds the buffer of ``spare_g01`` from a
+free-running leaf, and ``no_clock_buffer.def`` hangs that group's flops on
+the gated leaf without their buffer. The other clock faults are edits made
+by the tests: a buffer fed from a gate's own output, from the root net,
+from a leaf of ``cfg_clk`` or from a logic net, a tree that stops at a
+register, a buffer that also clocks a register, a flop on another group's
+buffer, a buffer of the wrong master or with an open input, and a clock net
+with two drivers. The chain trace's bad inputs are small netlists written by
 ``tests/test_scan_chains.py`` (a spare flop with a live scan enable, a
 register on no chain). Both run with the model tests. The other bad
 inputs were kept in the build folder and not in the repository.

@@ -118,8 +118,9 @@ synthesis (`runs/first_synthesis.rst`); the RTL of 2.1 synthesizes to
   into and out of the SRAMs rest on the typical view with a 10% derate.
 - The spare flops are clocked from gated leaves, so a fix that puts one on
   a register of the free-running clock must also move its buffer's input
-  to a free-running net, and the spare check does not report which net
-  feeds each spare buffer (design review, R46).
+  to a free-running net. The spare check lists the leaf and clock gate
+  behind every spare buffer and fails on a feed that the spare plan does
+  not allow (design review, R46).
 - The mutant draw leaves two survivors: a stuck `pos_lower` in block
   forming's upper-pixel decode, which only adds raw-buffer writes in a
   lower line that are overwritten before any read, and the transform's
