@@ -15,6 +15,8 @@ module dsce_extra_tb;
   localparam logic [11:0] ADDR_RC_QP_SHIFT = 12'h018;
   localparam logic [11:0] ADDR_STATUS = 12'h01C;
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h020;
+  // MAX_WIDTH of the derivative dsce_1k, unmapped in this block
+  localparam logic [11:0] ADDR_UNMAPPED_2C = 12'h02C;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -370,6 +372,13 @@ module dsce_extra_tb;
     reg_write(ADDR_STATUS, 7);
   endtask
 
+  task automatic expect_zero(logic [11:0] addr, string what);
+    logic [31:0] value;
+    reg_read(addr, value);
+    if (value !== 32'd0)
+      fail($sformatf("%s: address %h reads %h, expected 0", what, addr, value));
+  endtask
+
   task automatic bring_up();
     drive_idle();
     fork
@@ -417,10 +426,13 @@ module dsce_extra_tb;
     load_case(1, "small_a");
     write_settings(0);
 
-    // a slice start at column 4 of the lower line, before the first block
+    // a slice start at column 4 of the lower line, before the first block.
+    // 0x02C is read while LINE_ERROR is set, so that neither an alias of
+    // STATUS nor the derivative's MAX_WIDTH shows there
     read_count(count_before);
     cut_by_start(case_width[0] + 4, 1'b0);
     expect_count(count_before, case_blocks(1), "small_a cut in its first block");
+    expect_zero(ADDR_UNMAPPED_2C, "small_a cut in its first block");
     expect_status(3'b010, 3'b111, "small_a cut in its first block");
 
     // a slice start at column 59, inside the last block of the last line
