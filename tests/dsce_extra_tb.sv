@@ -15,8 +15,8 @@ module dsce_extra_tb;
   localparam logic [11:0] ADDR_RC_QP_SHIFT = 12'h018;
   localparam logic [11:0] ADDR_STATUS = 12'h01C;
   localparam logic [11:0] ADDR_BLOCK_COUNT = 12'h020;
-  // MAX_WIDTH of the derivative dsce_1k, unmapped in this block
-  localparam logic [11:0] ADDR_UNMAPPED_2C = 12'h02C;
+  // MAX_WIDTH in the derivative dsce_1k, unmapped in the base
+  localparam logic [11:0] ADDR_MAX_WIDTH = 12'h02C;
 
   logic clk = 1'b0;
   logic cfg_clk = 1'b0;
@@ -372,11 +372,14 @@ module dsce_extra_tb;
     reg_write(ADDR_STATUS, 7);
   endtask
 
-  task automatic expect_zero(logic [11:0] addr, string what);
+  // the base reads 0 there, the derivative its width limit (+max_width=1024)
+  int max_width = 0;
+
+  task automatic expect_max_width(string what);
     logic [31:0] value;
-    reg_read(addr, value);
-    if (value !== 32'd0)
-      fail($sformatf("%s: address %h reads %h, expected 0", what, addr, value));
+    reg_read(ADDR_MAX_WIDTH, value);
+    if (value !== 32'(max_width))
+      fail($sformatf("%s: address %h reads %h, expected %h", what, ADDR_MAX_WIDTH, value, 32'(max_width)));
   endtask
 
   task automatic bring_up();
@@ -427,12 +430,11 @@ module dsce_extra_tb;
     write_settings(0);
 
     // a slice start at column 4 of the lower line, before the first block.
-    // 0x02C is read while LINE_ERROR is set, so that neither an alias of
-    // STATUS nor the derivative's MAX_WIDTH shows there
+    // 0x02C is read while LINE_ERROR is set, so that an alias of STATUS shows
     read_count(count_before);
     cut_by_start(case_width[0] + 4, 1'b0);
     expect_count(count_before, case_blocks(1), "small_a cut in its first block");
-    expect_zero(ADDR_UNMAPPED_2C, "small_a cut in its first block");
+    expect_max_width("small_a cut in its first block");
     expect_status(3'b010, 3'b111, "small_a cut in its first block");
 
     // a slice start at column 59, inside the last block of the last line
@@ -503,6 +505,7 @@ module dsce_extra_tb;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("max_width=%d", max_width));
     fork
       begin
         #60us;
