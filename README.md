@@ -125,9 +125,16 @@ synthesis (`runs/first_synthesis.rst`); the RTL of 2.1 synthesizes to
   forming's upper-pixel decode, which only adds raw-buffer writes in a
   lower line that are overwritten before any read, and the transform's
   stage-3 gate enable stuck at 1, which only costs power and whose proof did
-  not finish. Draws of other seeds left two more in 2.0 (`tb/README.rst`,
-  Limits), and those draws were not repeated on the RTL of 2.1. The second
-  bench does not count at a release.
+  not finish. The draws of seeds 2 and 3, repeated on the present RTL,
+  pass the bars (90% and 95%, 96.7% and 90%) with seven survivors: two
+  that can change a word but no case reaches (`tb/README.rst`, Limits),
+  and five that no port shows, two of them new line buffer captures that
+  only the capture assertions stop. The second bench does not count at a
+  release. The derivative `dsce_1k`, whose configuration has the bench of
+  record alone, fails the general bar at seed 2 (25 of 30). The second
+  bench catches six of its survivors on the derivative with
+  `+max_width=1024`, and two more are reached only by runs `width2048` and
+  `link`, which its configuration leaves out.
 - Synthesis moved unchanged logic by 10 to 40 ps from run to run while the
   design missed its clock, and the layout depends on the thread count: a
   rebuild that is to match the recorded layout uses `THREADS=8`.
