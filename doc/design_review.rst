@@ -708,11 +708,12 @@ were also run. The rows below are what remained.
        ``signoff/dsce.toml`` holds the same fault, so the 2.1 block, which
        must stay signed off, is not.
      - serious
-     - Needed in the tests: the patch is made again against the current
-       ``dsce_input.sv``. Every other patch under ``tests/cases/faults``
-       still applies.
+     - Fixed in the tests: the patch was made again against the current
+       ``dsce_input.sv`` (``8d4d444``). Every other patch under
+       ``tests/cases/faults`` still applies.
      - Sign-off faults check of both grades of ``dsce``
-       (``skipped_every_slice``), which fails now.
+       (``skipped_every_slice``). The check of ``signoff/dsce_1200.toml``
+       at ``8d4d444`` passed 8 of 8 faults.
    * - R48
      - The bench of record reaches no line-buffer word above 31 in
        ``dsce_1k``. Its widest case is ``workload`` at 256 pixels, so
