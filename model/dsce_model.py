@@ -32,6 +32,27 @@ FINAL_WORD_CYCLE = 26
 
 
 @dataclass(frozen=True)
+class Variant:
+    """A block built from the RTL, with the widest slice that its line buffers hold.
+
+    halts_wide tells what a wider slice does: dsce_1k halts it at its first
+    pixel with a line error, so it forms no block, while dsce leaves it
+    unspecified. max_width_register is what address 0x02C reads, zero where it
+    is unmapped.
+    """
+
+    name: str
+    max_width: int
+    halts_wide: bool
+    max_width_register: int
+
+
+DSCE = Variant("dsce", 2048, False, 0)
+DSCE_1K = Variant("dsce_1k", 1024, True, 1024)
+VARIANTS = {variant.name: variant for variant in (DSCE, DSCE_1K)}
+
+
+@dataclass(frozen=True)
 class Settings:
     width: int
     height: int
@@ -123,6 +144,7 @@ class SliceResult:
     words: list
     blocks: list
     recon: np.ndarray
+    halted: bool = False
 
 
 # integer helpers
@@ -589,18 +611,24 @@ def slice_planes(settings, pixels):
     return np.stack(rgb_to_ycocg(rgb[..., 0], rgb[..., 1], rgb[..., 2]))
 
 
-def encode_slice(settings, pixels, offsets, bp_positions=BP_POSITIONS):
+def encode_slice(settings, pixels, offsets, bp_positions=BP_POSITIONS, variant=DSCE):
     """Code one slice.
 
     pixels holds R, G, B of every pixel in raster order and offsets the cycle
     offset at which each is sampled. The result lists the words as
     (offset, slice_end, data), where offset is the edge after which the word
-    is presented.
+    is presented. A slice wider than the variant's widest is halted, with no
+    word and no block, where the variant halts it.
     """
     width, height = settings.width, settings.height
     offsets = list(offsets)
     if width % 8 or height % 2 or len(offsets) != width * height:
         raise ValueError("slice is not a whole number of blocks")
+
+    if width > variant.max_width:
+        if not variant.halts_wide:
+            raise ValueError(f"{variant.name} leaves a slice wider than {variant.max_width} pixels unspecified")
+        return SliceResult([], [], None, halted=True)
 
     source = slice_planes(settings, pixels)
     recon = np.zeros_like(source)
