@@ -175,13 +175,15 @@ $(ROUTED_PICTURE): $(FLOW)/hash/picture_routed.sha
 	    timeout 300 openroad -no_splash -threads $(THREADS) -gui flow/picture_routed.tcl > $(FLOW)/logs/picture_routed.log 2>&1
 	convert $(FLOW)/finish/routed.png -colors 16 $@
 
-# function checks of the sign-off, with the model's own tests first
+# function checks of the sign-off, with the model's own tests first, for the
+# block and for its derivative dsce_1k
 .PHONY: model-tests function ci
 model-tests:
 	python3 -m pytest -q tests
 
 function: model-tests
 	signoff run -j 8 signoff/dsce_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run -j 8 signoff/dsce_1k.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_1k
 
 ci: function ci-flow equivalence-placed early
 
