@@ -14,7 +14,7 @@ timescale = "1ns/1ps"
 [[extra_bench]]
 top = "dsce_extra_tb"
 files = ["tests/dsce_1k_as_dsce.sv", "tests/dsce_extra_tb.sv"]
-plusargs = ["+test=cuts", "+test=ties"]
+plusargs = ["+test=cuts +max_width=1024", "+test=ties +max_width=1024"]
 timescale = "1ns/1ps"
 
 # Faults of the width limit and of MAX_WIDTH. Only the derivative's own bench
@@ -50,3 +50,18 @@ says = "unmapped address 22c next to MAX_WIDTH reads 00000400"
 patch = "tests/cases/faults/max_width_write_lands.patch"
 command = "make tb-simulator TB_BLOCK=dsce_1k TB_TOP=dsce_1k_tb TB_RUNS=max_width TB_DIR=build/tb-fault-1k"
 says = "after writing 00000000 to MAX_WIDTH: register 008 reads 00000000"
+
+# a width field of 0, which the line checks would take as 2,048 pixels,
+# let through the width check (design review, R49)
+[[fault]]
+patch = "tests/cases/faults/wide_zero_field.patch"
+command = "make tb-simulator TB_BLOCK=dsce_1k TB_TOP=dsce_1k_tb TB_RUNS=too_wide TB_DIR=build/tb-fault-1k"
+says = "w2048 under a width field of 0, 40 cycles after its first pixel: STATUS reads 00000000"
+
+# a clearing write of STATUS that wins over an event in the same cycle, shown
+# by the project's simulator run of the bench of record with the register
+# block checker bound in
+[[fault]]
+patch = "tests/cases/faults/status_write_wins.patch"
+command = "make tb-simulator TB_BLOCK=dsce_1k TB_RUNS=errors TB_DIR=build/tb-fault-1k"
+says = "STATUS bit 0 cleared by a write that met its event"

@@ -63,3 +63,37 @@ reason = "lockup latch ahead of the cfg_clk flops in the scan chain, so the chai
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
 reason = "byte address bits [1:0] are ignored, and no register has a field above bit 15"
+
+# the faults that the two later review findings describe, put back into a copy
+[[fault]]
+patch = "tests/cases/faults/no_end_limits.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/no_closing_word.patch"
+fails = "bench"
+
+# the skipped-slice bit cleared by a write in the cycle that sets it, and set
+# by every slice start
+[[fault]]
+patch = "tests/cases/faults/skipped_clear_wins.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/skipped_every_slice.patch"
+fails = "bench"
+
+# line buffer clock gates of release 2.1: a gate that opens a cycle after the
+# macro's access, and captures of read data a cycle away from their read,
+# which the assertions of the wrapper and of both units must stop
+[[fault]]
+patch = "tests/cases/faults/sram_gate_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/upper_capture_late.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/cases/faults/above_read_early.patch"
+fails = "bench"

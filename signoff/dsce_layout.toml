@@ -25,25 +25,6 @@ files = ["tests/dsce_extra_tb.sv"]
 plusargs = ["+test=cuts", "+test=ties"]
 timescale = "1ns/1ps"
 
-# the faults that the two later review findings describe, put back into a copy
-[[fault]]
-patch = "tests/cases/faults/no_end_limits.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/no_closing_word.patch"
-fails = "bench"
-
-# the skipped-slice bit cleared by a write in the cycle that sets it, and set
-# by every slice start
-[[fault]]
-patch = "tests/cases/faults/skipped_clear_wins.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/skipped_every_slice.patch"
-fails = "bench"
-
 # the committed abstract and timing models against those of this layout
 [[rebuilt]]
 committed = "views/*.lef"
@@ -60,18 +41,3 @@ built = "build/views/*.lib"
 patch = "tests/cases/faults/status_write_wins.patch"
 command = "make tb-simulator TB_RUNS=errors TB_DIR=build/tb-fault"
 says = "STATUS bit 0 cleared by a write that met its event"
-
-# line buffer clock gates of release 2.1: a gate that opens a cycle after the
-# macro's access, and captures of read data a cycle away from their read,
-# which the assertions of the wrapper and of both units must stop
-[[fault]]
-patch = "tests/cases/faults/sram_gate_late.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/upper_capture_late.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/cases/faults/above_read_early.patch"
-fails = "bench"

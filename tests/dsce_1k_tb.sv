@@ -118,6 +118,7 @@ module dsce_1k_tb;
 
   string case_name [SLOTS];
   int case_width [SLOTS];
+  int width_written [SLOTS];
   int case_height [SLOTS];
   int case_bpp8 [SLOTS];
   int case_buffer [SLOTS];
@@ -146,6 +147,11 @@ module dsce_1k_tb;
     return case_width[slot] > MAX_WIDTH;
   endfunction
 
+  // a case may be played under another width field, such as 0
+  function automatic bit halted(int slot);
+    return width_written[slot] == 0 || width_written[slot] > MAX_WIDTH;
+  endfunction
+
   task automatic load_case(int slot, string name);
     string path;
     int base;
@@ -164,6 +170,7 @@ module dsce_1k_tb;
       fail($sformatf("%s: missing file or bad header %h", path, header));
     case_name[slot] = name;
     case_width[slot] = int'(header[111:100]);
+    width_written[slot] = case_width[slot];
     case_height[slot] = int'(header[99:87]);
     case_bpp8[slot] = int'(header[86]);
     case_buffer[slot] = int'(header[85:70]);
@@ -378,13 +385,13 @@ module dsce_1k_tb;
   endtask
 
   task automatic write_settings(int slot, bit enable = 1'b1);
-    reg_write(ADDR_SLICE_WIDTH, case_width[slot]);
+    reg_write(ADDR_SLICE_WIDTH, width_written[slot]);
     reg_write(ADDR_SLICE_HEIGHT, case_height[slot]);
     reg_write(ADDR_RC_BUFFER_SIZE, case_buffer[slot]);
     reg_write(ADDR_RC_INIT_FULLNESS, case_init[slot]);
     reg_write(ADDR_RC_QP_SHIFT, case_shift[slot]);
     reg_write(ADDR_CTRL, 32'(enable + 2 * case_bpp8[slot]));
-    expect_register(ADDR_SLICE_WIDTH, case_width[slot], case_name[slot]);
+    expect_register(ADDR_SLICE_WIDTH, width_written[slot], case_name[slot]);
   endtask
 
   task automatic read_count(output int count);
@@ -443,15 +450,15 @@ module dsce_1k_tb;
     schedule_case(slot, e0, case_pixels[slot]);
     fork
       play_schedule();
-      if (enable && too_wide(slot)) begin
+      if (enable && halted(slot)) begin
         while (edge_count < e0 + 40)
           @(negedge clk);
         expect_status(LINE_ERROR, $sformatf("%s, 40 cycles after its first pixel", case_name[slot]), 1'b0);
       end
     join
     drain_words();
-    expect_count(count_before, enable && !too_wide(slot) ? case_blocks(slot) : 0, case_name[slot]);
-    status = !enable ? SLICE_SKIPPED : too_wide(slot) ? LINE_ERROR : 3'b000;
+    expect_count(count_before, enable && !halted(slot) ? case_blocks(slot) : 0, case_name[slot]);
+    status = !enable ? SLICE_SKIPPED : halted(slot) ? LINE_ERROR : 3'b000;
     expect_status(status, case_name[slot]);
   endtask
 
@@ -494,6 +501,13 @@ module dsce_1k_tb;
     run_slice(1);
     run_slice(2, 1'b0);
     load_case(0, "w1024");
+    run_slice(0);
+
+    // a width field of 0, which the line checks take as 2,048 pixels, under
+    // the pixels of w2048
+    width_written[2] = 0;
+    case_name[2] = "w2048 under a width field of 0";
+    run_slice(2);
     run_slice(0);
   endtask
 
