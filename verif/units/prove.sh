@@ -1,8 +1,9 @@
 #!/bin/sh
 # prove.sh UNIT [REV]
 # Runs every task of UNIT.sby on the unit as revision REV has it, or as the
-# work tree has it, against release 1.2, or against release 2.0 where UNIT
-# ends in _r20. Exits 0 only if every task passes.
+# work tree has it, against release 1.2, against release 2.0 where UNIT ends
+# in _r20, or against release 2.1 where it ends in _r21 (the derivative
+# dsce_1k, whose tasks define DSCE_1K). Exits 0 only if every task passes.
 # UNIT_PLANT, if set, is a sed script that breaks the copy of the unit's
 # first file before the proof, or of the file that UNIT_PLANT_FILE names.
 set -eu
@@ -12,10 +13,11 @@ rev=${2:-}
 
 case $unit in
   *_r20) release=b90340f; suffix=r20 ;;
+  *_r21) release=5445537; suffix=r21 ;;
   *)     release=76d9d7d; suffix=r12 ;;
 esac
 
-case ${unit%_r20} in
+case ${unit%_r2[01]} in
   pattern)       files="dsce_trial_pattern.sv" ;;
   midpoint)      files="dsce_trial_midpoint.sv" ;;
   color_convert) files="dsce_color_convert.sv" ;;

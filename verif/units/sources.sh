@@ -36,5 +36,19 @@ if grep -l 'assert property' "$dir"/*.sv; then
   exit 1
 fi
 
-# the package and the clock gate are the same in both
+# The package and the clock gate of the work tree serve both versions, so a
+# release whose package or clock gate has a line that the work tree lacks is
+# refused. The derivative's proofs define DSCE_1K for every file, so a
+# reference that reads it is refused as well.
+git diff --numstat "$release" -- rtl/dsce_pkg.sv rtl/dsce_clock_gate.sv | while read -r _ deleted file; do
+  if [ "$deleted" != 0 ]; then
+    echo "sources.sh: $file of $release differs from the work tree in more than added lines"
+    exit 1
+  fi
+done
+if grep -l 'DSCE_1K' "$dir"/*_"$suffix".sv; then
+  echo "sources.sh: a reference copy above reads DSCE_1K"
+  exit 1
+fi
+
 cp rtl/dsce_pkg.sv rtl/dsce_clock_gate.sv tb/models/ICGx1_ASAP7_75t_R.v "$dir/"
