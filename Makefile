@@ -241,6 +241,37 @@ unit-proofs-planted-2.1:
 	test $$status != 0 && grep -q 'block_former_r20 bmc: FAIL' build/units/planted_block_former.log
 	@echo "unit proofs 2.1: both planted changes were found"
 
+# proofs of the units that the derivative dsce_1k changes, built with
+# DSCE_1K, against release 2.1, outside CI, up to UNIT_JOBS units side by side
+UNITS_30 ?= input_r21 regs_r21 block_former_r21 recon_r21
+.PHONY: unit-proofs-3.0 unit-proofs-planted-3.0
+unit-proofs-3.0:
+	@mkdir -p build/units
+	@for unit in $(UNITS_30); do rm -f build/units/$$unit.log build/units/$$unit.status; done
+	@printf '%s\n' $(UNITS_30) | xargs -P $(UNIT_JOBS) -I UNIT sh -c \
+	    'verif/units/prove.sh UNIT $(UNIT_REV) > build/units/UNIT.log 2>&1; echo $$? > build/units/UNIT.status'
+	@failed=""; \
+	for unit in $(UNITS_30); do \
+	  cat build/units/$$unit.log; \
+	  [ "$$(cat build/units/$$unit.status 2>/dev/null)" = 0 ] || failed="$$failed $$unit"; \
+	done; \
+	if [ -z "$$failed" ]; then echo "unit proofs 3.0: passed"; else echo "unit proofs 3.0: failed:$$failed"; exit 1; fi
+
+# the proofs must fail on a width check that lets a slice of 129 blocks
+# (1,032 pixels) through, and on a line buffer whose macro address drops
+# bit 6, each in a copy under build/
+unit-proofs-planted-3.0:
+	@mkdir -p build/units
+	@UNIT_PLANT='s/slice_width > 9'"'"'(dsce_pkg::LINE_WORDS)/slice_width > 9'"'"'(dsce_pkg::LINE_WORDS + 1)/' \
+	    verif/units/prove.sh input_r21 $(UNIT_REV) > build/units/planted_input.log; \
+	status=$$?; cat build/units/planted_input.log; \
+	test $$status != 0 && grep -q 'input_r21 wide_bmc: FAIL' build/units/planted_input.log
+	@UNIT_PLANT='s/\.addr_in (addr\[[^]]*\])/.addr_in ({1'"'"'b0, addr[5:0]})/' UNIT_PLANT_FILE=dsce_sram_256x64.sv \
+	    verif/units/prove.sh block_former_r21 $(UNIT_REV) > build/units/planted_block_former_r21.log; \
+	status=$$?; cat build/units/planted_block_former_r21.log; \
+	test $$status != 0 && grep -q 'block_former_r21 bmc: FAIL' build/units/planted_block_former_r21.log
+	@echo "unit proofs 3.0: both planted changes were found"
+
 # targets that the sign-off run does not measure; every check runs even
 # after another has failed. A check that fails while signoff/pending lists
 # it under its own name stays open, and a listed check that passes fails,
