@@ -8,8 +8,8 @@ define is read by the input unit, the register block and the SRAM wrapper,
 which the block former and the reconstruction contain. These four units were
 compared with release 2.1 (``5445537``) by the miters of the chapter Unit
 proofs, section Derivative dsce_1k, with ``make unit-proofs-3.0
-UNIT_JOBS=2`` on the work tree at ``2869b6e``. Each task had a time-out of 30
-minutes, with two solvers at most running side by side. The call took 14
+UNIT_JOBS=2`` on the work tree at ``3f3a901``. Each task had a time-out of 30
+minutes, with two solvers at most running side by side. The call took 11
 minutes.
 
 Results
@@ -18,16 +18,16 @@ Results
 ==================  ================================  ========  ======
 unit                task                              time (s)  result
 ==================  ================================  ========  ======
-register block      induction, depth 2                2         pass
-                    bounded, 24 cycles                1         pass
-input unit          induction, depth 2                1         pass
-                    bounded, 24 cycles                11        pass
+register block      induction, depth 2                1         pass
+                    bounded, 24 cycles                2         pass
+input unit          induction, depth 2                2         pass
+                    bounded, 24 cycles                13        pass
                     wide slices, induction, depth 2   1         pass
                     wide slices, bounded, 24 cycles   1         pass
-block former        induction, depth 2 (Z3)           5         pass
-                    bounded, 12 cycles                670       pass
-reconstruction      induction, depth 2                74        pass
-                    bounded, 24 cycles                524       pass
+block former        induction, depth 2 (Z3)           6         pass
+                    bounded, 12 cycles                658       pass
+reconstruction      induction, depth 2                87        pass
+                    bounded, 24 cycles                516       pass
 ==================  ================================  ========  ======
 
 No task gave a counterexample, so no difference between the derivative and
@@ -44,14 +44,14 @@ every address from 0 to 127. The wrapper's check that each access lies below
 128 held in both.
 
 The first induction of the block former, on Yices as the other tasks, ran
-into the time-out on its step. Z3 proved the same step in 5 seconds, so the
+into the time-out on its step. Z3 proved the same step in seconds, so the
 task now names Z3.
 
 ==================  ====================  ========  ========
 task                solver                time (s)  result
 ==================  ====================  ========  ========
 block former,       Yices                 1,802     time-out
-induction, depth 2  Z3                    5         pass
+induction, depth 2  Z3                    6         pass
 ==================  ====================  ========  ========
 
 A check that fails
@@ -61,10 +61,10 @@ A check that fails
 the SRAM wrapper under ``build/``::
 
     planted:   assign too_wide = slice_width > 9'(dsce_pkg::LINE_WORDS + 1);
-  input_r21 wide_bmc: FAIL after 1 s (work tree at 2869b6e against 5445537)
+  input_r21 wide_bmc: FAIL after 1 s (work tree at 3f3a901 against 5445537)
     failed assertion input_miter._witness_.check_543 at input_r21.sv:179.7-179.70 step 2
     planted:     .addr_in ({1'b0, addr[5:0]}),
-  block_former_r21 bmc: FAIL after 2 s (work tree at 2869b6e against 5445537)
+  block_former_r21 bmc: FAIL after 2 s (work tree at 3f3a901 against 5445537)
     failed assertion block_former_miter._witness_.check_1083 at block_former_r21.sv:182.7-182.53 step 2
   unit proofs 3.0: both planted changes were found
 
