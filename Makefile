@@ -264,7 +264,7 @@ unit-proofs-3.0:
 # bit 6, each in a copy under build/
 unit-proofs-planted-3.0:
 	@mkdir -p build/units
-	@UNIT_PLANT='s/slice_width > 9'"'"'(dsce_pkg::LINE_WORDS)/slice_width > 9'"'"'(dsce_pkg::LINE_WORDS + 1)/' \
+	@UNIT_PLANT='s/>= 9'"'"'(dsce_pkg::LINE_WORDS)/>= 9'"'"'(dsce_pkg::LINE_WORDS + 1)/' \
 	    verif/units/prove.sh input_r21 $(UNIT_REV) > build/units/planted_input.log; \
 	status=$$?; cat build/units/planted_input.log; \
 	test $$status != 0 && grep -q 'input_r21 wide_bmc: FAIL' build/units/planted_input.log

@@ -115,12 +115,9 @@ module input_miter (
 
   always_comb begin
     assume (!clk);
-`ifdef WIDE_SLICES
-    if (u_new.slice_open)
-      assume (slice_width != '0);
-`else
+`ifndef WIDE_SLICES
     if (u_old.slice_open)
-      assume (slice_width <= 9'd128);
+      assume (slice_width != '0 && slice_width <= 9'd128);
     if (reset_seen)
       assert (new_control == old_control);
     if (port_loaded)
@@ -161,8 +158,8 @@ module input_miter (
   end
 
 `ifdef WIDE_SLICES
-  // A coded slice wider than 128 blocks raises a line error at its first
-  // pixel and takes none. Every pixel that the derivative takes lies in a
+  // A coded slice wider than 128 blocks, or with a width field of 0, raises
+  // a line error at its first pixel and takes none. Every pixel that the derivative takes lies in a
   // block below slice_row_blocks, at most 128, as the block former sees it
   // in the next cycle (ycc_valid_s01 of the colour conversion).
   logic taken = 1'b0;
@@ -175,7 +172,7 @@ module input_miter (
   end
 
   always_comb begin
-    if (reset_seen && u_new.slice_open && ctrl_enable && slice_width > 9'd128)
+    if (reset_seen && u_new.slice_open && ctrl_enable && (slice_width > 9'd128 || slice_width == '0))
       assert (new_control.line_error && !new_control.pix_accept_s00);
     if (reset_seen && taken)
       assert (new_control.pos_column[10:3] < new_slice.slice_row_blocks && new_slice.slice_row_blocks <= 9'd128);
