@@ -1,49 +1,66 @@
-FLOW := build/flow
+# the block to build: dsce, the base, or a derivative such as dsce_1k, each
+# with a settings file of its own. A derivative builds into folders named
+# after it, such as build/flow_1k
+BLOCK ?= dsce
+BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl
+ifeq ($(wildcard $(BLOCK_SETTINGS)),)
+$(error block $(BLOCK) has no settings file $(BLOCK_SETTINGS))
+endif
+block_setting = $(shell sed -n 's/^set $(1) \([^{}[:space:]]*\)$$/\1/p' $(BLOCK_SETTINGS))
+SUFFIX := $(BLOCK:dsce%=%)
+SRAM_MASTER := $(call block_setting,sram_master)
+RTL_DEFINES := $(call block_setting,rtl_defines)
+export CORE_PERIOD := $(call block_setting,core_period)
+export FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
+
+FLOW := build/flow$(SUFFIX)
 RTL := rtl/dsce_pkg.sv $(filter-out rtl/dsce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/dsce_func.sdc
 SHIFT_SDC := constraints/dsce_shift.sdc
 THREADS := 4
+# the layout depends on the thread count, so a block may pin its own
+FLOW_THREADS := $(or $(call block_setting,flow_threads),$(THREADS))
 PYTHON_EXE ?= python3
 
-NETLIST := $(FLOW)/synth/dsce.v
+NETLIST := $(FLOW)/synth/$(BLOCK).v
 AREA := $(FLOW)/synth/area.json
-OUTLINE := flow/outline.tcl
+OUTLINE := $(call block_setting,outline_file)
 PLACEMENT := $(FLOW)/floorplan/placement.tcl
-FLOORPLAN := $(FLOW)/floorplan/dsce_floorplan.odb
-SCAN := $(FLOW)/scan/dsce_scan.odb
-PDN := $(FLOW)/pdn/dsce_pdn.odb
-PLACED := $(FLOW)/place/dsce_placed.odb
-PLACED_DEF := $(FLOW)/place/dsce_placed.def
+FLOORPLAN := $(FLOW)/floorplan/$(BLOCK)_floorplan.odb
+SCAN := $(FLOW)/scan/$(BLOCK)_scan.odb
+PDN := $(FLOW)/pdn/$(BLOCK)_pdn.odb
+PLACED := $(FLOW)/place/$(BLOCK)_placed.odb
+PLACED_DEF := $(FLOW)/place/$(BLOCK)_placed.def
 PLACE_SUMMARY := $(FLOW)/place/reports/func/summary.rpt
 SHIFT_SUMMARY := $(FLOW)/place/reports/shift/summary.rpt
-PICTURE := runs/placed.png
-CLONED := $(FLOW)/clone/dsce_clone.odb
+PICTURE := runs/placed$(SUFFIX).png
+CLONED := $(FLOW)/clone/$(BLOCK)_clone.odb
 CLONE_TABLE := $(FLOW)/clone/clones.rst
-SPARES := $(FLOW)/spares/dsce_spares.odb
+SPARES := $(FLOW)/spares/$(BLOCK)_spares.odb
 SPARE_PLAN := $(FLOW)/spares/plan.json
-CTS := $(FLOW)/cts/dsce_cts.odb
-ROUTED := $(FLOW)/route/dsce_routed.odb
+CTS := $(FLOW)/cts/$(BLOCK)_cts.odb
+ROUTED := $(FLOW)/route/$(BLOCK)_routed.odb
 ROUTE_ENDS := $(FLOW)/route/reports/eco_ends.csv
-LEAKAGE := $(FLOW)/leakage/dsce_leakage.odb
-LEAKAGE_DEF := $(FLOW)/leakage/dsce_leakage.def
+LEAKAGE := $(FLOW)/leakage/$(BLOCK)_leakage.odb
+LEAKAGE_DEF := $(FLOW)/leakage/$(BLOCK)_leakage.def
 ECO_ENDS := $(FLOW)/leakage/reports/eco_ends.csv
 LEAKAGE_REPORTS := $(FLOW)/route/reports/leakage.rpt $(FLOW)/leakage/reports/leakage.rpt
 ECO_LIST := $(FLOW)/eco/eco_list.tsv
-ECO := $(FLOW)/eco/dsce_eco.odb
-ECO_DEF := $(FLOW)/eco/dsce_eco.def
-FINAL := $(FLOW)/finish/dsce_final.odb
-FINAL_DEF := $(FLOW)/finish/dsce_final.def
-FINAL_NETLIST := $(FLOW)/finish/dsce_final.v
-GDS := $(FLOW)/gds/dsce.gds
-ROUTED_PICTURE := runs/routed.png
+ECO := $(FLOW)/eco/$(BLOCK)_eco.odb
+ECO_DEF := $(FLOW)/eco/$(BLOCK)_eco.def
+FINAL := $(FLOW)/finish/$(BLOCK)_final.odb
+FINAL_DEF := $(FLOW)/finish/$(BLOCK)_final.def
+FINAL_NETLIST := $(FLOW)/finish/$(BLOCK)_final.v
+GDS := $(FLOW)/gds/$(BLOCK).gds
+ROUTED_PICTURE := runs/routed$(SUFFIX).png
 
 # own checks take the final layout once the back end writes it
-OWN_DIR := build/own
+OWN_DIR := build/own$(SUFFIX)
 CHECK_DB ?= $(firstword $(wildcard $(FLOW)/finish/*.odb) $(PLACED))
 CHECK_DEF ?= $(CHECK_DB:.odb=.def)
 CHECK_SPEF ?= $(wildcard $(CHECK_DB:.odb=.spef))
 CHECK_CLOCKS ?= $(if $(filter $(PLACED),$(CHECK_DB)),ideal,propagated)
-CHECK_NETLIST ?= $(OWN_DIR)/netlist/dsce.v
+CHECK_NETLIST ?= $(OWN_DIR)/netlist/$(BLOCK).v
 CHECK_STAGES ?= $(OWN_DIR)/stages/stages.rpt
 CHECK_STAGES_941 ?= $(OWN_DIR)/stages/stages_941.rpt
 SCAN_DIR := $(OWN_DIR)/scan_shift
@@ -73,23 +90,23 @@ $(FLOW)/hash/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call inputs_hash,area,$(NETLIST) flow/area.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,placement,$(NETLIST) $(OUTLINE) flow/floorplan.py flow/settings.tcl))
-$(eval $(call inputs_hash,floorplan,$(NETLIST) $(OUTLINE) $(PLACEMENT) flow/floorplan.py flow/floorplan.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,scan,$(FLOORPLAN) flow/scan_swap.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,pdn,$(SCAN) flow/pdn.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,place,$(PDN) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,report,$(PLACED) flow/report.tcl flow/settings.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,report_shift,$(PLACED) flow/report.tcl flow/settings.tcl $(SHIFT_SDC)))
+$(eval $(call inputs_hash,area,$(NETLIST) flow/area.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,placement,$(NETLIST) $(OUTLINE) flow/floorplan.py flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,floorplan,$(NETLIST) $(OUTLINE) $(PLACEMENT) flow/floorplan.py flow/floorplan.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,scan,$(FLOORPLAN) flow/scan_swap.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,pdn,$(SCAN) flow/pdn.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,place,$(PDN) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,report,$(PLACED) flow/report.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(FUNC_SDC)))
+$(eval $(call inputs_hash,report_shift,$(PLACED) flow/report.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,picture,$(PLACED_DEF) flow/picture.tcl))
-$(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,spares,$(CLONED) flow/spares.tcl flow/spares.py flow/settings.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,cts,$(SPARES) flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/sram_clocks.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,leakage,$(ROUTED) flow/leakage.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,eco,$(LEAKAGE) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,gds,$(FINAL_DEF) flow/gds.py))
+$(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,spares,$(CLONED) flow/spares.tcl flow/spares.py flow/settings.tcl $(BLOCK_SETTINGS) $(FUNC_SDC)))
+$(eval $(call inputs_hash,cts,$(SPARES) flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/sram_clocks.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,leakage,$(ROUTED) flow/leakage.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,eco,$(LEAKAGE) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,gds,$(FINAL_DEF) flow/gds.py $(BLOCK_SETTINGS)))
 $(eval $(call inputs_hash,picture_routed,$(FINAL_DEF) flow/picture_routed.tcl))
 
 include tools/flow.mk
@@ -123,13 +140,13 @@ outline: $(AREA)
 $(PLACEMENT): $(FLOW)/hash/placement.sha
 	@mkdir -p $(@D)
 	python3 flow/floorplan.py placement --outline $(OUTLINE) --settings flow/settings.tcl \
-	    --netlist $(NETLIST) $@
+	    --settings $(BLOCK_SETTINGS) --netlist $(NETLIST) --top $(BLOCK) $@
 
 ci-flow: $(PLACE_SUMMARY) $(SHIFT_SUMMARY) check-logs
 	@echo "endpoints that no mode constrains:"
 	@! LC_ALL=C comm -12 $(dir $(PLACE_SUMMARY))unconstrained.txt $(dir $(SHIFT_SUMMARY))unconstrained.txt | grep .
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --block $(BLOCK_SETTINGS) $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --block $(BLOCK_SETTINGS) --self-test $(PLACED_DEF)
 
 early: $(PLACED_DEF)
 	signoff run -j $(THREADS) signoff/dsce_1200.toml --early $(PLACED_DEF)
@@ -165,7 +182,8 @@ leakage-final: $(LEAKAGE_REPORTS) $(FLOW)/finish/reports/leakage.rpt
 # layouts merged in
 $(GDS): $(FLOW)/hash/gds.sha
 	@mkdir -p $(@D) $(FLOW)/logs
-	cd $(dir $(FINAL_DEF)) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py $(notdir $(FINAL_DEF)) $(CURDIR)/$@ \
+	cd $(dir $(FINAL_DEF)) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py --top $(BLOCK) --macro $(SRAM_MASTER) \
+	    $(notdir $(FINAL_DEF)) $(CURDIR)/$@ \
 	    > $(CURDIR)/$(FLOW)/logs/gds.log 2>&1 || { tail -20 $(CURDIR)/$(FLOW)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW)/logs/gds.log
 

@@ -2,7 +2,7 @@ source [file dirname [info script]]/settings.tcl
 
 read_libraries
 read_verilog $::env(FLOW_NETLIST)
-link_design dsce
+link_design $design_name
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

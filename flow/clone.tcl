@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_stage place dsce_placed
+load_stage place ${design_name}_placed
 read_sdc $::env(FLOW_SDC)
 set_parasitics
 set_dont_use $dont_use_cells
@@ -290,4 +290,4 @@ foreach entry [lsort -index 0 [lmap clone $clones { list [[lindex $clone 0] getN
 puts $table $rule
 close $table
 
-save_stage clone dsce_clone
+save_stage clone ${design_name}_clone

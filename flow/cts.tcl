@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage spares dsce_spares
+load_corner_stage spares ${design_name}_spares
 read_sdc $::env(FLOW_SDC)
 set_parasitics
 set_dont_use $dont_use_cells
@@ -509,4 +509,4 @@ global_connect
 
 estimate_parasitics -placement
 write_stage_summary $flow_dir/cts/reports
-save_stage cts dsce_cts
+save_stage cts ${design_name}_cts

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage leakage dsce_leakage
+load_corner_stage leakage ${design_name}_leakage
 set clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 set_parasitics
 add_shift_scene $::env(FLOW_SHIFT_SDC)
 foreach corner {slow fast shift_fast} {
-    read_spef -corner $corner $flow_dir/leakage/dsce_leakage.spef
+    read_spef -corner $corner $flow_dir/leakage/${design_name}_leakage.spef
 }
 read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 
@@ -47,7 +47,7 @@ if {$header ne {kind target cell count slack scene} || ![regexp {^# rows (\d+)$}
 if {[llength $changes] == 0} {
     puts "eco: the ECO list is empty, so the swapped database is copied unchanged"
     foreach extension {odb def spef} {
-        file copy -force $flow_dir/leakage/dsce_leakage.$extension $eco_dir/dsce_eco.$extension
+        file copy -force $flow_dir/leakage/${design_name}_leakage.$extension $eco_dir/${design_name}_eco.$extension
     }
 } else {
     global_route -start_incremental
@@ -130,14 +130,14 @@ if {[llength $changes] == 0} {
     global_route -end_incremental
     detailed_route -output_drc $report_dir/drc.rpt -verbose 1
     check_antennas
-    save_stage eco dsce_eco
+    save_stage eco ${design_name}_eco
 
     # timing on extracted wires
     # saved first, because extraction drops the router's patches
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $eco_dir/dsce_eco.spef
+    write_spef $eco_dir/${design_name}_eco.spef
     foreach corner {slow fast shift_fast} {
-        read_spef -corner $corner $eco_dir/dsce_eco.spef
+        read_spef -corner $corner $eco_dir/${design_name}_eco.spef
     }
     read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
     puts "eco: $added cells added, [dict size $resized] resized"
@@ -162,6 +162,6 @@ foreach {delay scene} {max slow max shift_fast min fast min shift_fast} {
 }
 if {[llength $failures]} {
     puts "eco: [join $failures {, }]"
-    file delete $eco_dir/dsce_eco.odb $eco_dir/dsce_eco.def
+    file delete $eco_dir/${design_name}_eco.odb $eco_dir/${design_name}_eco.def
     exit 1
 }

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage eco dsce_eco
+load_corner_stage eco ${design_name}_eco
 set clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
@@ -39,18 +39,18 @@ close $out
 puts [exec cat $report_dir/checks.rpt]
 
 # final netlist without fill and taps
-write_verilog -remove_cells [concat $fill_cells $tap_master] $flow_dir/finish/dsce_final.v
-save_stage finish dsce_final
+write_verilog -remove_cells [concat $fill_cells $tap_master] $flow_dir/finish/${design_name}_final.v
+save_stage finish ${design_name}_final
 
 # timing on extracted wires
 # the database is written first, because extraction drops the router's
 # patches. Extraction annotates one corner, so its SPEF is read into each
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/finish/dsce_final.spef
-read_spef -corner slow $flow_dir/finish/dsce_final.spef
-read_spef -corner fast $flow_dir/finish/dsce_final.spef
+write_spef $flow_dir/finish/${design_name}_final.spef
+read_spef -corner slow $flow_dir/finish/${design_name}_final.spef
+read_spef -corner fast $flow_dir/finish/${design_name}_final.spef
 add_shift_scene $::env(FLOW_SHIFT_SDC)
-read_spef -corner shift_fast $flow_dir/finish/dsce_final.spef
+read_spef -corner shift_fast $flow_dir/finish/${design_name}_final.spef
 read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 write_stage_summary $report_dir
 

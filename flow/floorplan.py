@@ -298,11 +298,15 @@ def pin_places(ports, outline_values, settings, grid, tech_lef):
 def write_placement(args):
     home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     platform = os.path.join(home, "platforms/asap7")
-    settings = tcl_settings(args.settings)
-    master = setting(settings, "sram_master", args.settings)
+    # the flow's settings, then the block's, which may override them
+    settings = {}
+    for path in args.settings:
+        settings.update(tcl_settings(path))
+    sources = " and ".join(args.settings)
+    master = setting(settings, "sram_master", sources)
     for name in ("sram_channel", "sram_halo", "sram_pair_gap", "sram_row_west_share",
                  "horizontal_pin_layer", "vertical_pin_layer"):
-        setting(settings, name, args.settings)
+        setting(settings, name, sources)
     outline_values = tcl_settings(args.outline)
     for name in ("die_width", "die_height", "core_margin"):
         setting(outline_values, name, args.outline)
@@ -345,7 +349,8 @@ def main():
 
     placing = commands.add_parser("placement", help="place the SRAMs and the pins")
     placing.add_argument("--outline", required=True, help="Tcl file with the outline")
-    placing.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    placing.add_argument("--settings", required=True, action="append",
+                         help="flow or block settings (Tcl), each overriding those before it")
     placing.add_argument("--netlist", required=True, help="synthesized netlist")
     placing.add_argument("--top", default="dsce")
     placing.add_argument("output", help="Tcl file with the SRAM and pin positions")

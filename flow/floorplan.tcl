@@ -3,7 +3,7 @@ source $::env(FLOW_OUTLINE)
 
 read_libraries
 read_verilog $::env(FLOW_NETLIST)
-link_design dsce
+link_design $design_name
 
 # outline and rows
 set core_top [expr {$die_height - $core_margin}]
@@ -42,4 +42,4 @@ foreach port [$block getBTerms] {
     }
 }
 
-save_stage floorplan dsce_floorplan
+save_stage floorplan ${design_name}_floorplan

@@ -18,7 +18,7 @@ def main():
     parser.add_argument("def_file", help="routed DEF")
     parser.add_argument("gds_file", help="GDS to write")
     parser.add_argument("--top", default="dsce")
-    parser.add_argument("--macro", action="append", default=["fakeram_256x64"],
+    parser.add_argument("--macro", action="append", required=True,
                         help="macro that has a LEF view only")
     args = parser.parse_args()
 

@@ -17,15 +17,15 @@ foreach vt {LVT RVT SLVT} {
     }
 }
 read_liberty $platform_dir/lib/NLDM/$sram_master.lib
-read_db $flow_dir/finish/dsce_final.odb
+read_db $flow_dir/finish/${design_name}_final.odb
 
 # constraints without the driving cells, which a timing model would count
 # into every arc
 read_sdc $::env(FLOW_HANDOFF_SDC)
 set_propagated_clock [all_clocks]
-read_spef $flow_dir/finish/dsce_final.spef
+read_spef $flow_dir/finish/${design_name}_final.spef
 
-write_timing_model -library_name dsce_$corner $handoff_dir/dsce_$corner.lib
+write_timing_model -library_name ${design_name}_$corner $handoff_dir/${design_name}_$corner.lib
 if {$corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $handoff_dir/dsce.lef
+    write_abstract_lef -bloat_occupied_layers $handoff_dir/$design_name.lef
 }

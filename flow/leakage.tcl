@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage route dsce_routed
+load_corner_stage route ${design_name}_routed
 set clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
@@ -8,7 +8,7 @@ set_propagated_clock [all_clocks]
 set_parasitics
 add_shift_scene $::env(FLOW_SHIFT_SDC)
 foreach corner {slow fast shift_fast} {
-    read_spef -corner $corner $flow_dir/route/dsce_routed.spef
+    read_spef -corner $corner $flow_dir/route/${design_name}_routed.spef
 }
 read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 
@@ -367,5 +367,5 @@ close $out
 puts "leakage: [llength $eco_rows] ends under $eco_margin ps for the ECO stage"
 
 # a swap leaves every wire in place, so the route stage's parasitics stand
-save_stage leakage dsce_leakage
-file copy -force $flow_dir/route/dsce_routed.spef $leakage_dir/dsce_leakage.spef
+save_stage leakage ${design_name}_leakage
+file copy -force $flow_dir/route/${design_name}_routed.spef $leakage_dir/${design_name}_leakage.spef

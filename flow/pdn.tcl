@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_stage scan dsce_scan
+load_stage scan ${design_name}_scan
 
 # supplies
 add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
@@ -31,4 +31,4 @@ pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-save_stage pdn dsce_pdn
+save_stage pdn ${design_name}_pdn

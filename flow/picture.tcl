@@ -5,7 +5,7 @@ foreach tag $threshold_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/$sram_master.lef
-read_def $flow_dir/place/dsce_placed.def
+read_def $flow_dir/place/${design_name}_placed.def
 
 # cells and macros, without the grid
 gui::set_display_controls "Nets/Power" visible false

@@ -5,7 +5,7 @@ foreach tag $threshold_tags {
     read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/$sram_master.lef
-read_def $flow_dir/finish/dsce_final.def
+read_def $flow_dir/finish/${design_name}_final.def
 
 # signal and clock wiring over the cells, without the grid and fill
 gui::set_display_controls "Nets/Power" visible false

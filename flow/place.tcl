@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_stage pdn dsce_pdn
+load_stage pdn ${design_name}_pdn
 read_sdc $::env(FLOW_SDC)
 set_parasitics
 
@@ -33,4 +33,4 @@ optimize_mirroring
 check_placement
 global_connect
 
-save_stage place dsce_placed
+save_stage place ${design_name}_placed

@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_stage place dsce_placed
+load_stage place ${design_name}_placed
 read_sdc $::env(FLOW_SDC)
 set_parasitics
 estimate_parasitics -placement

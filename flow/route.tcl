@@ -1,6 +1,6 @@
 source [file dirname [info script]]/settings.tcl
 source [file dirname [info script]]/corners.tcl
-load_corner_stage cts dsce_cts
+load_corner_stage cts ${design_name}_cts
 set clock_tree_built 1
 set_mode func
 read_sdc $::env(FLOW_SDC)
@@ -100,15 +100,15 @@ check_antennas
 # detailed route
 detailed_route -output_drc $report_dir/drc.rpt -verbose 1
 check_antennas
-save_stage route dsce_routed
+save_stage route ${design_name}_routed
 
 # timing on extracted wires
 # the database is saved first, because extraction drops the router's patches.
 # Extraction annotates one corner, so its SPEF is read into every scene
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $flow_dir/route/dsce_routed.spef
+write_spef $flow_dir/route/${design_name}_routed.spef
 foreach corner {slow fast shift_fast} {
-    read_spef -corner $corner $flow_dir/route/dsce_routed.spef
+    read_spef -corner $corner $flow_dir/route/${design_name}_routed.spef
 }
 read_mode_constraints $::env(FLOW_SDC) $::env(FLOW_SHIFT_SDC)
 write_stage_summary $report_dir/extracted

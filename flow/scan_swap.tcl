@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_stage floorplan dsce_floorplan
+load_stage floorplan ${design_name}_floorplan
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -32,4 +32,4 @@ foreach inst [$block getInsts] {
 }
 puts "scan swap: $swapped flops replaced by SDFHx1"
 
-save_stage scan dsce_scan
+save_stage scan ${design_name}_scan

@@ -1,9 +1,11 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set flow_dir $::env(FLOW_DIR)
 
+# the block: its name, outline, SRAM master and row
+source $::env(FLOW_BLOCK_SETTINGS)
+
 # libraries
 set threshold_tags {L R SL}
-set sram_master fakeram_256x64
 
 proc read_libraries {} {
     global platform_dir threshold_tags sram_master
@@ -42,14 +44,6 @@ proc save_stage {stage base} {
 
 # floorplan
 set site asap7sc7p5t
-set sram_channel 15.0
-set sram_halo 1.0
-# neighbouring pairs stand twice the halo apart, rounded up to the site grid,
-# so no row is left between them and their M1 to M4 obstructions clear each
-# other by far more than the technology's largest spacing on those layers
-# (0.072 um, wide M4)
-set sram_pair_gap 2.052
-set sram_row_west_share 0.59
 
 # pins
 set horizontal_pin_layer M4

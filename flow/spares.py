@@ -45,14 +45,12 @@ END_MARGIN = 3.0
 # its cells are set out and legalized
 LEGAL_MARGIN = 2.0
 
-# extra groups: unit, register name prefixes, group count, reach from the
-# unit's median register of the registers clustered, and the farthest that
-# a group may stand from that median. The register block spread wider at
-# 833 ps, and a cluster centre fell 19 um from its median
-UNITS = [
-    ("regs", "register block", ["u_regs.", "u_reg_bridge."], 2, 30.0, 15.0),
-    ("rc", "rate control", ["u_rate_control."], 2, 30.0, 30.0),
-]
+# units that take extra groups, by tag: name and register name prefixes.
+# The block's settings give each its group count, reach and limit
+UNITS = {
+    "regs": ("register block", ["u_regs.", "u_reg_bridge."]),
+    "rc": ("rate control", ["u_rate_control."]),
+}
 
 
 class PlanError(Exception):
@@ -177,9 +175,27 @@ def kmeans(points, count):
     return centres
 
 
+def unit_plan(layout):
+    """Tag, name, prefixes, group count, reach from the unit's median
+    register of the registers clustered, and the farthest that a group may
+    stand from that median, for each unit that the layout names."""
+    words = layout["unit_groups"]
+    if len(words) % 4:
+        raise PlanError(f"unit groups {words} are not in fours")
+    plan = []
+    for index in range(0, len(words), 4):
+        tag = words[index]
+        if tag not in UNITS:
+            raise PlanError(f"no unit {tag} for spare groups")
+        label, prefixes = UNITS[tag]
+        plan.append((tag, label, prefixes, int(words[index + 1]), float(words[index + 2]),
+                     float(words[index + 3])))
+    return plan
+
+
 def extra_groups(layout, sites):
     groups = []
-    for tag, label, prefixes, count, reach, limit in UNITS:
+    for tag, label, prefixes, count, reach, limit in unit_plan(layout):
         points = numpy.array([position for name, position in layout["registers"]
                               if any(name.startswith(prefix) for prefix in prefixes)])
         if len(points) < count:

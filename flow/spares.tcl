@@ -1,5 +1,5 @@
 source [file dirname [info script]]/settings.tcl
-load_stage clone dsce_clone
+load_stage clone ${design_name}_clone
 read_sdc $::env(FLOW_SDC)
 set_parasitics
 set_dont_use $dont_use_cells
@@ -41,6 +41,7 @@ puts $layout "{\"core\": [box_list [$block getCoreArea]], \"halo\": $sram_halo,"
 puts $layout " \"rows\": \[[join $rows {, }]\],"
 puts $layout " \"macros\": \[[join $macros {, }]\],"
 puts $layout " \"blockages\": \[[join $blockages {, }]\],"
+puts $layout " \"unit_groups\": \[[join [lmap word $spare_unit_groups { format {"%s"} $word }] {, }]\],"
 puts $layout " \"registers\": \[[join $registers {, }]\]}"
 close $layout
 
@@ -127,4 +128,4 @@ foreach group $spare_groups {
 }
 puts [format "spares: %d groups, %d cells, %.1f um2" [llength $spare_groups] $count $area]
 
-save_stage spares dsce_spares
+save_stage spares ${design_name}_spares

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Check a placed DEF of dsce against the floorplan and the scan targets."""
+"""Check a placed DEF of a block against its floorplan and the scan targets."""
 
 import argparse
 import os
@@ -8,10 +8,7 @@ import sys
 from collections import defaultdict
 
 ASPECT = 3.0
-SRAM_MASTER = "fakeram_256x64"
 SRAM_COUNT = 8
-SRAM_CHANNEL_UM = 15.0
-SRAM_PAIR_GAP_UM = 2.0
 PIN_LAYERS = {"west": "M4", "east": "M4", "south": "M5"}
 PIN_STRETCH = {"pix_": 0.3, "bs_": 0.4}
 CHAIN_COUNT = 8
@@ -42,8 +39,23 @@ def statements(text, section):
             yield words[1:]
 
 
+def block_settings(path):
+    """SRAM master, channel and halo of a block's settings file."""
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            found = re.match(r"set (\w+) ([^\s{}\[\]$]+)\s*$", line.strip())
+            if found:
+                values[found.group(1)] = found.group(2)
+    missing = [name for name in ("sram_master", "sram_channel", "sram_halo") if name not in values]
+    if missing:
+        raise ValueError(f"{path} sets no {', '.join(missing)}")
+    return {"master": values["sram_master"], "channel": float(values["sram_channel"]),
+            "pair_gap": 2 * float(values["sram_halo"])}
+
+
 class Design:
-    def __init__(self, text, sram_size, tracks):
+    def __init__(self, text, sram, tracks):
         units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
         self.dbu = int(units.group(1))
         die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
@@ -52,7 +64,7 @@ class Design:
         row_height = 0.27
         self.core = (min(x for x, _ in rows) / self.dbu, min(y for _, y in rows) / self.dbu,
                      None, max(y for _, y in rows) / self.dbu + row_height)
-        self.sram_size = sram_size
+        self.sram = sram
         self.tracks = tracks
 
         self.cells = {}
@@ -170,11 +182,11 @@ def check_outline(design, faults):
 
 
 def check_srams(design, faults):
-    srams = [(name, place) for name, (master, place) in design.cells.items() if master == SRAM_MASTER]
+    srams = [(name, place) for name, (master, place) in design.cells.items() if master == design.sram["master"]]
     if len(srams) != SRAM_COUNT:
         faults.append(f"{len(srams)} SRAMs, expected {SRAM_COUNT}")
         return
-    width, height = design.sram_size
+    width, height = design.sram["size"]
     _, _, die_right, die_top = design.die
     core_top = design.core[3]
     boxes = []
@@ -201,12 +213,12 @@ def check_srams(design, faults):
         if (west[3], east[3]) != ("MY", "R0"):
             faults.append(f"SRAMs {west[1]} and {east[1]} are not face to face ({west[3]}, {east[3]})")
         channel = east[0] - (west[0] + width)
-        if channel < SRAM_CHANNEL_UM - TOLERANCE_UM:
+        if channel < design.sram["channel"] - TOLERANCE_UM:
             faults.append(f"pin channel between {west[1]} and {east[1]} is {channel:.2f} um")
     for pair in range(1, SRAM_COUNT // 2):
         west, east = boxes[2 * pair - 1], boxes[2 * pair]
         gap = east[0] - (west[0] + width)
-        if gap < SRAM_PAIR_GAP_UM - TOLERANCE_UM:
+        if gap < design.sram["pair_gap"] - TOLERANCE_UM:
             faults.append(f"SRAM pairs meet at {west[1]} and {east[1]}, {gap:.3f} um apart")
     for (x_a, name_a, _, _), (x_b, name_b, _, _) in zip(boxes, boxes[1:]):
         if x_b < x_a + width - TOLERANCE_UM:
@@ -353,9 +365,9 @@ def check_thresholds(design, faults):
     return share
 
 
-def check(text, sram_size, tracks):
+def check(text, sram, tracks):
     faults = []
-    design = Design(text, sram_size, tracks)
+    design = Design(text, sram, tracks)
     check_outline(design, faults)
     check_srams(design, faults)
     check_pins(design, faults)
@@ -366,8 +378,8 @@ def check(text, sram_size, tracks):
     return faults, summary
 
 
-def sram_size():
-    lef = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", SRAM_MASTER + ".lef")
+def sram_size(master):
+    lef = os.path.join(os.environ["FLOW_HOME"], "platforms/asap7/lef", master + ".lef")
     with open(lef) as handle:
         width, height = re.search(r"SIZE ([\d.]+) BY ([\d.]+)", handle.read()).groups()
     return float(width), float(height)
@@ -399,14 +411,15 @@ def pin_point(text, name):
     return int(pin.group(1)), int(pin.group(2))
 
 
-def mutations(text, size, tracks):
+def mutations(text, sram, tracks):
     """Bad inputs that the check must reject, each made from the good one."""
     dbu = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     pitch = round(tracks[(PIN_LAYERS["west"], "y")][1] * dbu)
     die = re.search(r"DIEAREA \( 0 0 \) \( (\d+) (\d+) \)", text)
     yield "die not 3:1", text.replace(die.group(0), f"DIEAREA ( 0 0 ) ( {int(die.group(1)) + 1000} {die.group(2)} )")
-    sram = re.search(rf"(- \S+ {SRAM_MASTER} .*?\) )FN ;", text)
-    yield "SRAM turned", text.replace(sram.group(0), sram.group(1) + "N ;", 1)
+    master = sram["master"]
+    turned = re.search(rf"(- \S+ {master} .*?\) )FN ;", text)
+    yield "SRAM turned", text.replace(turned.group(0), turned.group(1) + "N ;", 1)
     flop = re.search(r"(- \S+ )SDFHx1_ASAP7_75t_(\w+)", text)
     yield "flop without scan", text.replace(flop.group(0), flop.group(1) + "DFFHQNx1_ASAP7_75t_" + flop.group(2), 1)
     yield "pixel pin on the east edge", move_pin(text, "pix_valid", x=int(die.group(1)))
@@ -414,9 +427,9 @@ def mutations(text, size, tracks):
     yield "pin off its track", move_pin(text, "pix_valid", y=y + pitch // 2)
     _, y = pin_point(text, "pix_data[0]")
     yield "pins on neighbouring tracks", move_pin(text, "pix_data[1]", y=y + pitch)
-    west = re.search(rf"- \S+raw_line\\\[1\\\]\S+ {SRAM_MASTER} \+ FIXED \( (\d+) ", text)
-    east = re.search(rf"(- \S+raw_line\\\[2\\\]\S+ {SRAM_MASTER} \+ FIXED \( )(\d+) ", text)
-    touching = int(west.group(1)) + round(size[0] * dbu)
+    west = re.search(rf"- \S+raw_line\\\[1\\\]\S+ {master} \+ FIXED \( (\d+) ", text)
+    east = re.search(rf"(- \S+raw_line\\\[2\\\]\S+ {master} \+ FIXED \( )(\d+) ", text)
+    touching = int(west.group(1)) + round(sram["size"][0] * dbu)
     yield "SRAM pairs abut", text.replace(east.group(0), f"{east.group(1)}{touching} ", 1)
     link = re.search(r"\( (\S+) SI \)", text)
     yield "chain cut", text.replace(link.group(0), "", 1)
@@ -425,28 +438,30 @@ def mutations(text, size, tracks):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--block", required=True, help="the block's settings file, for its SRAM row")
     parser.add_argument("--self-test", action="store_true",
                         help="check that each of a set of damaged copies is rejected")
     args = parser.parse_args()
 
     with open(args.def_file) as handle:
         text = handle.read()
-    size = sram_size()
+    sram = block_settings(args.block)
+    sram["size"] = sram_size(sram["master"])
     tracks = track_grid()
 
     if args.self_test:
-        faults, _ = check(text, size, tracks)
+        faults, _ = check(text, sram, tracks)
         if faults:
             print(f"the input fails the check itself ({faults[0]}), so no damaged copy can be told apart")
             return 1
         missed = 0
-        for label, bad in mutations(text, size, tracks):
-            faults, _ = check(bad, size, tracks)
+        for label, bad in mutations(text, sram, tracks):
+            faults, _ = check(bad, sram, tracks)
             print(f"{'caught' if faults else 'MISSED'}: {label}" + (f" ({faults[0]})" if faults else ""))
             missed += not faults
         return 1 if missed else 0
 
-    faults, summary = check(text, size, tracks)
+    faults, summary = check(text, sram, tracks)
     print(summary)
     for fault in faults:
         print(f"FAIL: {fault}")
