@@ -1,9 +1,9 @@
 # synthesis with gatesyn, layout with laypnr
 SYNTH_RUN := gatesyn tools/synth.tcl
-LAYOUT_RUN := laypnr -threads $(THREADS) -exit
+LAYOUT_RUN := laypnr -threads $(FLOW_THREADS) -exit
 LOGS := $(FLOW)/logs
 
-$(eval $(call inputs_hash,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl))
+$(eval $(call inputs_hash,synth,$(RTL) $(FUNC_SDC) tools/synth.tcl $(BLOCK_SETTINGS)))
 
 define run_logged
 	@mkdir -p $(LOGS)
@@ -84,14 +84,14 @@ check-logs: $(PLACE_SUMMARY) $(SHIFT_SUMMARY)
 
 # hand-off views: a timing model per corner, each in a session of its own,
 # and the abstract
-HANDOFF := build/handoff/models
-$(HANDOFF)/dsce_SS.lib $(HANDOFF)/dsce_FF.lib $(HANDOFF)/dsce.lef $(HANDOFF)/dsce_model.sdc &: \
+HANDOFF := build/handoff$(SUFFIX)/models
+$(HANDOFF)/$(BLOCK)_SS.lib $(HANDOFF)/$(BLOCK)_FF.lib $(HANDOFF)/$(BLOCK).lef $(HANDOFF)/$(BLOCK)_model.sdc &: \
     $(FINAL) $(FINAL_NETLIST) flow/handoff.tcl $(FUNC_SDC)
 	@mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/dsce_model.sdc
+	grep -v set_driving_cell $(FUNC_SDC) > $(HANDOFF)/$(BLOCK)_model.sdc
 	@for corner in SS FF; do \
 	  echo "handoff.tcl at $$corner > $(HANDOFF)/handoff_$$corner.log"; \
-	  FLOW_CORNER=$$corner FLOW_HANDOFF_DIR=$(HANDOFF) FLOW_HANDOFF_SDC=$(HANDOFF)/dsce_model.sdc \
+	  FLOW_CORNER=$$corner FLOW_HANDOFF_DIR=$(HANDOFF) FLOW_HANDOFF_SDC=$(HANDOFF)/$(BLOCK)_model.sdc \
 	      $(LAYOUT_RUN) flow/handoff.tcl > $(HANDOFF)/handoff_$$corner.log 2>&1 \
 	      || { tail -30 $(HANDOFF)/handoff_$$corner.log; exit 1; }; \
 	done

@@ -1,6 +1,7 @@
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
+source $::env(FLOW_BLOCK_SETTINGS)
 
 set_thread_count 4
 
@@ -10,12 +11,12 @@ foreach vt {LVT RVT SLVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
     }
 }
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_liberty $platform/lib/NLDM/$sram_master.lib
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
-read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/$sram_master.lef
 flow_source $platform/setRC.tcl
 
 # every flop needs a scan twin, so DFFHQNx1 is the only register left. The
@@ -26,7 +27,11 @@ set_dont_use {
     DHL* DLL* SDF* ICG*
 }
 
-read_rtl -top dsce {*}$rtl_files
+set define_options {}
+foreach define $rtl_defines {
+    lappend define_options -define $define
+}
+read_rtl -top $design_name {*}$define_options {*}$rtl_files
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
@@ -38,4 +43,4 @@ report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_estimate > $out_dir/estimate.rpt
 report_checks -path_count 20 > $out_dir/paths.rpt
-write_netlist $out_dir/dsce.v
+write_netlist $out_dir/$design_name.v
