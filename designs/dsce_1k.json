@@ -87,7 +87,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/settings.tcl",
+    "config": "flow/blocks/dsce_1k.tcl",
     "sdc": [
       "constraints/dsce_func.sdc"
     ]
