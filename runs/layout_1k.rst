@@ -1,0 +1,106 @@
+Layout of dsce_1k
+=================
+
+The derivative is built by ``make BLOCK=dsce_1k finish gds`` with the stage
+scripts of the base and the settings of ``flow/blocks/dsce_1k.tcl`` on the
+outline of ``runs/floorplan_1k.rst``. Two questions of the floorplan were
+settled from the placed design and its global route before the back end
+ran: the width of the channel between the SRAMs of a pair, and the order of
+the SRAM row. Neither asked for a change from the base's plan.
+
+SRAM channel
+------------
+
+The ``fakeram7_128x64`` has its 138 signal pins on one 21.6 um edge, one on
+every third M4 track (0.144 um apart), where the ``fakeram_256x64`` of the
+base spreads 139 pins over 42 um, one on every sixth. The pairs face their
+pin edges, so each channel takes 276 wires as in the base, but on half the
+height, about 13 wires per micron of channel against 6.6.
+
+The wires leave the channel southward through its mouth. After the route
+stage's adjustments, M3 gives 20.8 vertical tracks per micron, M5 about 17
+and M7 about 12 once their straps are taken off, about 50 in all, so the 276
+wires need 5.5 um of mouth. Along the pin edges the stubs take one M4 track
+in three, and the two facing pins of a track each reach their via within
+their own half of the channel. On this count the base's 15.0 um channel
+holds the SRAM wires in 37% of its mouth, and the rest is left to the logic
+placed in and under it.
+
+The placed design was routed globally with the route stage's layer
+adjustments (``flow/report_congestion.tcl`` on the placed stage), and
+``make BLOCK=dsce_1k picture-congestion`` drew the gcells over 80% of their
+capacity on OpenROAD's global route of the placed DEF with the same
+adjustments (``runs/congestion_1k.png``). The channels stay under 80%. The
+gcells over it lie on the SRAM bodies, where only M5 to M7 pass, and in the
+logic under the joints of the pairs. The tightest gcell sits on the pin edge
+of ``u_raw_line[2]``, on the macro's side of it, as the base's tightest sits
+on a pin edge of its row::
+
+    [INFO GRT-9011] Tightest area (104.9, 74.1) (107.2, 76.4) um: 119% of what
+    detailed routing can fill; 2.6% of the die is above 100%.
+
+====================================  ========================  ========================
+global route of the placed design     dsce, release 2.1         dsce_1k
+====================================  ========================  ========================
+overflow of the first routes          8,147 tracks              5,235 tracks
+extra iterations                      23                        6
+overflow at the end                   1 track (M2)              none
+tightest gcell                        119%                      119%
+die above 100%                        3.0%                      2.6%
+====================================  ========================  ========================
+
+The channel was left at 15.0 um. A narrower one was not tried, since the
+row already leaves 67.6 um of the core's width free.
+
+Order of the row
+----------------
+
+The row keeps the base's order, raw line buffers west and reconstruction
+line buffers east, as ``sram_order`` of ``flow/floorplan.py`` gives it. On
+the placed design the cells tied to each SRAM's pins were found by net, and
+the median of their x places shows where the data flow pulls each macro:
+
+====================  ========  ================  ==========================
+SRAM                  x (um)    connected cells   median x of those (um)
+====================  ========  ================  ==========================
+``u_raw_line[0]``     41.0      218               59.9
+``u_raw_line[1]``     72.8      168               63.9
+``u_raw_line[2]``     91.5      166               68.1
+``u_raw_line[3]``     123.3     164               73.1
+``u_recon_line[0]``   142.0     157               158.3
+``u_recon_line[1]``   173.7     179               161.7
+``u_recon_line[2]``   192.5     170               165.4
+``u_recon_line[3]``   224.2     194               217.1
+====================  ========  ================  ==========================
+
+The raw line buffers pull towards the block former in the west half and the
+reconstruction buffers towards the reconstruction and block prediction in
+the east half, so the order still holds at the narrower die.
+
+Global route and the back end
+-----------------------------
+
+The route stage's first global route ended with 2 tracks of overflow on 2
+gcell edges, its tightest gcell again on an SRAM pin edge (121% at
+``u_recon_line[0]``, 2.4% of the die above 100%). After repair on global
+routes, setup at SS missed by 12.9 ps on eight ends, every one in the sum of
+stage s10 of the transform trial (``u_trial_transform.error_sum_s10_q``,
+from ``source_select_s10_q``), a path of logic with no SRAM or channel on
+it. Detailed routing was therefore started, and the extracted wires met
+with 12.1 ps.
+
+===========================  ==========  ==========  ==========  ==========
+figure                       tree        global      repaired    extracted
+===========================  ==========  ==========  ==========  ==========
+setup WNS at SS              +14.6 ps    -29.2 ps    -12.9 ps    +12.1 ps
+hold WNS at FF               +10.0 ps    +3.3 ps     +5.3 ps     +2.0 ps
+===========================  ==========  ==========  ==========  ==========
+
+The route stage climbed the gate of ``u_recon_line[2]`` two more steps, and
+the ECO stage took 127 ends under its 10 ps margin. The finish stage
+reports no router DRC marker and no antenna violation, setup +11.3 ps at SS
+and hold +10.1 ps at FF in the flow's extraction, 68,141 cells and SLVT
+4.9% after the leakage stage (16.2% before it).
+
+Not checked here: pin access beyond what the router reports, and the
+channel at any width but 15.0 um.
