@@ -1,14 +1,14 @@
-EQCHECK_DIR := build/eqcheck
-EQCHECK_FINAL_DIR := build/eqcheck-final
+EQCHECK_DIR := build/eqcheck$(SUFFIX)
+EQCHECK_FINAL_DIR := build/eqcheck-final$(SUFFIX)
 EQCHECK_BUDGET := 540
 EQCHECK_TIMEOUT := 600
 EQCHECK_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQCHECK_LIBS := $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE, \
     $(wildcard $(EQCHECK_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
-    $(EQCHECK_LIB_DIR)/fakeram_256x64.lib
+    $(EQCHECK_LIB_DIR)/$(SRAM_MASTER).lib
 EQCHECK_TAP_CELL := TAPCELL_ASAP7_75t_R
 EQCHECK_NO_LOGIC := ^(TAPCELL|FILLER|DECAP)
-EQCHECK_JOB := python3 tools/eqcheck/job.py --top dsce $(addprefix --lib ,$(EQCHECK_LIBS)) \
+EQCHECK_JOB := python3 tools/eqcheck/job.py --top $(BLOCK) $(addprefix --lib ,$(EQCHECK_LIBS)) \
     --clock clk --clock cfg_clk --constant scan_en=0 --threads $(THREADS) --budget $(EQCHECK_BUDGET)
 
 .PHONY: equivalence equivalence-synth equivalence-placed equivalence-final equivalence-final-planted
@@ -20,7 +20,7 @@ equivalence: equivalence-synth equivalence-placed
 define eqcheck_reference
 	@mkdir -p $(1)/in
 	@echo "gatesyn ref > $(1)/ref.log"
-	@gatesyn ref --top dsce --threads $(THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) \
+	@gatesyn ref --top $(BLOCK) --threads $(THREADS) $(addprefix --lib ,$(EQCHECK_LIBS)) $(addprefix -D ,$(RTL_DEFINES)) \
 	    --findings $(1)/in/findings.txt -o $(1)/in/ref.v $(RTL) \
 	    > $(1)/ref.log 2>&1 || { tail -20 $(1)/ref.log; exit 1; }
 	cp -r $(FLOW)/synth/stages $(1)/in/stages

@@ -2,10 +2,11 @@
 OWN_SEED ?= 1
 OWN_TIMEOUT := 900
 OWN_SIM := timeout $(OWN_TIMEOUT) poppy sim --threads $(THREADS) --build-threads $(THREADS) --seed $(OWN_SEED)
+SIM_DEFINES := $(addprefix -D ,$(RTL_DEFINES))
 
 # The netlist and the stage table are written again on every run and do not
 # depend on the database, so these checks never start a flow stage.
-$(OWN_DIR)/netlist/dsce.v: FORCE
+$(OWN_DIR)/netlist/$(BLOCK).v: FORCE
 	@mkdir -p $(@D)
 	@echo "write_verilog > $(@D)/netlist.log"
 	@echo 'write_verilog $@' | $(LAYOUT_RUN) -no_splash -db $(CHECK_DB) /dev/stdin > $(@D)/netlist.log 2>&1 \
@@ -51,16 +52,16 @@ scan-shift: $(CHECK_NETLIST)
 	    --plusargs $(SCAN_DIR)/chains.f
 	python3 scripts/scan_shift/cell_models.py $(CHECK_NETLIST) $(SCAN_DIR)/cells.v
 	@printf '%s\n' scripts/scan_shift/scan_shift_tb.sv $(SCAN_DIR)/cells.v $(CHECK_NETLIST) > $(SCAN_DIR)/files.f
-	$(call own_sim,$(SCAN_DIR),scan_shift_tb,SCAN,-f $(SCAN_DIR)/chains.f)
+	$(call own_sim,$(SCAN_DIR),scan_shift_tb,SCAN,-f $(SCAN_DIR)/chains.f $(SIM_DEFINES))
 
 reset-xcheck: reset-xcheck-rtl reset-xcheck-netlist
 
 reset-xcheck-rtl:
 	@rm -rf $(XCHECK_DIR)/rtl
 	@mkdir -p $(XCHECK_DIR)/rtl
-	@printf '%s\n' $(XCHECK_RTL) $(sort $(wildcard tb/models/*.v)) scripts/reset_xcheck/reset_xcheck_tb.sv \
+	@printf '%s\n' $(XCHECK_RTL) $(XCHECK_MODELS) scripts/reset_xcheck/reset_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/rtl/files.f
-	$(call own_sim,$(XCHECK_DIR)/rtl,reset_xcheck_tb,XCHECK,-Irtl +case=$(XCHECK_CASE))
+	$(call own_sim,$(XCHECK_DIR)/rtl,reset_xcheck_tb,XCHECK,-Irtl +case=$(XCHECK_CASE) $(SIM_DEFINES))
 
 reset-xcheck-netlist: $(CHECK_NETLIST)
 	@rm -rf $(XCHECK_DIR)/netlist
@@ -68,4 +69,4 @@ reset-xcheck-netlist: $(CHECK_NETLIST)
 	python3 scripts/scan_shift/cell_models.py $(CHECK_NETLIST) $(XCHECK_DIR)/netlist/cells.v
 	@printf '%s\n' $(XCHECK_DIR)/netlist/cells.v $(CHECK_NETLIST) scripts/reset_xcheck/reset_xcheck_tb.sv \
 	    > $(XCHECK_DIR)/netlist/files.f
-	$(call own_sim,$(XCHECK_DIR)/netlist,reset_xcheck_tb,XCHECK,+case=$(XCHECK_CASE))
+	$(call own_sim,$(XCHECK_DIR)/netlist,reset_xcheck_tb,XCHECK,+case=$(XCHECK_CASE) $(SIM_DEFINES))
