@@ -67,7 +67,29 @@ SCAN_DIR := $(OWN_DIR)/scan_shift
 XCHECK_DIR := $(OWN_DIR)/reset_xcheck
 XCHECK_RTL ?= $(RTL)
 XCHECK_CASE := tests/cases/small_a.mem
-SIGNOFF_REPORT := build/signoff/dsce_1200/report.json
+XCHECK_MODELS := $(sort $(wildcard tb/models/*.v) $(wildcard verif/models/$(SRAM_MASTER).sv))
+
+# sign-off runs and own checks of each block. The base is signed off in both
+# grades on one layout, the 1.2 GHz grade first, and its pins are held to
+# those of release 1.2. A derivative is signed off at its own period, at
+# which its target check also times the loop stages, and keeps the base's
+# pins in edge, layer and order on its own outline. Its rows in the pending
+# list carry its name, as in dsce_1k/check-pins
+ifeq ($(BLOCK),dsce)
+SIGNOFF_CONFIGS := signoff/dsce_1200.toml signoff/dsce.toml
+BENCH_LOG := build/tb/verilator-runs/workload.log
+OWN_CHECKS := scan-shift reset-xcheck check-targets check-targets-941 check-hold-buffers equivalence-final \
+    check-spares check-pins
+PIN_CHECK := --reference views/1.2/dsce.lef
+PENDING_KEY :=
+else
+SIGNOFF_CONFIGS := signoff/$(BLOCK).toml
+BENCH_LOG :=
+OWN_CHECKS := scan-shift reset-xcheck check-targets check-hold-buffers equivalence-final check-spares check-pins
+PIN_CHECK := --reference views/dsce.lef --order --macro $(BLOCK)
+PENDING_KEY := $(BLOCK)/
+endif
+SIGNOFF_REPORT := build/signoff/$(basename $(notdir $(firstword $(SIGNOFF_CONFIGS))))/report.json
 
 export FLOW_DIR := $(FLOW)
 export FLOW_SDC := $(FUNC_SDC)
@@ -149,7 +171,7 @@ ci-flow: $(PLACE_SUMMARY) $(SHIFT_SUMMARY) check-logs
 	python3 scripts/check_floorplan.py --block $(BLOCK_SETTINGS) --self-test $(PLACED_DEF)
 
 early: $(PLACED_DEF)
-	signoff run -j $(THREADS) signoff/dsce_1200.toml --early $(PLACED_DEF)
+	signoff run -j $(THREADS) $(firstword $(SIGNOFF_CONFIGS)) --early $(PLACED_DEF)
 
 # the viewer stays open after a script error, hence the time limit, and the
 # picture is cut to 16 colours to keep it small
@@ -275,14 +297,12 @@ unit-proofs-planted-2.1:
 # after another has failed. A check that fails while signoff/pending lists
 # it under its own name stays open, and a listed check that passes fails,
 # so that its row is removed
-OWN_CHECKS := scan-shift reset-xcheck check-targets check-targets-941 check-hold-buffers equivalence-final \
-    check-spares check-pins
 PENDING := signoff/pending
 .PHONY: own-checks check-targets check-targets-941 check-hold-buffers signoff
 own-checks:
 	@failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
-	  listed=$$(test -f $(PENDING) && awk -v key=$$check '$$1 == key' $(PENDING)); \
+	  listed=$$(test -f $(PENDING) && awk -v key=$(PENDING_KEY)$$check '$$1 == key' $(PENDING)); \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    if [ -n "$$listed" ]; then echo "$$check passed but stands in $(PENDING)"; failed="$$failed $$check"; fi; \
 	  elif [ -n "$$listed" ]; then open="$$open $$check"; \
@@ -293,18 +313,19 @@ own-checks:
 
 check-targets: $(CHECK_STAGES)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES) --outline $(OUTLINE) \
-	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
+	    --area $(AREA) --latency $(SIGNOFF_REPORT) $(BENCH_LOG) \
 	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
 
 # the same targets with the loop stages judged at the period of the
 # 1.0625 GHz grade, which is sold from the same layout
 check-targets-941: $(CHECK_STAGES_941)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES_941) --outline $(OUTLINE) \
-	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
+	    --area $(AREA) --latency $(SIGNOFF_REPORT) $(BENCH_LOG) \
 	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
 
 # hold buffers of the final layout against the targets of release 2.1, the
-# counts of release 1.2
+# counts of release 1.2. No other limit is set for a derivative, which holds
+# the same logic and as many SRAM inputs, so it is held to the same counts
 HOLD_LIMITS := all=877 sram=84
 check-hold-buffers: $(CHECK_DB) $(CHECK_SPEF) flow/report_hold.tcl scripts/hold_buffers.py
 	@mkdir -p $(OWN_DIR)/hold
@@ -314,10 +335,21 @@ check-hold-buffers: $(CHECK_DB) $(CHECK_SPEF) flow/report_hold.tcl scripts/hold_
 	python3 scripts/hold_buffers.py $(OWN_DIR)/hold/hold.tsv --label "the layout under check" \
 	    $(addprefix --limit ,$(HOLD_LIMITS))
 
-# the pins of the abstract, which the chip floorplan of release 1.2 placed
-.PHONY: check-pins
-check-pins: $(HANDOFF)/dsce.lef
-	python3 scripts/check_pins.py --reference views/1.2/dsce.lef $<
+# the pins of the abstract: the base's are those that the chip floorplan of
+# release 1.2 placed, and a derivative's follow the base's in order
+.PHONY: check-pins check-pins-selftest
+check-pins: $(HANDOFF)/$(BLOCK).lef $(if $(filter --order,$(PIN_CHECK)),check-pins-selftest)
+	python3 scripts/check_pins.py $(PIN_CHECK) $<
+
+# the order check passes pins in the base's order on another outline and
+# fails two pins swapped on the west edge
+check-pins-selftest:
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_pins.py --order --macro dsce_1k --reference tests/cases/pins/reference.lef \
+	    tests/cases/pins/good.lef
+	@! python3 scripts/check_pins.py --order --macro dsce_1k --reference tests/cases/pins/reference.lef \
+	    tests/cases/pins/swapped.lef > $(REPORTS)/pins_swapped.log
+	@grep -H 'west edge, place 0: pix_data\[1\], reference pix_data\[0\]' $(REPORTS)/pins_swapped.log
 
 # the timing models and the abstract are committed in views/ without the
 # writer's own header line, and the sign-off holds them to a fresh build
@@ -344,20 +376,34 @@ $(GRADE_941_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json --clock clk --period-ns 0.941 $@
 
-# both grades are signed off on the one layout, the 1.2 GHz grade first;
+# the layouts are built and signed off one block at a time, the base first.
+# Each block's own checks follow its first sign-off run, whose latency figure
+# they read, and a failure does not stop the runs behind it.
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(GRADE_941_DESIGN)
+SIGNOFF_BLOCKS := dsce dsce_1k
+SIGNOFF_INPUTS := $(if $(filter dsce,$(BLOCK)),$(addprefix $(VIEWS)/,$(VIEW_FILES)) $(GRADE_941_DESIGN))
+.PHONY: signoff-block
+signoff:
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce_1200.toml || status=1; \
+	for block in $(SIGNOFF_BLOCKS); do \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	done; \
+	exit $$status
+
+signoff-block: finish gds picture-routed $(SIGNOFF_INPUTS)
+	@status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(firstword $(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce.toml || status=1; \
+	for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
+	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $$config || status=1; \
+	done; \
 	exit $$status
 
 # reports of the final layout: stage timing, each corner in a session of its
 # own, and the register copies at SS beside the clone stage's placed figures.
 # Both tables are committed, so they are copied out of the build folder
-REPORTS := build/reports
+REPORTS := build/reports$(SUFFIX)
 REPORT_DB ?= $(FINAL)
 REPORT_SPEF ?= $(REPORT_DB:.odb=.spef)
 REPORT_ENV = FLOW_CHECK_DB=$(REPORT_DB) FLOW_SPEF=$(REPORT_SPEF) FLOW_CLOCKS=propagated
@@ -518,7 +564,7 @@ $(REPORTS)/congestion_clone.log: $(CLONED)
 $(REPORTS)/congestion_spares.log: $(SPARES)
 $(REPORTS)/congestion_%.log: flow/report_congestion.tcl
 	@mkdir -p $(@D)
-	FLOW_STAGE=$* FLOW_STAGE_BASE=dsce_$* FLOW_CONGESTION_REPORT=$(REPORTS)/congestion_$*.rpt \
+	FLOW_STAGE=$* FLOW_STAGE_BASE=$(BLOCK)_$* FLOW_CONGESTION_REPORT=$(REPORTS)/congestion_$*.rpt \
 	    $(LAYOUT_RUN) flow/report_congestion.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
@@ -532,7 +578,7 @@ congestion: $(REPORTS)/congestion_clone.log $(REPORTS)/congestion_spares.log $(R
 check-spares: $(FINAL_DEF) scripts/check_spares.py
 	@mkdir -p $(REPORTS)
 	python3 scripts/check_spares.py --def $(CHECK_DEF) --summary $(REPORTS)/spare_groups.rst.new
-	@mv $(REPORTS)/spare_groups.rst.new runs/spare_groups.rst
+	@mv $(REPORTS)/spare_groups.rst.new runs/spare_groups$(SUFFIX).rst
 
 # power of the spare cells, from the last whole sign-off run
 .PHONY: spare-power

@@ -37,7 +37,11 @@ module reset_xcheck_tb;
   logic [31:0] cfg_rdata;
   logic [7:0] scan_out;
 
+`ifdef DSCE_1K
+  dsce_1k dut (.*);
+`else
   dsce dut (.*);
+`endif
 
   // clocks as in the main testbench, cfg_clk drifting across clk
 

@@ -10,7 +10,8 @@ import sys
 
 THRESHOLDS = ("LVT", "RVT", "SLVT")
 GROUPS = ("AO", "INVBUF", "OA", "SEQ", "SIMPLE")
-SRAM_MASTER = "fakeram_256x64"
+# address bits of each SRAM that a block may use
+SRAM_ADDRESS_BITS = {"fakeram_256x64": 8, "fakeram7_128x64": 7}
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 # Gates have no delay, but flops, latches and the SRAM change their outputs
@@ -195,14 +196,16 @@ def model(cell):
     return "\n".join(lines)
 
 
-SRAM_MODEL = f"""module {SRAM_MASTER} (rd_out, addr_in, we_in, wd_in, clk, ce_in);
+def sram_model(master):
+    bits = SRAM_ADDRESS_BITS[master]
+    return f"""module {master} (rd_out, addr_in, we_in, wd_in, clk, ce_in);
   output reg [63:0] rd_out;
-  input [7:0] addr_in;
+  input [{bits - 1}:0] addr_in;
   input we_in;
   input [63:0] wd_in;
   input clk;
   input ce_in;
-  reg [63:0] words [0:255];
+  reg [63:0] words [0:{2 ** bits - 1}];
   always @(posedge clk)
     if (ce_in) begin
       if (we_in)
@@ -234,7 +237,7 @@ def main():
                 read_liberty(path, masters, cells)
 
     physical = sorted(master for master in masters - set(cells) if PHYSICAL.match(master))
-    missing = sorted(masters - set(cells) - set(physical) - {SRAM_MASTER})
+    missing = sorted(masters - set(cells) - set(physical) - set(SRAM_ADDRESS_BITS))
     if missing:
         print(f"cell models: no Liberty cell for {', '.join(missing)}")
         return 1
@@ -246,8 +249,8 @@ def main():
             out.write(model(cells[name]) + "\n")
         for name in physical:
             out.write(f"module {name} ();\nendmodule\n\n")
-        if SRAM_MASTER in masters:
-            out.write(SRAM_MODEL)
+        for master in sorted(masters & set(SRAM_ADDRESS_BITS)):
+            out.write(sram_model(master))
     print(f"cell models: {len(masters)} masters written to {args.output}")
     return 0
 

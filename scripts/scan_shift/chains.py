@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Trace the scan chains of a dsce netlist and write the bench's expectations."""
+"""Trace the scan chains of a block's netlist and write the bench's expectations."""
 
 import argparse
 import json
@@ -25,9 +25,9 @@ def unescape(name):
 
 class Netlist:
     def __init__(self, text):
-        body = re.search(r"^module dsce\b(.*?)^endmodule", text, re.S | re.M)
+        body = re.search(r"^module dsce(?:_\w+)?\b(.*?)^endmodule", text, re.S | re.M)
         if not body:
-            raise ValueError("no module dsce in the netlist")
+            raise ValueError("no module dsce or derivative of it in the netlist")
         self.master = {}
         self.pins = {}
         self.loads = {}

@@ -29,7 +29,11 @@ module scan_shift_tb;
   logic [31:0] cfg_rdata;
   logic [7:0] scan_out;
 
+`ifdef DSCE_1K
+  dsce_1k dut (.*);
+`else
   dsce dut (.*);
+`endif
 
   // cfg_clk lags clk by a fifth of the period, so a chain without its
   // lockup latch loses a bit where it passes from clk to cfg_clk flops
