@@ -405,6 +405,17 @@ set early_clock_cell BUFx4_ASAP7_75t_L
 set early_target 40
 set early_floor 60
 set early_registers 24
+# a step may not take the slew of the net that it taps over 200 ps at SS. In
+# the first layout of dsce_1k ten registers of the transform trial climbed
+# onto the output of the ICGx1 of u_trial_transform.u_gate_select, which the
+# estimate here read at 347 ps and the sign-off at 352 ps, over the 320 ps
+# limit. The base's busiest tap, a clock gate of u_trial_bp, reads 153 ps
+set early_tap_slew 200
+proc tap_slew {buffer} {
+    set driver [net_driver [[$buffer findITerm A] getNet]]
+    set pins [get_pins -of_objects [get_cells [$driver getName]] -filter "direction == output"]
+    get_property [lindex $pins 0] slew_max
+}
 proc register_slack {cell pin delay corners} {
     set pins [get_pins -of_objects $cell -filter "lib_pin_name == $pin"]
     set direction [expr {$pin eq "CLK" ? "-from" : "-to"}]
@@ -473,7 +484,9 @@ for {set step 0} {$step < $early_registers} {incr step} {
         set launch_after [register_slack $cell CLK max slow]
         set setup_into [register_slack $cell D max slow]
         set hold_behind [register_slack $cell CLK min {slow fast}]
-        if {$launch_after <= $launch_before || $setup_into < $early_floor || $hold_behind < $hold_margin} {
+        set slew [tap_slew $buffer]
+        if {$launch_after <= $launch_before || $setup_into < $early_floor || $hold_behind < $hold_margin
+                || $slew > $early_tap_slew} {
             if {$created} {
                 $clock_pin disconnect
                 $clock_pin connect $old_net
@@ -485,8 +498,8 @@ for {set step 0} {$step < $early_registers} {incr step} {
                 [$buffer findITerm A] connect $leaf_input
             }
             estimate_parasitics -placement
-            puts [format "cts: %s stops, its paths would be %.1f ps, setup into it %.1f ps, hold behind it %.1f ps" \
-                $name $launch_after $setup_into $hold_behind]
+            puts [format "cts: %s stops, its paths would be %.1f ps, setup into it %.1f ps, hold behind it %.1f ps, the tap's slew %.1f ps" \
+                $name $launch_after $setup_into $hold_behind $slew]
             break
         }
         puts [format "cts: %s clocked through %s from %s, its paths %.1f to %.1f ps, setup into it %.1f ps, hold behind it %.1f ps" \

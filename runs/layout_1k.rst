@@ -87,20 +87,59 @@ routes, setup at SS missed by 12.9 ps on eight ends, every one in the sum of
 stage s10 of the transform trial (``u_trial_transform.error_sum_s10_q``,
 from ``source_select_s10_q``), a path of logic with no SRAM or channel on
 it. Detailed routing was therefore started, and the extracted wires met
-with 12.1 ps.
+with 12.1 ps. The finish stage reported no router DRC marker and no antenna
+violation.
 
-===========================  ==========  ==========  ==========  ==========
-figure                       tree        global      repaired    extracted
-===========================  ==========  ==========  ==========  ==========
-setup WNS at SS              +14.6 ps    -29.2 ps    -12.9 ps    +12.1 ps
-hold WNS at FF               +10.0 ps    +3.3 ps     +5.3 ps     +2.0 ps
-===========================  ==========  ==========  ==========  ==========
+Clock slew behind the transform trial's gate
+--------------------------------------------
 
-The route stage climbed the gate of ``u_recon_line[2]`` two more steps, and
-the ECO stage took 127 ends under its 10 ps margin. The finish stage
-reports no router DRC marker and no antenna violation, setup +11.3 ps at SS
-and hold +10.1 ps at FF in the flow's extraction, 68,141 cells and SLVT
-4.9% after the leakage stage (16.2% before it).
+The sign-off's timing groups on that first layout (``signoff run
+signoff/dsce_1k.toml --only slack,electrical``) passed slack, +14.6 ps of
+setup and +8.5 ps of hold, and failed the slew limit on one net::
+
+    fail slew/func/SS: 12 pins over; worst early_clock_buffer_2/A 0.3522 ns
+    (at most 0.32), early_clock_buffer_3/A 0.3522 ns (at most 0.32)
+
+The net is the output of the ICGx1 of ``u_trial_transform.u_gate_select``.
+The tree stage clocks the launch registers of the worst paths ahead, each
+through a buffer of its own that climbs the tree a level at a time while
+its paths gain, and it judged each step by setup and hold alone. Ten of the
+fifteen buffers, all for registers of the transform trial, climbed past the
+gated tree's root buffer onto the gate's own output, which then drove
+eleven BUFx4 inputs and read 347 ps on the tree stage's estimate. In the
+base the busiest such net, behind a clock gate of ``u_trial_bp``, carries
+one early buffer and reads 153 ps.
+
+A step of the climb now also stands only while the net it taps stays
+under 200 ps of slew at SS (``early_tap_slew`` in ``flow/cts.tcl``). The
+registers whose next step would have passed it keep the tap below, and the
+climb goes on to further registers, 22 buffers in all.
+
+==============================  ====================  ====================
+figure                          first layout          with the slew bound
+==============================  ====================  ====================
+sign-off slack, electrical      PASS, FAIL            PASS, PASS
+sign-off setup, SS              +14.6 ps              +14.9 ps
+sign-off hold, FF               +8.5 ps               +7.0 ps
+worst slew at SS (sign-off)     352.2 ps              288.7 ps, a scan input
+early clock buffers             15                    22
+setup at SS, tree stage         +14.6 ps              +26.2 ps
+setup at SS, global routes      -29.2 ps              +9.1 ps
+setup at SS, repaired           -12.9 ps              +15.8 ps
+setup at SS, extracted          +12.1 ps              +13.9 ps
+hold at FF, extracted           +2.0 ps               +2.4 ps
+ends for the ECO stage          127                   124
+setup at SS, finish stage       +11.3 ps              +11.5 ps
+hold at FF, finish stage        +10.1 ps              +5.9 ps
+cells, finish stage             68,141                67,001
+SLVT share, finish stage        4.9%                  5.6%
+==============================  ====================  ====================
+
+The second layout's global route ended with 1 track of overflow and its
+tightest gcell at 120% on the pin edge of ``u_recon_line[0]`` (2.2% of the
+die above 100%), and detailed routing again left no violation. The base is
+not changed by the bound: its own taps stay under it, and its placed and
+tree-stage DEFs are those of release 2.1.
 
 Not checked here: pin access beyond what the router reports, and the
 channel at any width but 15.0 um.
