@@ -1,56 +1,95 @@
-FLOW := build/flow
+# the block to build: dsce, the base, or a derivative such as dsce_1k, each
+# with a settings file of its own. A derivative builds into folders named
+# after it, such as build/flow_1k
+BLOCK ?= dsce
+BLOCK_SETTINGS := flow/blocks/$(BLOCK).tcl
+ifeq ($(wildcard $(BLOCK_SETTINGS)),)
+$(error block $(BLOCK) has no settings file $(BLOCK_SETTINGS))
+endif
+block_setting = $(shell sed -n 's/^set $(1) \([^{}[:space:]]*\)$$/\1/p' $(BLOCK_SETTINGS))
+SUFFIX := $(BLOCK:dsce%=%)
+SRAM_MASTER := $(call block_setting,sram_master)
+RTL_DEFINES := $(call block_setting,rtl_defines)
+export CORE_PERIOD := $(call block_setting,core_period)
+export FLOW_BLOCK_SETTINGS := $(BLOCK_SETTINGS)
+
+FLOW := build/flow$(SUFFIX)
 RTL := rtl/dsce_pkg.sv $(filter-out rtl/dsce_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/dsce_func.sdc
 SHIFT_SDC := constraints/dsce_shift.sdc
 THREADS := 4
+# the layout depends on the thread count, so a block may pin its own
+FLOW_THREADS := $(or $(call block_setting,flow_threads),$(THREADS))
 PYTHON_EXE ?= python3
 
-NETLIST := $(FLOW)/synth/dsce.v
+NETLIST := $(FLOW)/synth/$(BLOCK).v
 AREA := $(FLOW)/synth/area.json
-OUTLINE := flow/outline.tcl
+OUTLINE := $(call block_setting,outline_file)
 PLACEMENT := $(FLOW)/floorplan/placement.tcl
-FLOORPLAN := $(FLOW)/floorplan/dsce_floorplan.odb
-SCAN := $(FLOW)/scan/dsce_scan.odb
-PDN := $(FLOW)/pdn/dsce_pdn.odb
-PLACED := $(FLOW)/place/dsce_placed.odb
-PLACED_DEF := $(FLOW)/place/dsce_placed.def
+FLOORPLAN := $(FLOW)/floorplan/$(BLOCK)_floorplan.odb
+SCAN := $(FLOW)/scan/$(BLOCK)_scan.odb
+PDN := $(FLOW)/pdn/$(BLOCK)_pdn.odb
+PLACED := $(FLOW)/place/$(BLOCK)_placed.odb
+PLACED_DEF := $(FLOW)/place/$(BLOCK)_placed.def
 PLACE_SUMMARY := $(FLOW)/place/reports/func/summary.rpt
 SHIFT_SUMMARY := $(FLOW)/place/reports/shift/summary.rpt
-PICTURE := runs/placed.png
-CLONED := $(FLOW)/clone/dsce_clone.odb
+PICTURE := runs/placed$(SUFFIX).png
+CLONED := $(FLOW)/clone/$(BLOCK)_clone.odb
 CLONE_TABLE := $(FLOW)/clone/clones.rst
-SPARES := $(FLOW)/spares/dsce_spares.odb
+SPARES := $(FLOW)/spares/$(BLOCK)_spares.odb
 SPARE_PLAN := $(FLOW)/spares/plan.json
-CTS := $(FLOW)/cts/dsce_cts.odb
-ROUTED := $(FLOW)/route/dsce_routed.odb
+CTS := $(FLOW)/cts/$(BLOCK)_cts.odb
+ROUTED := $(FLOW)/route/$(BLOCK)_routed.odb
 ROUTE_ENDS := $(FLOW)/route/reports/eco_ends.csv
-LEAKAGE := $(FLOW)/leakage/dsce_leakage.odb
-LEAKAGE_DEF := $(FLOW)/leakage/dsce_leakage.def
+LEAKAGE := $(FLOW)/leakage/$(BLOCK)_leakage.odb
+LEAKAGE_DEF := $(FLOW)/leakage/$(BLOCK)_leakage.def
 ECO_ENDS := $(FLOW)/leakage/reports/eco_ends.csv
 LEAKAGE_REPORTS := $(FLOW)/route/reports/leakage.rpt $(FLOW)/leakage/reports/leakage.rpt
 ECO_LIST := $(FLOW)/eco/eco_list.tsv
-ECO := $(FLOW)/eco/dsce_eco.odb
-ECO_DEF := $(FLOW)/eco/dsce_eco.def
-FINAL := $(FLOW)/finish/dsce_final.odb
-FINAL_DEF := $(FLOW)/finish/dsce_final.def
-FINAL_NETLIST := $(FLOW)/finish/dsce_final.v
-GDS := $(FLOW)/gds/dsce.gds
-ROUTED_PICTURE := runs/routed.png
+ECO := $(FLOW)/eco/$(BLOCK)_eco.odb
+ECO_DEF := $(FLOW)/eco/$(BLOCK)_eco.def
+FINAL := $(FLOW)/finish/$(BLOCK)_final.odb
+FINAL_DEF := $(FLOW)/finish/$(BLOCK)_final.def
+FINAL_NETLIST := $(FLOW)/finish/$(BLOCK)_final.v
+GDS := $(FLOW)/gds/$(BLOCK).gds
+ROUTED_PICTURE := runs/routed$(SUFFIX).png
 
 # own checks take the final layout once the back end writes it
-OWN_DIR := build/own
+OWN_DIR := build/own$(SUFFIX)
 CHECK_DB ?= $(firstword $(wildcard $(FLOW)/finish/*.odb) $(PLACED))
 CHECK_DEF ?= $(CHECK_DB:.odb=.def)
 CHECK_SPEF ?= $(wildcard $(CHECK_DB:.odb=.spef))
 CHECK_CLOCKS ?= $(if $(filter $(PLACED),$(CHECK_DB)),ideal,propagated)
-CHECK_NETLIST ?= $(OWN_DIR)/netlist/dsce.v
+CHECK_NETLIST ?= $(OWN_DIR)/netlist/$(BLOCK).v
 CHECK_STAGES ?= $(OWN_DIR)/stages/stages.rpt
 CHECK_STAGES_941 ?= $(OWN_DIR)/stages/stages_941.rpt
 SCAN_DIR := $(OWN_DIR)/scan_shift
 XCHECK_DIR := $(OWN_DIR)/reset_xcheck
 XCHECK_RTL ?= $(RTL)
 XCHECK_CASE := tests/cases/small_a.mem
-SIGNOFF_REPORT := build/signoff/dsce_1200/report.json
+XCHECK_MODELS := $(sort $(wildcard tb/models/*.v) $(wildcard verif/models/$(SRAM_MASTER).sv))
+
+# sign-off runs and own checks of each block. The base is signed off in both
+# grades on one layout, the 1.2 GHz grade first, and its pins are held to
+# those of release 1.2. A derivative is signed off at its own period, at
+# which its target check also times the loop stages, and keeps the base's
+# pins in edge, layer and order on its own outline. Its rows in the pending
+# list carry its name, as in dsce_1k/check-pins
+ifeq ($(BLOCK),dsce)
+SIGNOFF_CONFIGS := signoff/dsce_1200.toml signoff/dsce.toml
+BENCH_LOG := build/tb/verilator-runs/workload.log
+OWN_CHECKS := scan-shift reset-xcheck check-targets check-targets-941 check-hold-buffers equivalence-final \
+    check-spares check-pins
+PIN_CHECK := --reference views/1.2/dsce.lef
+PENDING_KEY :=
+else
+SIGNOFF_CONFIGS := signoff/$(BLOCK).toml
+BENCH_LOG :=
+OWN_CHECKS := scan-shift reset-xcheck check-targets check-hold-buffers equivalence-final check-spares check-pins
+PIN_CHECK := --reference views/dsce.lef --order --macro $(BLOCK)
+PENDING_KEY := $(BLOCK)/
+endif
+SIGNOFF_REPORT := build/signoff/$(basename $(notdir $(firstword $(SIGNOFF_CONFIGS))))/report.json
 
 export FLOW_DIR := $(FLOW)
 export FLOW_SDC := $(FUNC_SDC)
@@ -73,23 +112,23 @@ $(FLOW)/hash/$(1).sha: $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call inputs_hash,area,$(NETLIST) flow/area.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,placement,$(NETLIST) $(OUTLINE) flow/floorplan.py flow/settings.tcl))
-$(eval $(call inputs_hash,floorplan,$(NETLIST) $(OUTLINE) $(PLACEMENT) flow/floorplan.py flow/floorplan.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,scan,$(FLOORPLAN) flow/scan_swap.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,pdn,$(SCAN) flow/pdn.tcl flow/settings.tcl))
-$(eval $(call inputs_hash,place,$(PDN) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,report,$(PLACED) flow/report.tcl flow/settings.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,report_shift,$(PLACED) flow/report.tcl flow/settings.tcl $(SHIFT_SDC)))
+$(eval $(call inputs_hash,area,$(NETLIST) flow/area.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,placement,$(NETLIST) $(OUTLINE) flow/floorplan.py flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,floorplan,$(NETLIST) $(OUTLINE) $(PLACEMENT) flow/floorplan.py flow/floorplan.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,scan,$(FLOORPLAN) flow/scan_swap.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,pdn,$(SCAN) flow/pdn.tcl flow/settings.tcl $(BLOCK_SETTINGS)))
+$(eval $(call inputs_hash,place,$(PDN) flow/place.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,report,$(PLACED) flow/report.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(FUNC_SDC)))
+$(eval $(call inputs_hash,report_shift,$(PLACED) flow/report.tcl flow/settings.tcl $(BLOCK_SETTINGS) $(SHIFT_SDC)))
 $(eval $(call inputs_hash,picture,$(PLACED_DEF) flow/picture.tcl))
-$(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,spares,$(CLONED) flow/spares.tcl flow/spares.py flow/settings.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,cts,$(SPARES) flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC)))
-$(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/sram_clocks.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,leakage,$(ROUTED) flow/leakage.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,eco,$(LEAKAGE) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
-$(eval $(call inputs_hash,gds,$(FINAL_DEF) flow/gds.py))
+$(eval $(call inputs_hash,clone,$(PLACED) flow/clone.tcl flow/scan_stitch.tcl flow/scan_procs.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,spares,$(CLONED) flow/spares.tcl flow/spares.py flow/settings.tcl $(BLOCK_SETTINGS) $(FUNC_SDC)))
+$(eval $(call inputs_hash,cts,$(SPARES) flow/cts.tcl flow/sram_clocks.tcl flow/scan_reorder.tcl flow/scan_procs.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC)))
+$(eval $(call inputs_hash,route,$(CTS) flow/route.tcl flow/sram_clocks.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,leakage,$(ROUTED) flow/leakage.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,eco,$(LEAKAGE) $(ECO_ENDS) flow/eco.py flow/eco.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,finish,$(ECO) flow/finish.tcl flow/corners.tcl flow/settings.tcl $(BLOCK_SETTINGS) tools/hooks/layout.tcl $(FUNC_SDC) $(SHIFT_SDC)))
+$(eval $(call inputs_hash,gds,$(FINAL_DEF) flow/gds.py $(BLOCK_SETTINGS)))
 $(eval $(call inputs_hash,picture_routed,$(FINAL_DEF) flow/picture_routed.tcl))
 
 include tools/flow.mk
@@ -123,16 +162,16 @@ outline: $(AREA)
 $(PLACEMENT): $(FLOW)/hash/placement.sha
 	@mkdir -p $(@D)
 	python3 flow/floorplan.py placement --outline $(OUTLINE) --settings flow/settings.tcl \
-	    --netlist $(NETLIST) $@
+	    --settings $(BLOCK_SETTINGS) --netlist $(NETLIST) --top $(BLOCK) $@
 
 ci-flow: $(PLACE_SUMMARY) $(SHIFT_SUMMARY) check-logs
 	@echo "endpoints that no mode constrains:"
 	@! LC_ALL=C comm -12 $(dir $(PLACE_SUMMARY))unconstrained.txt $(dir $(SHIFT_SUMMARY))unconstrained.txt | grep .
-	python3 scripts/check_floorplan.py $(PLACED_DEF)
-	python3 scripts/check_floorplan.py --self-test $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --block $(BLOCK_SETTINGS) $(PLACED_DEF)
+	python3 scripts/check_floorplan.py --block $(BLOCK_SETTINGS) --self-test $(PLACED_DEF)
 
 early: $(PLACED_DEF)
-	signoff run -j $(THREADS) signoff/dsce_1200.toml --early $(PLACED_DEF)
+	signoff run -j $(THREADS) $(firstword $(SIGNOFF_CONFIGS)) --early $(PLACED_DEF)
 
 # the viewer stays open after a script error, hence the time limit, and the
 # picture is cut to 16 colours to keep it small
@@ -165,9 +204,22 @@ leakage-final: $(LEAKAGE_REPORTS) $(FLOW)/finish/reports/leakage.rpt
 # layouts merged in
 $(GDS): $(FLOW)/hash/gds.sha
 	@mkdir -p $(@D) $(FLOW)/logs
-	cd $(dir $(FINAL_DEF)) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py $(notdir $(FINAL_DEF)) $(CURDIR)/$@ \
+	cd $(dir $(FINAL_DEF)) && $(PYTHON_EXE) $(CURDIR)/flow/gds.py --top $(BLOCK) --macro $(SRAM_MASTER) \
+	    $(notdir $(FINAL_DEF)) $(CURDIR)/$@ \
 	    > $(CURDIR)/$(FLOW)/logs/gds.log 2>&1 || { tail -20 $(CURDIR)/$(FLOW)/logs/gds.log; exit 1; }
 	@tail -1 $(FLOW)/logs/gds.log
+
+# gcells over 80% of their capacity on a global route of the placed design
+CONGESTION_PICTURE := runs/congestion$(SUFFIX).png
+.PHONY: picture-congestion
+picture-congestion: $(CONGESTION_PICTURE)
+
+$(CONGESTION_PICTURE): $(PLACED_DEF) flow/picture_congestion.tcl
+	@mkdir -p $(FLOW)/logs
+	QT_QPA_PLATFORM=offscreen FLOW_PICTURE_DEF=$(PLACED_DEF) FLOW_PICTURE=$(FLOW)/place/congestion.png \
+	    timeout 600 openroad -no_splash -threads $(THREADS) -gui flow/picture_congestion.tcl \
+	    > $(FLOW)/logs/picture_congestion.log 2>&1
+	convert $(FLOW)/place/congestion.png -resize 60% -colors 32 -set comment "generated by make picture-congestion" $@
 
 $(ROUTED_PICTURE): $(FLOW)/hash/picture_routed.sha
 	@mkdir -p $(FLOW)/logs
@@ -278,14 +330,12 @@ unit-proofs-planted-3.0:
 # after another has failed. A check that fails while signoff/pending lists
 # it under its own name stays open, and a listed check that passes fails,
 # so that its row is removed
-OWN_CHECKS := scan-shift reset-xcheck check-targets check-targets-941 check-hold-buffers equivalence-final \
-    check-spares check-pins
 PENDING := signoff/pending
 .PHONY: own-checks check-targets check-targets-941 check-hold-buffers signoff
 own-checks:
 	@failed=""; open=""; \
 	for check in $(OWN_CHECKS); do \
-	  listed=$$(test -f $(PENDING) && awk -v key=$$check '$$1 == key' $(PENDING)); \
+	  listed=$$(test -f $(PENDING) && awk -v key=$(PENDING_KEY)$$check '$$1 == key' $(PENDING)); \
 	  if $(MAKE) --no-print-directory $$check; then \
 	    if [ -n "$$listed" ]; then echo "$$check passed but stands in $(PENDING)"; failed="$$failed $$check"; fi; \
 	  elif [ -n "$$listed" ]; then open="$$open $$check"; \
@@ -296,18 +346,19 @@ own-checks:
 
 check-targets: $(CHECK_STAGES)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES) --outline $(OUTLINE) \
-	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
+	    --area $(AREA) --latency $(SIGNOFF_REPORT) $(BENCH_LOG) \
 	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
 
 # the same targets with the loop stages judged at the period of the
 # 1.0625 GHz grade, which is sold from the same layout
 check-targets-941: $(CHECK_STAGES_941)
 	python3 scripts/check_targets.py --def $(CHECK_DEF) --stages $(CHECK_STAGES_941) --outline $(OUTLINE) \
-	    --area $(AREA) --latency $(SIGNOFF_REPORT) build/tb/verilator-runs/workload.log \
+	    --area $(AREA) --latency $(SIGNOFF_REPORT) $(BENCH_LOG) \
 	    --clones runs/clones.rst $(if $(findstring /finish/,$(CHECK_DB)),--require-clones)
 
 # hold buffers of the final layout against the targets of release 2.1, the
-# counts of release 1.2
+# counts of release 1.2. No other limit is set for a derivative, which holds
+# the same logic and as many SRAM inputs, so it is held to the same counts
 HOLD_LIMITS := all=877 sram=84
 check-hold-buffers: $(CHECK_DB) $(CHECK_SPEF) flow/report_hold.tcl scripts/hold_buffers.py
 	@mkdir -p $(OWN_DIR)/hold
@@ -317,10 +368,21 @@ check-hold-buffers: $(CHECK_DB) $(CHECK_SPEF) flow/report_hold.tcl scripts/hold_
 	python3 scripts/hold_buffers.py $(OWN_DIR)/hold/hold.tsv --label "the layout under check" \
 	    $(addprefix --limit ,$(HOLD_LIMITS))
 
-# the pins of the abstract, which the chip floorplan of release 1.2 placed
-.PHONY: check-pins
-check-pins: $(HANDOFF)/dsce.lef
-	python3 scripts/check_pins.py --reference views/1.2/dsce.lef $<
+# the pins of the abstract: the base's are those that the chip floorplan of
+# release 1.2 placed, and a derivative's follow the base's in order
+.PHONY: check-pins check-pins-selftest
+check-pins: $(HANDOFF)/$(BLOCK).lef $(if $(filter --order,$(PIN_CHECK)),check-pins-selftest)
+	python3 scripts/check_pins.py $(PIN_CHECK) $<
+
+# the order check passes pins in the base's order on another outline and
+# fails two pins swapped on the west edge
+check-pins-selftest:
+	@mkdir -p $(REPORTS)
+	python3 scripts/check_pins.py --order --macro dsce_1k --reference tests/cases/pins/reference.lef \
+	    tests/cases/pins/good.lef
+	@! python3 scripts/check_pins.py --order --macro dsce_1k --reference tests/cases/pins/reference.lef \
+	    tests/cases/pins/swapped.lef > $(REPORTS)/pins_swapped.log
+	@grep -H 'west edge, place 0: pix_data\[1\], reference pix_data\[0\]' $(REPORTS)/pins_swapped.log
 
 # the timing models and the abstract are committed in views/ without the
 # writer's own header line, and the sign-off holds them to a fresh build
@@ -347,20 +409,34 @@ $(GRADE_941_DESIGN): design.json scripts/grade_design.py
 	@mkdir -p $(@D)
 	python3 scripts/grade_design.py design.json --clock clk --period-ns 0.941 $@
 
-# both grades are signed off on the one layout, the 1.2 GHz grade first;
+# the layouts are built and signed off one block at a time, the base first.
+# Each block's own checks follow its first sign-off run, whose latency figure
+# they read, and a failure does not stop the runs behind it.
 # SIGNOFF_FLAGS=--release applies the release bars
 SIGNOFF_FLAGS ?=
-signoff: finish gds picture-routed $(addprefix $(VIEWS)/,$(VIEW_FILES)) $(GRADE_941_DESIGN)
+SIGNOFF_BLOCKS := dsce dsce_1k
+SIGNOFF_INPUTS := $(if $(filter dsce,$(BLOCK)),$(addprefix $(VIEWS)/,$(VIEW_FILES)) $(GRADE_941_DESIGN))
+.PHONY: signoff-block
+signoff:
 	@status=0; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce_1200.toml || status=1; \
+	for block in $(SIGNOFF_BLOCKS); do \
+	  $(MAKE) --no-print-directory BLOCK=$$block signoff-block || status=1; \
+	done; \
+	exit $$status
+
+signoff-block: finish gds picture-routed $(SIGNOFF_INPUTS)
+	@status=0; \
+	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $(firstword $(SIGNOFF_CONFIGS)) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	signoff run -j $(THREADS) $(SIGNOFF_FLAGS) signoff/dsce.toml || status=1; \
+	for config in $(wordlist 2,$(words $(SIGNOFF_CONFIGS)),$(SIGNOFF_CONFIGS)); do \
+	  signoff run -j $(THREADS) $(SIGNOFF_FLAGS) $$config || status=1; \
+	done; \
 	exit $$status
 
 # reports of the final layout: stage timing, each corner in a session of its
 # own, and the register copies at SS beside the clone stage's placed figures.
 # Both tables are committed, so they are copied out of the build folder
-REPORTS := build/reports
+REPORTS := build/reports$(SUFFIX)
 REPORT_DB ?= $(FINAL)
 REPORT_SPEF ?= $(REPORT_DB:.odb=.spef)
 REPORT_ENV = FLOW_CHECK_DB=$(REPORT_DB) FLOW_SPEF=$(REPORT_SPEF) FLOW_CLOCKS=propagated
@@ -521,7 +597,7 @@ $(REPORTS)/congestion_clone.log: $(CLONED)
 $(REPORTS)/congestion_spares.log: $(SPARES)
 $(REPORTS)/congestion_%.log: flow/report_congestion.tcl
 	@mkdir -p $(@D)
-	FLOW_STAGE=$* FLOW_STAGE_BASE=dsce_$* FLOW_CONGESTION_REPORT=$(REPORTS)/congestion_$*.rpt \
+	FLOW_STAGE=$* FLOW_STAGE_BASE=$(BLOCK)_$* FLOW_CONGESTION_REPORT=$(REPORTS)/congestion_$*.rpt \
 	    $(LAYOUT_RUN) flow/report_congestion.tcl > $@.new 2>&1 || { tail -20 $@.new; exit 1; }
 	@mv $@.new $@
 
@@ -532,7 +608,7 @@ congestion: $(REPORTS)/congestion_clone.log $(REPORTS)/congestion_spares.log $(R
 # spare groups of the final layout: contents, ties, open outputs, reach and
 # the leaf behind each spare flop's clock buffer, with the table of groups
 # that the hand-off carries
-SPARE_SUMMARY ?= runs/spare_groups.rst
+SPARE_SUMMARY ?= runs/spare_groups$(SUFFIX).rst
 .PHONY: check-spares
 check-spares: $(FINAL_DEF) scripts/check_spares.py scripts/spare_plan.toml
 	@mkdir -p $(REPORTS)
