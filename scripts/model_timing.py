@@ -127,6 +127,7 @@ def main():
     report.add_argument("--layout", required=True, help="DEF of the layout, named in the run line")
     report.add_argument("--output", required=True, type=Path)
     report.add_argument("--doc", type=Path, help="document whose marked table is replaced")
+    report.add_argument("--doc-block", help="block whose marked table it is, where a document holds several")
     args = parser.parse_args()
 
     if args.command == "wrapper":
@@ -152,11 +153,13 @@ def main():
 
     if args.doc:
         text = args.doc.read_text()
-        start = text.find(DOC_START + "\n")
-        end = text.find(DOC_END + "\n", start)
+        doc_start = DOC_START.replace("table,", f"table of {args.doc_block},") if args.doc_block else DOC_START
+        doc_end = DOC_END.replace("table", f"table of {args.doc_block}") if args.doc_block else DOC_END
+        start = text.find(doc_start + "\n")
+        end = text.find(doc_end + "\n", start)
         if start < 0 or end < 0:
-            sys.exit(f"{args.doc}: no lines '{DOC_START}' and '{DOC_END}'")
-        text = text[:start] + "\n".join([DOC_START, ""] + block + ["", ""]) + text[end:]
+            sys.exit(f"{args.doc}: no lines '{doc_start}' and '{doc_end}'")
+        text = text[:start] + "\n".join([doc_start, ""] + block + ["", ""]) + text[end:]
         args.doc.write_text(text)
 
     print("\n".join(block))

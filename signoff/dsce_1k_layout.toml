@@ -21,3 +21,12 @@ model = ["verif/models/fakeram7_128x64.sv"]
 [[goal]]
 figure = "die_area_um2"
 max = 24251.5
+
+# the committed abstract and timing models against those of this layout
+[[rebuilt]]
+committed = "views/dsce_1k/*.lef"
+built = "build/views_1k/*.lef"
+
+[[rebuilt]]
+committed = "views/dsce_1k/*.lib"
+built = "build/views_1k/*.lib"
