@@ -489,11 +489,12 @@ MODEL_COMPARE := build/handoff$(SUFFIX)/compare
 FINAL_SPEF := $(FINAL_DEF:.def=.spef)
 PACKAGE_NOTES := runs/stage_timing$(SUFFIX).rst runs/clones_table$(SUFFIX).rst runs/spare_groups$(SUFFIX).rst \
     doc/integration.rst
-MODEL_SESSION := timeout 900 openroad -no_splash -threads $(THREADS) -exit scripts/model_timing.tcl
+MODEL_SESSION := MODEL_TOP=$(BLOCK) MODEL_SRAM=$(SRAM_MASTER) timeout 900 openroad -no_splash -threads $(THREADS) \
+    -exit scripts/model_timing.tcl
 
 $(MODEL_COMPARE)/wrapper.v: $(FINAL_NETLIST) scripts/model_timing.py
 	@mkdir -p $(@D)
-	python3 scripts/model_timing.py wrapper $< $@
+	python3 scripts/model_timing.py wrapper $< $@ --top $(BLOCK)
 
 $(MODEL_COMPARE)/layout_%.txt: $(FINAL) $(FINAL_NETLIST) $(HANDOFF)/$(BLOCK)_model.sdc scripts/model_timing.tcl
 	@mkdir -p $(@D)

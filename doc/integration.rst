@@ -38,6 +38,13 @@ clock-to-output nor the driver of the clock port is counted into the fast
 model. Paths into and out of the SRAMs rest on the SRAM's typical view with
 a 10% derate, so the models' figures there are estimates.
 
+Derivative dsce_1k
+------------------
+
+.. model timing table of dsce_1k, written by make handoff
+
+.. end of model timing table of dsce_1k
+
 Release 2.1
 -----------
 

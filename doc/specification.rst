@@ -599,9 +599,10 @@ Both blocks define the same module names with different contents, so their
 RTL cannot be compiled into one simulation. A chip that holds both
 simulates at least one of them from its netlist or its timing model.
 
-The variant reaches the following files. Those marked open are changed
-with the flow's block variable, which selects ``dsce`` by default, so that
-``make signoff`` still builds and signs off the release 2.1 layout.
+The variant reaches the following files. The flow's block variable
+(``BLOCK``) selects ``dsce`` by default, so that ``make signoff`` still
+builds and signs off the release 2.1 layout, whose final DEF stays
+``77da03642935``.
 
 =========================================  ================================================  ======
 file                                       what it takes for ``dsce_1k``                     state
@@ -616,51 +617,55 @@ file                                       what it takes for ``dsce_1k``        
 ``verif/models/fakeram7_128x64.sv``        simulation model of the SRAM, which the kit       done
                                            lacks, with read data that hold only until
                                            the next edge, as in the 256x64 model
-``model/dsce_model.py``                    the widest slice as a setting (2,048 or           open
+``model/dsce_model.py``                    the widest slice as a setting (2,048 or           done
                                            1,024); a wider slice gives no block, no word
                                            and a line error
 ``designs/dsce_1k.json``                   top, define, the bench of record through the      done
                                            shell, instance ``dut.u_1k``, ten runs, macro
                                            ``fakeram7_128x64``, ``clk`` at 941 ps
 ``tests/dsce_1k_as_dsce.sv``               module ``dsce`` holding ``dsce_1k u_1k``          done
-``tests/dsce_1k_tb.sv``                    the derivative's own bench                        open
+``tests/dsce_1k_tb.sv``                    the derivative's own bench                        done
 ``signoff/dsce_1k.toml``,                  sign-off of the derivative at 941 ps in modes     done
 ``signoff/dsce_common.toml``               ``func`` and ``shift``; ports, crossings and
                                            inserted logic shared with ``dsce``
-``signoff/dsce_1k_layout.toml``            layout files under ``build/flow_1k``, SRAM        part
-                                           model; the ``die_area_um2`` goal and the M7
-                                           feed points of its own die are open
-``signoff/dsce_1k_bench.toml``             the own bench and its planted faults              open
-``constraints/dsce_func.sdc``,             the SRAM's 10% derate names ``fakeram_256x64``    open
-``constraints/dsce_shift.sdc``             and must name the SRAM of either block;
-                                           ``CORE_PERIOD`` = 941 in every stage
-``tools/synth.tcl``                        top, define, SRAM Liberty and LEF, netlist        open
+``signoff/dsce_1k_layout.toml``            layout files under ``build/flow_1k``, SRAM        done
+                                           model, the ``die_area_um2`` goal, the M7
+                                           feed points of its own die, the committed
+                                           views in ``views/dsce_1k``
+``signoff/dsce_1k_bench.toml``             the own bench and its planted faults              done
+``constraints/dsce_func.sdc``,             the SRAM's 10% derate names the SRAM of either    done
+``constraints/dsce_shift.sdc``             block; ``CORE_PERIOD`` = 941 in every stage
+``tools/synth.tcl``                        top, define, SRAM Liberty and LEF, netlist        done
                                            name
-``tools/eqcheck.mk``                       top, define and SRAM Liberty of the reference     open
-``tools/sim.mk``                           the project's own bench runs: define, shell,      open
+``tools/eqcheck.mk``                       top, define and SRAM Liberty of the reference     done
+``tools/sim.mk``                           the project's own bench runs: define, shell,      done
                                            the 128x64 model in place of the 256x64 one,
                                            no ``width2048`` or ``link``
-``tools/flow.mk``                          hand-off views named after the top                open
-``Makefile``                               the block variable: flow folder                   open
+``tools/flow.mk``                          hand-off views named after the top                done
+``Makefile``                               the block variable: flow folder                   done
                                            ``build/flow_1k``, outline file
                                            ``flow/outline_1k.tcl``, file names, the SRAM
                                            LEF of ``cell-growth`` and ``picture-units``,
                                            the references of the own checks
-``flow/settings.tcl``                      ``sram_master``, ``sram_channel`` and the         open
-                                           row's placement settings
-``flow/area.tcl``, ``flow/floorplan.tcl``  ``link_design`` of the top                        open
-``flow/floorplan.py``                      ``--top``                                         open
-``flow/gds.py``                            ``--top`` (the GDS top cell) and ``--macro``      open
-``flow/handoff.tcl``                       abstract and timing models named after the        open
+``flow/blocks/dsce_1k.tcl``                name, define, outline file, core period, thread   done
+                                           count, ``sram_master``, ``sram_channel``, the
+                                           row's placement settings and spare groups
+``flow/area.tcl``, ``flow/floorplan.tcl``  ``link_design`` of the top                        done
+``flow/floorplan.py``                      ``--top``                                         done
+``flow/gds.py``                            ``--top`` (the GDS top cell) and ``--macro``      done
+``flow/handoff.tcl``                       abstract and timing models named after the        done
                                            top
-``scripts/model_timing.tcl``,              SRAM master and top of the model timing table     open
+``scripts/model_timing.tcl``,              SRAM master and top of the model timing table     done
 ``scripts/model_timing.py``
-``scripts/check_floorplan.py``             SRAM master and channel width                     open
-``scripts/scan_shift/*``,                  top module and the SRAM's cell model of the       open
+``scripts/check_floorplan.py``             SRAM master and channel width                     done
+``scripts/scan_shift/*``,                  top module and the SRAM's cell model of the       done
 ``scripts/reset_xcheck/*``                 netlist benches
-``scripts/check_pins.py``                  edge and order of every pin against the base's    open
+``scripts/check_pins.py``                  edge and order of every pin against the base's    done
                                            abstract, since the positions scale with the
                                            die
+``scripts/spare_plan.toml``                the spare plan of each block, which the spare     done
+                                           check reads
+``scripts/power_sources.py``               the feed points of each block's supply pins       done
 =========================================  ================================================  ======
 
 Line buffers of 128 words
@@ -785,32 +790,32 @@ whole rows. The outline goes into its own file and is held as a goal on
 ``die_area_um2`` in the derivative's own sign-off configuration.
 
 =================================  ====================  ====================  ====================
-figure                             ``dsce`` at its       estimate from the     estimate from the
-                                   freeze                2.1 netlist           1.0 figure
+figure                             ``dsce`` at its       ``dsce_1k`` at its    estimate from the
+                                   freeze                freeze                1.0 figure
 =================================  ====================  ====================  ====================
-cells with scan flops              8,841.7 um2           9,831.3 um2           8,841.7 um2
+cells with scan flops              8,841.7 um2           9,542.1 um2           8,841.7 um2
 SRAM area                          5,617.9 um2           2,889.2 um2           2,889.2 um2
-core needed at 53%                 27,282 um2            24,001 um2            22,134 um2
-rows                               351                   329                   316
-die                                290.790 x 96.930 um   272.970 x 90.990 um   262.440 x 87.480 um
-die area                           28,186.3 um2          24,837.5 um2          22,958.3 um2
-against ``dsce``                                         11.9% smaller         18.5% smaller
+core needed at 53%                 27,282 um2            23,455 um2            22,134 um2
+rows                               351                   325                   316
+die                                290.790 x 96.930 um   269.730 x 89.910 um   262.440 x 87.480 um
+die area                           28,186.3 um2          24,251.4 um2          22,958.3 um2
+against ``dsce``                                         14.0% smaller         18.5% smaller
 =================================  ====================  ====================  ====================
 
 The derivative is the release 2.1 netlist with half-depth SRAMs, so its
 cell area is near that of 2.1 (60,809 cells and 12,206 flops, 9,831.3 um2
-with scan flops), not near the figure at which ``dsce`` was frozen in
-release 1.0. A trial synthesis of the derivative at 833 ps gave 9,785.3
-um2 with scan flops and the same outline, 272.970 by 90.990 um. The outline
-is frozen from the derivative's own synthesis at 941 ps and recorded in the
-run record Floorplan of dsce_1k, and that figure decides.
+with scan flops at 833 ps), not near the figure at which ``dsce`` was
+frozen in release 1.0. It is synthesized at its only period, 941 ps, which
+sizes less than 833 ps does, and its outline was frozen from that netlist
+(run record Floorplan of dsce_1k): 269.730 by 89.910 um, 14.0% less area
+than ``dsce``, where the figure of release 1.0 would have given 18.5%.
 
 The SRAMs stand in one row along the north edge in four face-to-face pairs,
 as in ``dsce``: the west macro of a pair mirrored (``MY``), the east one not
 (``R0``), the two raw-line pairs first from the west and then the two recon
 pairs, and 2.052 um between pairs. With 15 um channels the row is
-8 x 16.72 + 4 x 15 + 3 x 2.052 = 199.916 um long and leaves 70.9 um of the
-estimated core width of 270.81 um, 59% of it to the west. The band under
+8 x 16.72 + 4 x 15 + 3 x 2.052 = 199.916 um long and leaves 67.7 um of the
+core width of 267.57 um, 59% of it to the west. The band under
 the row is about 67 um high, against 52.8 um in ``dsce``.
 
 The pins stand on the same edges and in the same order as in ``dsce``:

@@ -1,7 +1,8 @@
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set corner $::env(MODEL_CORNER)
 set view $::env(MODEL_VIEW)
-set sram_master fakeram_256x64
+set sram_master $::env(MODEL_SRAM)
+set design $::env(MODEL_TOP)
 
 # the same libraries as the timing models were written with
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,12 +19,12 @@ read_liberty $platform_dir/lib/NLDM/$sram_master.lib
 
 if {$view eq "layout"} {
     read_verilog $::env(MODEL_NETLIST)
-    link_design dsce
+    link_design $design
 } else {
     read_lef $::env(MODEL_LEF)
     read_liberty $::env(MODEL_LIBERTY)
     read_verilog $::env(MODEL_WRAPPER)
-    link_design dsce_model_top
+    link_design ${design}_model_top
 }
 
 # Port delays and uncertainty of the constraints are left out and set to zero
