@@ -141,5 +141,25 @@ die above 100%), and detailed routing again left no violation. The base is
 not changed by the bound: its own taps stay under it, and its placed and
 tree-stage DEFs are those of release 2.1.
 
+Sign-off groups
+---------------
+
+The second layout (final DEF SHA-256 ``e9e4afbe524c``) was run through the
+sign-off's layout and timing groups, each in a folder of its own under
+``build/``. No whole run has been made.
+
+==========================  =======  ================================================
+group                       verdict  figures
+==========================  =======  ================================================
+slack, electrical           PASS     setup +14.9 ps at SS, hold +7.0 ps at FF
+placement, grid, macros,    PASS     clock slew 27.0 ps at registers, port skew
+routing, clocks                      5.2 ps at SS in mode func (bound 47.1 ps),
+                                     no router violation
+ir                          PASS     1.42 % on VDD, 1.70 % on VSS, at
+                                     ``u_recon_line[0]``, with 4 mW for each SRAM
+drc, lvs                    PASS     the deck on 49 of the die's 243 windows, the GDS
+                                     equal to the database; the SRAMs as black boxes
+==========================  =======  ================================================
+
 Not checked here: pin access beyond what the router reports, and the
 channel at any width but 15.0 um.
