@@ -3,9 +3,13 @@ set design_name dsce_1k
 set rtl_defines DSCE_1K
 set outline_file flow/outline_1k.tcl
 set core_period 941
+# the layout depends on the thread count, so the derivative pins its own
 set flow_threads 6
 
 # SRAM row
+# the 128x64 has twice the base's pin density along its edge, but the 276
+# wires of a pair need only about 5.5 um of the channel's mouth, so the
+# base's channel serves
 set sram_master fakeram7_128x64
 set sram_channel 15.0
 set sram_halo 1.0
