@@ -31,3 +31,18 @@ dsce_1200,setup_slack_ns,0.00891
 dsce_1200,synth_cells,60809
 dsce_1200,timed_endpoints,62348
 dsce_1200,wire_length_um,665033
+dsce_1k,bench_cycles_per_block,32
+dsce_1k,bench_latency_cycles,24
+dsce_1k,cell_area_um2,10407.2
+dsce_1k,core_area_um2,23479.3
+dsce_1k,die_area_um2,24251.4
+dsce_1k,excepted_endpoints,293
+dsce_1k,exceptions,10
+dsce_1k,hold_slack_ns,0.007234
+dsce_1k,max_delays_ns,4.082
+dsce_1k,period_ns,0.941
+dsce_1k,power_mw,38.1182
+dsce_1k,setup_slack_ns,0.007002
+dsce_1k,synth_cells,57603
+dsce_1k,timed_endpoints,62304
+dsce_1k,wire_length_um,573348
