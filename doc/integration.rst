@@ -41,7 +41,105 @@ a 10% derate, so the models' figures there are estimates.
 Derivative dsce_1k
 ------------------
 
+``dsce_1k`` is a second hard macro for slices of at most 1,024 pixels,
+269.730 by 89.910 um (24,251.4 um2, 14.0% less than ``dsce``). It carries
+its own name in the abstract, the GDS top cell and both timing models, so
+the two blocks can stand in one library. ``make BLOCK=dsce_1k handoff``
+builds its package into ``build/handoff/dsce_1k`` with the files above named
+after it (``dsce_1k.lef``, ``dsce_1k_SS.lib``, ``dsce_1k_FF.lib`` and so
+on, and ``stage_timing_1k.rst``, ``clones_table_1k.rst`` and
+``spare_groups_1k.rst``), and its abstract and timing models are committed
+in ``views/dsce_1k/``. It is sold at 1.0625 GHz only, and its timing models
+are written at 941 ps.
+
+For the chip the derivative differs from ``dsce`` as follows:
+
+- the 201 pins are those of ``dsce``, on the same edges and layers and in
+  the same order along each edge (``make BLOCK=dsce_1k check-pins``), at
+  positions that scale with the shorter edges. The supplies are M7 straps
+  across the full height, on the pitch of ``dsce``;
+- every port shows the words of ``dsce`` in the same cycles for slices of
+  64 to 1,024 pixels: latency 24 cycles, one block every 32 cycles, the
+  register map and ``ID`` of ``dsce``;
+- a driver tells the blocks apart by ``MAX_WIDTH`` at 0x02C, which reads
+  1024 in ``dsce_1k`` and zero in ``dsce``. A slice wider than 1,024
+  pixels, or with a ``SLICE_WIDTH`` field of 0, is stopped at its first
+  pixel with ``LINE_ERROR`` and gives no word (chapter Interface, section
+  Wide slices in dsce_1k);
+- the eight line buffers are ``fakeram7_128x64`` macros in one row along
+  the north edge, in four face-to-face pairs with 15 um channels, in the
+  order of ``dsce``;
+- the RTL of the two blocks cannot be compiled into one simulation, since
+  the define ``DSCE_1K`` gives the same module names other contents. A chip
+  that holds both simulates at least one of them from its netlist
+  (``dsce_1k.v``) or its timing model.
+
+Power on the workload at 941 ps, from the whole sign-off runs of both
+blocks (run record Power of dsce_1k against dsce at 941 ps):
+
+==========================  ==========================  ==========================
+item                        ``dsce_1k``                 ``dsce``, 1.0625 GHz grade
+==========================  ==========================  ==========================
+power on the workload       38.12 mW                    38.34 mW
+SRAMs, the specification's  32.00 mW                    32.00 mW
+figure
+SRAMs, their view's own     2.38 mW                     2.34 mW
+logic                       3.74 mW                     4.01 mW
+clock tree cells            1.20 mW                     1.34 mW
+leakage                     1.096 mW, of it 1.031 mW    1.109 mW, of it 1.031 mW
+                            in the SRAM views           in the SRAM views
+static IR drop              1.70% with 4 mW per SRAM    1.06% with 4 mW per SRAM
+die area                    24,251.4 um2                28,186.3 um2
+placed cells                67,247 (1,020 spares)       73,673 (986 spares)
+==========================  ==========================  ==========================
+
+The kit's views of the two SRAMs hold the same power tables, and the
+specification counts 4 mW for either, so the SRAMs' share is the same in
+both blocks. A real macro of half the depth would draw less. These figures
+rest on the typical-only views and are estimates.
+
+Clocks, test and spares:
+
+- the mean ``clk`` arrival at the registers is 255.6 ps at SS and 147.4 ps
+  at FF (``dsce``: 278.1 ps and 159.1 ps), with 112 ps of skew among the
+  ``clk`` registers and the port registers within 15.6 ps of the mean at
+  SS. Setup holds by 7.0 ps at SS and hold by 7.2 ps at FF;
+- the eight scan chains hold the derivative's own 12,205 flops, one fewer
+  than ``dsce`` (synthesis drops a bit of the recon read address that is
+  always zero at 128 words), so their lengths and patterns differ from
+  those of ``dsce``;
+- the 1,020 spare cells of 60 groups are free. As in ``dsce``, each group's
+  spare flops hang on a buffer fed from a gated leaf of ``clk``
+  (``spare_groups_1k.rst`` lists the leaf and gate of each).
+
 .. model timing table of dsce_1k, written by make handoff
+
+Measured by ``make handoff`` at commit bcba179eaa86, on the layout whose DEF
+has SHA-256 ``d7b0aa5771ac``.
+
+=================  ======================  ======  ==========  ===========  ===========================
+ports              figure                  corner  model (ps)  layout (ps)  largest bit difference (ps)
+=================  ======================  ======  ==========  ===========  ===========================
+``pix_*``          setup                   SS      -32.1       -32.1        0.1
+``pix_*``          hold                    SS      170.3       170.2        0.1
+``bs_*``           clock to output, late   SS      508.8       508.5        0.5
+``bs_*``           clock to output, early  SS      382.9       383.0        0.4
+``cfg_*`` inputs   setup                   SS      -33.6       -33.6        0.0
+``cfg_*`` inputs   hold                    SS      214.1       214.1        0.1
+``cfg_*`` outputs  clock to output, late   SS      574.7       574.2        0.5
+``cfg_*`` outputs  clock to output, early  SS      414.4       415.0        0.7
+``pix_*``          setup                   FF      -38.0       -38.1        0.1
+``pix_*``          hold                    FF      113.0       113.0        0.1
+``bs_*``           clock to output, late   FF      267.3       267.2        0.4
+``bs_*``           clock to output, early  FF      209.4       209.3        0.2
+``cfg_*`` inputs   setup                   FF      -36.5       -36.6        0.1
+``cfg_*`` inputs   hold                    FF      129.8       129.8        0.0
+``cfg_*`` outputs  clock to output, late   FF      291.5       291.2        0.4
+``cfg_*`` outputs  clock to output, early  FF      223.0       223.2        0.3
+=================  ======================  ======  ==========  ===========  ===========================
+
+None of these paths passes through an SRAM. No path starts or ends at
+``cfg_addr[1:0]``, ``cfg_wdata[31:16]``.
 
 .. end of model timing table of dsce_1k
 

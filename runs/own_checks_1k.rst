@@ -2,9 +2,7 @@ Own checks of dsce_1k
 =====================
 
 ``make BLOCK=dsce_1k own-checks`` runs the checks of the base on the
-derivative's final layout (DEF SHA-256 ``e9e4afbe524c``, built at
-``flow_threads`` 6 with the tree stage's slew bound), with these
-differences:
+derivative's final layout, with these differences:
 
 * The target check times the loop stages at the block's own period,
   941 ps, so there is no separate run at 941 ps.
@@ -19,11 +17,12 @@ differences:
 * Rows of the pending list for the derivative carry its name, as in
   ``dsce_1k/check-pins``. None stands there.
 
-The latency figure came from ``signoff run signoff/dsce_1k.toml --only bench
---out build/so-1k-bench`` (``bench_latency_cycles=24``), given to the run as
-``SIGNOFF_REPORT``, since no whole sign-off run of the derivative exists yet.
-``make signoff`` runs the checks after the derivative's whole run and reads
-its report.
+The table gives the run on the release layout (final DEF SHA-256
+``d7b0aa5771ac``, built from ``3cc2762`` at ``flow_threads`` 6), made with
+``THREADS=6`` after the recorded whole sign-off run of the derivative, whose
+report gave the latency. An earlier run on a layout of the same flow before
+the width check took a field of 0 (DEF ``e9e4afbe524c``) passed as well, with
+the latency from a bench-only run.
 
 =====================  =========================================================
 check                  result
@@ -34,17 +33,17 @@ scan shift             8 chains of 1,529, 1,529 and six of 1,528 flops, the
                        each
 X after reset          RTL and netlist: 16 words, 1 slice end, ``BLOCK_COUNT``
                        8, no X
-targets                outline 269.730 x 89.910 um, SLVT 5.6% of 67,001 cells,
-                       starting utilization 52.9%, worst stage slack 11.5 ps
-                       (s12, ``u_trial_bp``), least loop stage 782.7 ps (s16,
-                       ``u_recon``), 83% of 941 ps, 14 loop stages, latency
-                       24 cycles
-hold buffers           484 in all, 63 at SRAM inputs
-final netlist proved   exit 0 in both jobs, 46 s and 4 s
+targets                outline 269.730 x 89.910 um, SLVT 6.1% of 67,247 cells,
+                       starting utilization 52.9%, worst stage slack 11.3 ps
+                       (s05, ``u_trial_pattern``), least loop stage 805.9 ps
+                       (s12, ``u_trial_bp``), 86% of 941 ps, 14 loop stages,
+                       latency 24 cycles
+hold buffers           717 in all, 8 at SRAM inputs (limits 877 and 84)
+final netlist proved   exit 0 in both jobs, 32 s and 3 s
 spare cells            60 groups, 1,020 cells, 120.7 um2, worst point of the
                        rows 19.2 um from a group (``runs/spare_groups_1k.rst``)
 pins                   201 pins on the base's edges and in its order, macro
                        ``dsce_1k``
 =====================  =========================================================
 
-The run ended in ``own checks: passed`` after 125 s with ``THREADS=2``.
+The run ended in ``own checks: passed``.
