@@ -723,13 +723,15 @@ were also run. The rows below are what remained.
        1,024-pixel slice, or a wrapper that passes ``addr[5:0]``, passes
        all ten runs.
      - serious
-     - Needed in the tests and the model: the derivative's own bench with
-       1,024 pixels at both bit rates and 1,016, for which the model needs
-       its widest slice as a setting (both open in the plan). Until the
+     - Made in the tests and the model: the derivative's own bench with
+       1,024 pixels at both bit rates and 1,016, and the model's widest
+       slice as a setting. Until the
        vectors exist, the words of ``dsce_1k`` can be compared with those of
        ``dsce`` on the same pixels, which needs no model and matched on all
        25 slices of the directed testbench.
-     - Needed: own bench cases at 1,024 (8 and 6 bpp) and 1,016.
+     - The derivative's own bench, runs ``w1024`` (1,024 pixels at 8 and
+       6 bpp) and ``widths`` (64 and 1,016), with vectors from the model's
+       widest-slice setting; planted fault ``wide_segment_wrap``.
    * - R49
      - The fix of ``807b26b`` has no covering case. The own bench in the
        plan has slices of 1,032 and 2,048 but none with a width field of
@@ -739,11 +741,12 @@ were also run. The rows below are what remained.
        ``u_raw_line[0]`` at the pixel pair of columns 1,024 and 1,025. With the
        fix it is stopped, and the next 1,024-pixel slice is bit-exact.
      - serious
-     - The fix holds (the field less one, in 9 bits, is 511). Needed in the
-       plan and the tests: a field of zero with ``ENABLE`` 1, followed by a
-       valid slice, in the own bench's list.
-     - Needed: own bench case of a field of zero followed by a 1,024-pixel
-       slice, with the wrapper assertions on.
+     - The fix holds (the field less one, in 9 bits, is 511). Made in the
+       tests: a field of zero with ``ENABLE`` 1, followed by a valid slice,
+       in the own bench.
+     - Own bench run ``too_wide``: the pixels of ``w2048`` under a field of
+       zero, then ``w1024``, with the wrapper assertions on. Planted fault
+       ``wide_zero_field`` (the check without the field of zero) fails it.
    * - R50
      - The own bench cannot run as part of the bench of record. The
        sign-off takes one bench top in the design file, which is the locked
@@ -752,14 +755,15 @@ were also run. The rows below are what remained.
        the width check and ``MAX_WIDTH`` are reached by no run that counts,
        and a mutant that holds ``too_wide`` at 0 survives if it is drawn.
      - serious
-     - Needed in the plan: the section Verification of dsce_1k states the
-       own bench's standing, and the derivative's planted faults run the own
-       bench through a command of their own (as ``status_write_wins`` runs
+     - Made: the derivative's planted faults run the own bench through a
+       command of their own (as ``status_write_wins`` runs
        the project's simulator), so that the faults check at a release still
        sees each of them fail.
-     - Needed: faults of the derivative's bench file (a width check that
-       stops 1,024, a check without the field of zero, ``MAX_WIDTH``
-       reading zero), each failing the own bench.
+     - Faults of ``signoff/dsce_1k_bench.toml``, each run by a command on
+       the own bench: ``wide_not_halted``, ``wide_segment_wrap``,
+       ``wide_limit_low_bits``, ``wide_error_late``, ``wide_zero_field``,
+       ``max_width_alias`` and ``max_width_write_lands``. The whole run of
+       ``signoff/dsce_1k.toml`` passed 15 of 15 faults.
    * - R51
      - The plan has no proof of the changed units against release 2.1,
        which the requirements ask for. It lists only the equivalence of the
@@ -768,12 +772,15 @@ were also run. The rows below are what remained.
        128 by k-induction, and BMC found the difference at field 129, as it
        must. The register block and the wrapper were not proved.
      - serious
-     - Needed in the plan and the proofs: the input unit (fields 1 to 128),
-       the register block (every address but 0x02C) and the wrapper
-       (addresses below 128) against 2.1, beside ``unit-proofs-2.1``. The
-       unit script must resolve the define in the new copy alone.
-     - Needed: a make target for the proofs of ``dsce_1k``, with a planted
-       width check of ``>= 128`` that it must find.
+     - Made in the proofs: the input unit (fields 1 to 128, and the halt of
+       a field of 0 or above 128), the register block (every address but
+       0x02C) and block forming and reconstruction with the wrapper
+       (addresses below 128) against 2.1, beside ``unit-proofs-2.1``; the
+       unit script resolves the define in the new copy alone.
+     - ``make unit-proofs-3.0`` (input unit, register block, block forming
+       and reconstruction with the wrapper, all passed) and ``make
+       unit-proofs-planted-3.0`` (a width check one segment high and a
+       macro address without bit 6, both found), ``runs/unit_proofs_3_0.rst``.
    * - R52
      - ``dsce_1k`` has one register fewer than ``dsce``.
        ``u_recon.read_addr_s03_q[7]`` drives only ``addr[7]`` of the
@@ -784,12 +791,12 @@ were also run. The rows below are what remained.
        and two in ``dsce``, and the plan's count of 12,206 flops is one too
        many.
      - minor
-     - Needed in the plan: the register and chain counts of the derivative,
-       and scan scripts that read the lengths from its own netlist (the
-       ``scan_shift`` row is open). The sign-off's register check of the
-       derivative must be seen to accept the missing bit.
-     - Sign-off rtl, structure and gatesim checks of ``dsce_1k``, and the
-       scan shift bench on its netlist.
+     - Made: the scan scripts read the chains from the derivative's own
+       netlist, and the integration notes give its flop count. The
+       sign-off's register check accepted the missing bit.
+     - Sign-off rtl, structure and gatesim checks of ``dsce_1k`` (passed in
+       its whole run), and the scan shift bench on its netlist: 12,205
+       flops in chains of 1,529, 1,529 and six of 1,528.
    * - R53
      - ``MAX_WIDTH`` is judged in neither block. The plan says that the
        second bench of ``dsce`` reads 0x02C as zero, but
@@ -801,11 +808,13 @@ were also run. The rows below are what remained.
        zero at every alias, ``SLICE_HEIGHT`` at 0x00C, and zero at 0x02C in
        ``dsce``.
      - minor
-     - Needed in the plan and the tests: ``tests/dsce_extra_tb.sv`` in the
-       file table as open, and the reads of 0x02C and its six upper aliases
-       in that bench (zero) and in the own bench (1024 and zero).
-     - Needed: ``regs`` reads in the second bench of ``dsce`` and in the own
-       bench of ``dsce_1k``.
+     - Made in the tests: the second bench reads 0x02C (zero in ``dsce``,
+       1024 with ``+max_width=1024``), and the own bench reads 0x02C to
+       0x02F and every single-bit alias of 0x02C.
+     - Own bench run ``max_width`` (0x02C to 0x02F read 1024, every
+       single-bit alias of 0x02C reads zero or its own register, writes
+       leave it unchanged); second bench run ``cuts`` reads 0x02C as zero in
+       ``dsce``. The upper aliases of 0x02C are read in ``dsce_1k`` only.
    * - R54
      - The section Registers of the interface chapter excepted only a width
        above 1024 from the unspecified settings, and said nothing of a
@@ -825,8 +834,9 @@ were also run. The rows below are what remained.
        ``above_read_early``) therefore judge a wrapper whose macro, under
        ``DSCE_1K``, lies in a branch of its own, in ``dsce`` alone.
      - minor
-     - Needed in the sign-off configuration: the second bench and the
-       faults that apply to both blocks move to
-       ``signoff/dsce_common.toml``, or are repeated in the derivative's
-       bench file.
-     - Sign-off faults check of ``dsce_1k``.
+     - Made in the sign-off configuration (see the last column).
+     - Made: the seven faults that the bench of record catches moved to
+       ``signoff/dsce_common.toml``, ``status_write_wins`` has an entry of
+       its own for ``dsce_1k``, and the second bench runs on the derivative
+       through its shell. Sign-off faults check of ``dsce_1k`` (15 of 15 in
+       its whole run).
