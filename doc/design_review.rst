@@ -795,8 +795,8 @@ were also run. The rows below are what remained.
        netlist, and the integration notes give its flop count. The
        sign-off's register check accepted the missing bit.
      - Sign-off rtl, structure and gatesim checks of ``dsce_1k`` (passed in
-       its whole run), and the scan shift bench on its netlist: 12,205
-       flops in chains of 1,529, 1,529 and six of 1,528.
+       its whole run), and the scan shift bench on its netlist: chains of
+       1,529, 1,529 and six of 1,528 flops.
    * - R53
      - ``MAX_WIDTH`` is judged in neither block. The plan says that the
        second bench of ``dsce`` reads 0x02C as zero, but

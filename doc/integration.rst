@@ -104,10 +104,12 @@ Clocks, test and spares:
   at FF (``dsce``: 278.1 ps and 159.1 ps), with 112 ps of skew among the
   ``clk`` registers and the port registers within 15.6 ps of the mean at
   SS. Setup holds by 7.0 ps at SS and hold by 7.2 ps at FF;
-- the eight scan chains hold the derivative's own 12,205 flops, one fewer
-  than ``dsce`` (synthesis drops a bit of the recon read address that is
-  always zero at 128 words), so their lengths and patterns differ from
-  those of ``dsce``;
+- the eight scan chains hold 1,529 flops in chains 0 and 1 and 1,528 in
+  the others, with the 65 ``cfg_clk`` flops at the end of chain 1 behind
+  its lockup latch. The derivative has 12,205 registers, one fewer than
+  ``dsce`` (synthesis drops a bit of the recon read address that is always
+  zero at 128 words), so the chains and their patterns differ from those
+  of ``dsce``;
 - the 1,020 spare cells of 60 groups are free. As in ``dsce``, each group's
   spare flops hang on a buffer fed from a gated leaf of ``clk``
   (``spare_groups_1k.rst`` lists the leaf and gate of each).
