@@ -163,3 +163,36 @@ drc, lvs                    PASS     the deck on 49 of the die's 243 windows, th
 
 Not checked here: pin access beyond what the router reports, and the
 channel at any width but 15.0 um.
+
+Release layout
+--------------
+
+The width check was then made to stop a ``SLICE_WIDTH`` field of 0 as
+well (design review, R49), which changed the derivative's netlist, so the
+layout was built again from commit ``3cc2762`` with ``make BLOCK=dsce_1k
+finish gds`` (final DEF SHA-256 ``d7b0aa5771ac``). A second build of the
+same inputs, which the own checks started after a comment of the block's
+settings file changed, gave the same DEF. Its first global route had 5,433
+tracks of overflow and ended with 1 track, the tightest gcell at 121% on
+the pin edge of ``u_recon_line[0]`` (1.8% of the die above 100%), and
+detailed routing left no violation. The whole sign-off run of this layout
+is the recorded one (``runs/signoff_pass_1k.txt``):
+
+==========================  ==========================  ==========================
+figure                      second layout               release layout
+                            (``e9e4afbe524c``)          (``d7b0aa5771ac``)
+==========================  ==========================  ==========================
+setup at SS                 +14.9 ps                    +7.0 ps
+hold at FF                  +7.0 ps                     +7.2 ps
+clock slew at registers     27.0 ps                     32.0 ps
+port skew, ``clk``, SS      5.2 ps                      15.6 ps
+static IR drop              1.70%                       1.70%
+placed cells                not recorded                67,247
+sign-off                    groups, no whole run        SIGNOFF PASS, 30 checks
+own checks                  passed                      passed
+==========================  ==========================  ==========================
+
+The setup margin fell by 7.9 ps with the changed netlist, in logic that the
+change does not touch: the layout of the derivative moves with any change
+of its netlist, as the base's did (README, Open points). No attempt was
+made to win the margin back, since the layout meets its limits.

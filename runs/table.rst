@@ -50,6 +50,9 @@ port registers' leaves     route       12.3       0         3.4        0        
 2.1, gated clocks          route       11.0       0         3.9        5         0      n/a
 2.1, gated clocks          leakage     11.4       0         3.9        n/a       n/a    n/a
 2.1, gated clocks          finish      11.0       0         10.1       n/a       0      10,993.9
+dsce_1k, first layout      route       -12.9      n/a       n/a        2         0      n/a
+dsce_1k, slew bound        finish      14.9       0         7.0        1         0      n/a
+dsce_1k, release layout    finish      7.0        0         7.2        1         0      10,407.2
 =========================  ==========  =========  ========  =========  ========  =====  ==========
 
 The first route is the layout of the first whole sign-off run, and the last
@@ -65,4 +68,7 @@ of this folder. The rows at 833 ps are those of the trial and the closure
 records of the 1.2 GHz grade; the hold of their route rows is that before
 the ECO stage, and the finish row gives the layout after it. The rows of
 release 2.1 are those of its closure record, and its leakage row is the
-stage that moves cells to slower thresholds after routing.
+stage that moves cells to slower thresholds after routing. The rows of
+``dsce_1k`` are those of its layout record at 941 ps: the first layout's
+row gives the repair on global routes, and its finish rows give the
+sign-off's slack on the final layout.
