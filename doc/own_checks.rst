@@ -22,13 +22,25 @@ with its figure and cause. A listed check that fails is reported as open
 and does not fail ``make own-checks``, and a listed check that passes
 fails it, so that its row is removed.
 
-``make signoff`` rebuilds the layout through the final stage of the back end
-(targets ``final`` and ``gds``), runs the sign-off command on
-``signoff/dsce_1200.toml`` (the 1.2 GHz grade), then the own checks, then the
-sign-off command on ``signoff/dsce.toml`` (the 1.0625 GHz grade, on the same
-layout), and fails if any of them fails.
+``make signoff`` takes the blocks one at a time. For ``dsce`` it rebuilds
+the layout through the final stage of the back end (targets ``finish`` and
+``gds``), runs the sign-off command on ``signoff/dsce_1200.toml`` (the
+1.2 GHz grade), then the own checks, then the sign-off command on
+``signoff/dsce.toml`` (the 1.0625 GHz grade, on the same layout). For
+``dsce_1k`` it rebuilds the derivative's layout, runs the sign-off command on
+``signoff/dsce_1k.toml`` and then the derivative's own checks. It fails if
+any of them fails, and a failure does not stop the runs behind it.
 
-Every output is written under ``build/own/``. The netlist and the stage
+``make BLOCK=dsce_1k own-checks`` runs the checks on the derivative. The
+target check times the loop stages at its own period, 941 ps, the hold
+buffers are held to the counts of release 2.1, the pin check compares edge,
+layer, direction and order with the base's abstract under the name
+``dsce_1k`` (``make check-pins-selftest`` shows it failing on two swapped
+pins), and its rows in ``signoff/pending`` carry its name, as in
+``dsce_1k/check-pins``.
+
+Every output is written under ``build/own/`` (``build/own_1k/`` for the
+derivative). The netlist and the stage
 table are written again from the database on every run. They do not depend
 on the flow's files, so the checks never start a flow stage.
 
