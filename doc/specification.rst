@@ -756,7 +756,12 @@ the instance ``dut.u_1k``. The bench takes every run whose slices fit in
 out ``width2048`` and ``link``, whose slices are 2,048 pixels wide.
 
 The derivative's own bench, ``tests/dsce_1k_tb.sv``, runs beside it in the
-sign-off and adds:
+sign-off as an extra bench, and with it the second bench of ``dsce`` through
+the same shell (``+max_width=1024``). An extra bench counts for coverage and
+mutants but not at a release, so each case of the own bench that judges the
+derivative's new logic is also the covering run of a planted fault, which
+the faults check runs through the project's simulator at a release too.
+The own bench adds:
 
 - a 1,024-pixel slice at 8 and at 6 bits per pixel, whose last three
   blocks of each row read recon words 0 to 2;
@@ -766,7 +771,8 @@ sign-off and adds:
 - a width above 1,024 written in the middle of a valid slice, which acts at
   the next slice;
 - a core reset in the middle of a slice;
-- ``MAX_WIDTH``, read and written;
+- a ``SLICE_WIDTH`` field of 0, followed by a valid slice;
+- ``MAX_WIDTH``, read and written, and every single-bit alias of 0x02C;
 - a wide slice with ``ENABLE`` 0, which is skipped without ``LINE_ERROR``;
 - a wide slice that starts in the middle of a coded slice, which still
   gets its closing word.
