@@ -50,7 +50,9 @@ after it (``dsce_1k.lef``, ``dsce_1k_SS.lib``, ``dsce_1k_FF.lib`` and so
 on, and ``stage_timing_1k.rst``, ``clones_table_1k.rst`` and
 ``spare_groups_1k.rst``), and its abstract and timing models are committed
 in ``views/dsce_1k/``. It is sold at 1.0625 GHz only, and its timing models
-are written at 941 ps.
+are written at 941 ps. The constraint files are those of ``dsce``, read
+with ``CORE_PERIOD`` set to 941 (the chip's timing run sets it, or replaces
+the default of 833 ps).
 
 For the chip the derivative differs from ``dsce`` as follows:
 
@@ -116,7 +118,7 @@ Clocks, test and spares:
 
 .. model timing table of dsce_1k, written by make handoff
 
-Measured by ``make handoff`` at commit bcba179eaa86, on the layout whose DEF
+Measured by ``make handoff`` at commit 7ab51fd4c14b, on the layout whose DEF
 has SHA-256 ``d7b0aa5771ac``.
 
 =================  ======================  ======  ==========  ===========  ===========================
