@@ -518,9 +518,15 @@ $(MODEL_COMPARE)/model_timing.rst: $(foreach corner,SS FF,$(MODEL_COMPARE)/layou
 	python3 scripts/model_timing.py table $(MODEL_COMPARE) --layout $(FINAL_DEF) --output $@ \
 	    --doc doc/integration.rst $(if $(SUFFIX),--doc-block $(BLOCK))
 
-# the folder is made afresh, so a file left from an earlier package never
-# reaches the manifest
-handoff: $(HANDOFF)/$(BLOCK)_SS.lib $(HANDOFF)/$(BLOCK)_FF.lib $(HANDOFF)/$(BLOCK).lef $(MODEL_COMPARE)/model_timing.rst \
+# the packages of both blocks, each in a folder made afresh, so that a file
+# left from an earlier package never reaches the manifest
+.PHONY: handoff-block
+handoff:
+	@for block in $(SIGNOFF_BLOCKS); do \
+	  $(MAKE) --no-print-directory BLOCK=$$block handoff-block || exit 1; \
+	done
+
+handoff-block: $(HANDOFF)/$(BLOCK)_SS.lib $(HANDOFF)/$(BLOCK)_FF.lib $(HANDOFF)/$(BLOCK).lef $(MODEL_COMPARE)/model_timing.rst \
     $(FINAL_NETLIST) $(GDS) stage-timing clones check-spares
 	rm -rf $(PACKAGE)
 	mkdir -p $(PACKAGE)

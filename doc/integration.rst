@@ -44,8 +44,9 @@ Derivative dsce_1k
 ``dsce_1k`` is a second hard macro for slices of at most 1,024 pixels,
 269.730 by 89.910 um (24,251.4 um2, 14.0% less than ``dsce``). It carries
 its own name in the abstract, the GDS top cell and both timing models, so
-the two blocks can stand in one library. ``make BLOCK=dsce_1k handoff``
-builds its package into ``build/handoff/dsce_1k`` with the files above named
+the two blocks can stand in one library. ``make handoff`` builds its
+package beside that of ``dsce`` (``make BLOCK=dsce_1k handoff-block`` builds
+it alone) into ``build/handoff/dsce_1k`` with the files above named
 after it (``dsce_1k.lef``, ``dsce_1k_SS.lib``, ``dsce_1k_FF.lib`` and so
 on, and ``stage_timing_1k.rst``, ``clones_table_1k.rst`` and
 ``spare_groups_1k.rst``), and its abstract and timing models are committed
