@@ -637,7 +637,7 @@ file                                       what it takes for ``dsce_1k``        
 ``constraints/dsce_shift.sdc``             block; ``CORE_PERIOD`` = 941 in every stage
 ``tools/synth.tcl``                        top, define, SRAM Liberty and LEF, netlist        done
                                            name
-``tools/eqcheck.mk``                       top, define and SRAM Liberty of the reference     done
+the equivalence job in ``tools/``            top, define and SRAM Liberty of the reference     done
 ``tools/sim.mk``                           the project's own bench runs: define, shell,      done
                                            the 128x64 model in place of the 256x64 one,
                                            no ``width2048`` or ``link``

@@ -81,7 +81,7 @@ in both grades; `dsce_1k` is the derivative's layout (final DEF
 power targets of 2.1 are release 2.1's own, set against the figures of 2.0.
 
 | target | limit | `dsce` at 1.2 GHz | `dsce` at 1.0625 GHz | `dsce_1k` at 1.0625 GHz | run |
-|---|---|---|---|---|---|
+|---|---|---|---|---|---|---|
 | sign-off verdict | SIGNOFF PASS | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | whole runs, `runs/signoff_pass_1200.txt`, `runs/signoff_pass_941.txt`, `runs/signoff_pass_1k.txt` |
 | power on the workload | 49.2 mW at 1.2 GHz, 43.6 mW at 1.0625 GHz (2.1's); none set for `dsce_1k` | 43.12 mW | 38.34 mW | 38.12 mW (estimate) | `power`, `goals`, `runs/power_3_0.rst` |
 | logic power (power less the macros) | 4.73 mW, 85% of 2.0's | 4.47 mW | 4.01 mW | 3.74 mW | `goals`, `runs/power_3_0.rst` |
@@ -203,20 +203,34 @@ Of `dsce`:
 
 ## Release
 
-| | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 |
+| | 1.0 | 1.1 | 1.2 | 2.0 | 2.1 | 3.0 |
 |---|---|---|---|---|---|
-| grade | 1.0625 GHz | 1.0625 GHz | 1.0625 GHz | 1.2 GHz and 1.0625 GHz from one layout | 1.2 GHz and 1.0625 GHz from one layout |
-| layout | built from `6c19eb0` | built from `367b2e1` (final DEF `212fe8f90612`) | the 1.1 layout changed in metal by the stage of `ea83afc` (final DEF `b6e1e1c5a436`) | built from `366a01b` (final DEF `9ba0d09591e4`) | built from `fed56da` (final DEF `77da03642935`) |
-| change | closure at the frozen outline, hand-off package | spare cells in the base layers | `STATUS` bit 2 from spare cells, metal only | RTL restructured for 833 ps within the same schedule; 1.2 folded into the sources; spare flops on leaf buffers of their own; ECO margin 10 ps for hold | SRAM and register clock gates; spare flops on gated leaves; SRAM gates clocked ahead for hold; leakage recovery after routing |
-| sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` |
-| rebuild | `git checkout 3ecdc15`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` | `git checkout 7d46f20`, then the same | `git checkout a78edc5`, then the same, which builds 1.1 and makes the 1.2 change on it | `git checkout b90340f`, then the same | `make signoff SIGNOFF_FLAGS=--release THREADS=8` on main |
-| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF | 4,195 s, both PASS, the same final DEF |
-| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst` | `runs/release.rst`, `runs/metal_eco.rst` | `runs/trial_1200.rst`, `runs/closure_1200.rst`, `runs/release.rst` | `runs/power_baseline.rst`, `runs/clock_plan_2_1.rst`, `runs/leakage_2_1.rst`, `runs/closure_2_1.rst`, `runs/power_2_1.rst`, `runs/release.rst` |
+| grade | 1.0625 GHz | 1.0625 GHz | 1.0625 GHz | 1.2 GHz and 1.0625 GHz from one layout | 1.2 GHz and 1.0625 GHz from one layout | `dsce`: 1.2 GHz and 1.0625 GHz from one layout; `dsce_1k`: 1.0625 GHz |
+| layout | built from `6c19eb0` | built from `367b2e1` (final DEF `212fe8f90612`) | the 1.1 layout changed in metal by the stage of `ea83afc` (final DEF `b6e1e1c5a436`) | built from `366a01b` (final DEF `9ba0d09591e4`) | built from `fed56da` (final DEF `77da03642935`) | `dsce`: the 2.1 layout, rebuilt unchanged (final DEF `77da03642935`); `dsce_1k`: built from `3cc2762` (final DEF `d7b0aa5771ac`) |
+| change | closure at the frozen outline, hand-off package | spare cells in the base layers | `STATUS` bit 2 from spare cells, metal only | RTL restructured for 833 ps within the same schedule; 1.2 folded into the sources; spare flops on leaf buffers of their own; ECO margin 10 ps for hold | SRAM and register clock gates; spare flops on gated leaves; SRAM gates clocked ahead for hold; leakage recovery after routing | the derivative `dsce_1k` under the define `DSCE_1K`: 128x64 line buffers, slices up to 1,024 pixels, `MAX_WIDTH`; the flow and own checks for either block; the spare check follows each spare flop's clock |
+| sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed`; `SIGNOFF PASS dsce_1k: 30 passed` |
+| rebuild | `git checkout 3ecdc15`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` | `git checkout 7d46f20`, then the same | `git checkout a78edc5`, then the same, which builds 1.1 and makes the 1.2 change on it | `git checkout b90340f`, then the same | `git checkout 1c913db`, then the same | `make signoff SIGNOFF_FLAGS=--release THREADS=8` on main |
+| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF | 4,195 s, both PASS, the same final DEF | RELEASE_RESULT |
+| records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst` | `runs/release.rst`, `runs/metal_eco.rst` | `runs/trial_1200.rst`, `runs/closure_1200.rst`, `runs/release.rst` | `runs/power_baseline.rst`, `runs/clock_plan_2_1.rst`, `runs/leakage_2_1.rst`, `runs/closure_2_1.rst`, `runs/power_2_1.rst`, `runs/release.rst` | `runs/floorplan_1k.rst`, `runs/layout_1k.rst`, `runs/own_checks_1k.rst`, `runs/unit_proofs_3_0.rst`, `runs/power_3_0.rst`, `runs/release.rst` |
 
-The commits of 1.0 to 2.0 in the table are those whose clean-checkout runs
+The commits of 1.0 to 2.1 in the table are those whose clean-checkout runs
 are recorded in `runs/release.rst`; the commits after each of them change
 only records and documents. Their sign-off configurations read the locked
 limits of their time.
+
+Closed in release 3.0: the derivative `dsce_1k` from the same RTL under one
+define, with the base's netlist and final DEF unchanged; its plan in the
+specification (section Derivative dsce_1k) and the review of it (design
+review, R47 to R55), each finding fixed and covered; the model's widest
+slice, the derivative's own bench, its extra benches and planted faults,
+coverage and mutants judged as for the base; the unit proofs of the changed
+units against 2.1 (`make unit-proofs-3.0`); the flow for either block from
+the same scripts with the frozen outline as an input, the derivative's
+layout, whole sign-off with the die-area goal and own checks; its hand-off
+package and committed views; the power of both blocks at 941 ps by class;
+the spare check that follows each spare flop's clock to its gate (design
+review, R46); and the mutant draws of seeds 2 and 3 repeated on the present
+RTL, with each survivor given a case or listed.
 
 Closed in release 2.1: the power baseline of 2.0 by class at both grades
 (`runs/power_baseline.rst`, `make power-report`), the plan in the
@@ -269,8 +283,9 @@ order); `make signoff SIGNOFF_FLAGS=--release` applies the release bars. An
 own check that fails while `signoff/pending` lists it stays open there. The
 layout depends on the thread count, so a rebuild that is to match the
 recorded one uses `THREADS=8`; the derivative pins its layout stages at 6
-threads. `make handoff` (with `BLOCK=dsce_1k` for the derivative) builds
-the hand-off package for chip integration (`doc/integration.rst`). `make
+threads. `make handoff` builds the hand-off packages of both blocks for chip
+integration (`doc/integration.rst`; `make BLOCK=dsce_1k handoff-block`
+builds one). `make
 views` copies the abstract and the timing models into `views/` (or
 `views/dsce_1k/`), and the sign-off fails when the committed ones differ
 from a fresh build. `make unit-proofs`, `make unit-proofs-2.1` and `make
