@@ -10,6 +10,85 @@ the clean-checkout run of both grades.
 In the excerpts below, the clone's line of ``lock`` is paraphrased, since
 the tool's own words name the folder that holds the locked copies.
 
+Release 3.0
+-----------
+
+Release 3.0 holds two blocks. ``dsce`` is the layout of release 2.1 (final
+DEF SHA-256 ``77da03642935``), signed off in both grades by
+``signoff/dsce_1200.toml`` and ``signoff/dsce.toml``. ``dsce_1k`` is the
+derivative built from commit ``3cc2762`` with ``BLOCK=dsce_1k`` (final DEF
+``d7b0aa5771ac``), signed off at 941 ps by ``signoff/dsce_1k.toml``, whose
+recorded run was made on that layout (``runs/signoff_pass_1k.txt``). The
+project's copies of the locked files were compared with the lock by
+``signoff lock``: ``LOCK PASS``, 43 locked files equal and no pending row
+outside the lock's list.
+
+Rebuild from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fresh clone of commit ``264d136`` with an empty ``build/`` ran::
+
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+
+It built ``dsce`` from synthesis to GDS and wrote the final DEF with the
+SHA-256 ``77da03642935`` again (flow stages 629 s), ran the whole sign-off
+of the 1.2 GHz grade, the base's own checks and the whole sign-off of the
+1.0625 GHz grade, then built ``dsce_1k`` and wrote its final DEF
+``d7b0aa5771ac`` again (flow stages 555 s), and ran its whole sign-off and
+its own checks, all with the release bars, in 7,647 s::
+
+    SIGNOFF PASS dsce_1200: 30 passed; not applicable: lock, frozen, antenna, levels
+    own checks: passed
+    SIGNOFF PASS dsce: 30 passed; not applicable: lock, frozen, antenna, levels
+    SIGNOFF PASS dsce_1k: 30 passed; not applicable: lock, frozen, antenna, levels
+    own checks: passed
+
+The clone has no lock folder beside it, so ``lock`` had nothing to compare
+there. The ``record`` check of each run found every main figure within 2 %
+of ``runs/signoff.csv``. The faults check passed 8 of 8 faults in each
+grade of ``dsce`` and 15 of 15 in ``dsce_1k``. The clone's own checks wrote
+the spare groups table of ``dsce_1k`` from the release layout, as the
+project's copy at a later commit holds it, and redrew both routed pictures.
+
+The derivative's lines::
+
+    signoff 1.6d: dsce_1k (block, asap7); logs in build/signoff/dsce_1k
+    N/A   lock         (the clone has no lock folder beside it, so nothing was compared)
+    N/A   frozen       the configuration freezes nothing
+    PASS  rebuilt      3 of 3 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 67 s
+    PASS  size         2 of 2 items passed, 73 s
+    PASS  grid         7 of 7 items passed, 86 s
+    PASS  structure    7 of 7 items passed, 92 s
+    PASS  design       14 of 14 items passed, 135 s
+    PASS  crossings    9 of 9 items passed, 325 s
+    PASS  lvs          7 of 7 items passed, 359 s
+    PASS  macros       7 of 7 items passed, 394 s
+    PASS  parasitics   3 of 3 items passed, 424 s
+    PASS  electrical   13 of 13 items passed, 424 s
+    PASS  slack        36 of 36 items passed, 428 s
+    PASS  corners      11 of 11 items passed, 428 s
+    PASS  bench        14 of 14 items passed, 1042 s
+    PASS  equiv        6 of 6 items passed, 1133 s
+    PASS  coverage     3 of 3 items passed, 1200 s
+    PASS  routing      6 of 6 items passed, 1280 s
+    PASS  power        4 of 4 items passed, 1479 s
+    PASS  gatesim      20 of 20 items passed, 1545 s
+    PASS  drc          3 of 3 items passed, 1577 s
+    PASS  constrained  19 of 19 items passed, 1607 s
+    PASS  exceptions   3 of 3 items passed, 1607 s
+    PASS  clocks       16 of 16 items passed, 1608 s
+    PASS  sdc          21 of 21 items passed, 1608 s
+    PASS  rtl          7 of 7 items passed, 1639 s
+    PASS  ir           2 of 2 items passed, 1696 s
+    PASS  mutants      2 of 2 items passed, 1706 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 390 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS dsce_1k: 30 passed; not applicable: lock, frozen, antenna, levels
+
 Release 2.1
 -----------
 

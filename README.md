@@ -46,15 +46,23 @@ die-area goal of its frozen outline, 24,251.4 um2. Its own checks are those
 of the base with the loop rule at 941 ps and the pin check on edge and
 order (`make BLOCK=dsce_1k own-checks`, section Targets and results).
 
+With the release bars, `make signoff SIGNOFF_FLAGS=--release THREADS=8` in a
+fresh clone of `264d136` with an empty `build/` rebuilt both final DEFs
+(`77da03642935` and `d7b0aa5771ac`) and ended in `SIGNOFF PASS dsce_1200: 30
+passed`, `own checks: passed`, `SIGNOFF PASS dsce: 30 passed`, `SIGNOFF PASS
+dsce_1k: 30 passed` and `own checks: passed`, in 7,647 s
+(`runs/release.rst`). `signoff lock` finds the locked files unchanged (`LOCK
+PASS`). `bash .ci/run` in a fresh clone of `7ab51fd` with an empty `HOME`
+passed in 20 minutes, with the derivative's function checks in it.
+
 Release 2.1, the base, recovers power from the 2.0 block without a change
 that the chip sees: SRAM and register clock gates, spare flops on gated
 clock nets, SRAM gates clocked ahead for hold, and a leakage stage after
 routing (specification, section Power). Both grades passed with the power
 goals of 2.1, and one target of 2.1 stands in `signoff/pending`: leakage at
 80% of 2.0's on the whole figure, which the SRAM views' own leakage alone
-exceeds (Open points). The clean-checkout release run of 2.1 is in
-`runs/release.rst`, and `signoff lock` finds the locked files unchanged
-(`LOCK PASS`).
+exceeds (Open points). The clean-checkout release runs of 2.1 and 3.0 are
+in `runs/release.rst`.
 
 The locked bench of release 1.2 passes unchanged on both blocks: the same
 words in the same cycles, latency 24, one block every 32 cycles, the same
@@ -210,7 +218,7 @@ Of `dsce`:
 | change | closure at the frozen outline, hand-off package | spare cells in the base layers | `STATUS` bit 2 from spare cells, metal only | RTL restructured for 833 ps within the same schedule; 1.2 folded into the sources; spare flops on leaf buffers of their own; ECO margin 10 ps for hold | SRAM and register clock gates; spare flops on gated leaves; SRAM gates clocked ahead for hold; leakage recovery after routing | the derivative `dsce_1k` under the define `DSCE_1K`: 128x64 line buffers, slices up to 1,024 pixels, `MAX_WIDTH`; the flow and own checks for either block; the spare check follows each spare flop's clock |
 | sign-off | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce-eco: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed` | `SIGNOFF PASS dsce_1200: 30 passed`; `SIGNOFF PASS dsce: 30 passed`; `SIGNOFF PASS dsce_1k: 30 passed` |
 | rebuild | `git checkout 3ecdc15`, then `make signoff SIGNOFF_FLAGS=--release THREADS=8` | `git checkout 7d46f20`, then the same | `git checkout a78edc5`, then the same, which builds 1.1 and makes the 1.2 change on it | `git checkout b90340f`, then the same | `git checkout 1c913db`, then the same | `make signoff SIGNOFF_FLAGS=--release THREADS=8` on main |
-| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF | 4,195 s, both PASS, the same final DEF | RELEASE_RESULT |
+| clean-checkout release run | 2,511 s, PASS | 2,009 s, PASS | 5,637 s, both PASS | 5,023 s, both PASS, the same final DEF | 4,195 s, both PASS, the same final DEF | 7,647 s, all three PASS, the same final DEFs of both blocks |
 | records | `runs/release.rst`, `runs/frozen_outline.rst` | `runs/release.rst`, `runs/spares.rst` | `runs/release.rst`, `runs/metal_eco.rst` | `runs/trial_1200.rst`, `runs/closure_1200.rst`, `runs/release.rst` | `runs/power_baseline.rst`, `runs/clock_plan_2_1.rst`, `runs/leakage_2_1.rst`, `runs/closure_2_1.rst`, `runs/power_2_1.rst`, `runs/release.rst` | `runs/floorplan_1k.rst`, `runs/layout_1k.rst`, `runs/own_checks_1k.rst`, `runs/unit_proofs_3_0.rst`, `runs/power_3_0.rst`, `runs/release.rst` |
 
 The commits of 1.0 to 2.1 in the table are those whose clean-checkout runs
