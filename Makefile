@@ -233,9 +233,12 @@ $(ROUTED_PICTURE): $(FLOW)/hash/picture_routed.sha
 model-tests:
 	python3 -m pytest -q tests
 
+# The derivative's run takes 4 jobs: at 8 one clean-clone run stopped when
+# a bench script of the mutation check could not start ("Text file busy"),
+# which a script still held open by another job's process gives
 function: model-tests
 	signoff run -j 8 signoff/dsce_1200.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
-	signoff run -j 8 signoff/dsce_1k.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_1k
+	signoff run -j 4 signoff/dsce_1k.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_1k
 
 ci: function ci-flow equivalence-placed early
 
