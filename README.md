@@ -158,6 +158,12 @@ Of `dsce_1k`:
   the define gives the same module names other contents.
 - The 15 um SRAM channel of the base was kept from the channel arithmetic
   and the congestion map (`runs/layout_1k.rst`); no other width was tried.
+- One of four clean-clone runs of `bash .ci/run` failed in the sign-off's
+  mutation check of `dsce_1k`, whose first bench script could not start
+  (`Text file busy`), a race of the sign-off's own runner when a script is
+  started while another process still holds it open. The check is not
+  changed; `make function` runs the derivative's checks on 4 jobs instead
+  of 8, which makes such a race less likely but does not rule it out.
 
 Of `dsce`:
 
