@@ -52,8 +52,9 @@ fresh clone of `264d136` with an empty `build/` rebuilt both final DEFs
 passed`, `own checks: passed`, `SIGNOFF PASS dsce: 30 passed`, `SIGNOFF PASS
 dsce_1k: 30 passed` and `own checks: passed`, in 7,647 s
 (`runs/release.rst`). `signoff lock` finds the locked files unchanged (`LOCK
-PASS`). `bash .ci/run` in a fresh clone of `7ab51fd` with an empty `HOME`
-passed in 20 minutes, with the derivative's function checks in it.
+PASS`). `bash .ci/run` in a fresh clone of `ca94ca0` with an empty `HOME`
+passed in 27 minutes, with the derivative's function checks in it on 4
+jobs (Open points).
 
 Release 2.1, the base, recovers power from the 2.0 block without a change
 that the chip sees: SRAM and register clock gates, spare flops on gated
