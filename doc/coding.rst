@@ -78,9 +78,9 @@ Cg line 1, each in column order 0 to 7.
 The size ``n`` of a group is the smallest ``n >= 0`` for which every value
 ``v`` of the group satisfies ``-2**(n-1) <= v <= 2**(n-1) - 1`` (``n = 0``
 when all eight are zero). A group is coded as ``n`` one bits, a zero bit,
-then the eight values as ``n``-bit two's complement, most significant bit
-first. Its length is ``9n + 1``. A group of size above 7 does not fit, and a
-mode with such a group is invalid for the block.
+then the eight values as ``n``-bit two's complement. Its length is
+``9n + 1``. A group of size above 7 does not fit, and a mode with such a
+group is invalid for the block.
 
 Transform mode (mode 0)
 -----------------------
@@ -258,7 +258,8 @@ F7       ``S7`` zeros              ``S7`` zeros              ``S7`` zeros       
 =======  ========================  ========================  ==================  ==========================
 
 A color is its Y code (8 bits) followed by its Co and Cg codes (7 bits
-each). The map and the midpoint codes are in pixel order ``p = 0`` to 15,
+each). Every code of several bits is written most significant bit first.
+The map and the midpoint codes are in pixel order ``p = 0`` to 15,
 pixel 0 first. The header is 3 bits long, or 9 in block prediction
 (``h``). The stuffing is split as ``S0 = min(S, 64 - h)`` and
 ``S7 = S - S0``, so that every field fits in 64 bits.

@@ -95,7 +95,9 @@ gives no word, no error and no count.
 A status bit is set by its event and cleared by writing 1 to it. When an
 event and a clearing write meet in the same ``clk`` cycle, the bit stays set.
 A core reset clears every status bit; ``cfg_rst_n`` changes none.
-``BLOCK_COUNT`` rises by one for each coded block, in cycle 14 of that block.
+``BLOCK_COUNT`` rises by one for each coded block at edge ``t0 + 15``, where
+``t0`` samples the block's last pixel (section Bitstream output), so a read
+performed at edge ``t0 + 16`` or later counts it.
 
 Skipped slices
 --------------
@@ -170,8 +172,7 @@ next slice. If that width exceeds 1024, or the field is zero, and
 ``ENABLE`` is 1:
 
 - the first pixel and every later pixel of the slice are not accepted;
-- ``LINE_ERROR`` is set at edge ``e + 1``, and a read performed at edge
-  ``e + 2`` or later returns it set;
+- ``LINE_ERROR`` is set at edge ``e + 1``;
 - the slice forms no block and gives no word, no closing word and no count;
 - the next ``pix_slice_start`` starts a new slice normally.
 
@@ -179,9 +180,11 @@ If ``ENABLE`` is 0, the slice is skipped as any other (section Skipped
 slices): ``SLICE_SKIPPED`` is set and ``LINE_ERROR`` is not.
 
 The pixels of a stopped slice are still checked, as after any line error
-(section Pixel input). A pixel one cycle after another sets
-``RATE_ERROR``, and a line that the checks find short or long sets
-``LINE_ERROR`` again.
+(section Pixel input), with lines of ``W`` modulo 2,048 pixels, or 2,048
+where that is 0. A pixel one cycle after another sets ``RATE_ERROR``, and a
+line that the checks find short or long sets ``LINE_ERROR`` again. A stopped
+slice whose first pixel comes one cycle after another pixel sets
+``RATE_ERROR`` as well.
 A stopped slice that starts while a coded slice is in progress ends that
 slice as any ``pix_slice_start`` does, with its closing word and, if it had
 not received all its lines, ``LINE_ERROR``.
@@ -204,14 +207,23 @@ order, each opened by ``pix_line_start``, and a slice holds ``H`` lines of
 
 Pixels must be at least 2 cycles apart. A pixel sampled at the edge after
 another pixel is dropped, and sets ``RATE_ERROR`` when it belongs to a slice
-being coded, whichever of them were accepted. A line that ends short (a ``pix_line_start`` after fewer than
-``W`` pixels), runs long (a pixel after the ``W``-th without
+being coded, whichever of them were accepted. A dropped pixel still counts
+in the line checks. A line that ends short (a ``pix_line_start`` after fewer
+than ``W`` pixels), runs long (a pixel after the ``W``-th without
 ``pix_line_start``), or comes after the ``H``-th line sets ``LINE_ERROR``.
 So does a ``pix_slice_start`` that comes before the coded slice in progress
 has received all its ``H`` lines, even when every line had the right length.
+``RATE_ERROR`` and ``LINE_ERROR`` are set at edge ``e + 1``, where ``e``
+samples the pixel that raises them, so a read performed at edge ``e + 2`` or
+later returns them set.
+
 After either error the encoder forms no further block of the slice until the
-next ``pix_slice_start``. Words of blocks already formed may still appear,
-and their content is not specified.
+next ``pix_slice_start``. A coded slice is checked up to the next
+``pix_slice_start``, after an error and after its ``H``-th line too, and each
+further fault sets its bit again. Words of blocks already formed may still
+appear, and their content is not specified. Blocks already formed count in
+``BLOCK_COUNT``. An error after a slice's last block has formed leaves the
+slice's words as they are.
 
 Bitstream output
 ----------------
@@ -286,6 +298,9 @@ With both resets released and ``clk`` running, ``cfg_ack`` rises at most 8
 ``cfg_clk`` cycles after the edge that first samples ``cfg_req`` high, and
 falls at most 8 cycles after the edge that first samples it low.
 
+``clk`` may stop once a slice's last word is out, and an access then waits
+for it. ``cfg_clk`` may stop while no access is in flight.
+
 Resets
 ------
 
@@ -297,7 +312,8 @@ Core reset. Let ``n`` be the first ``clk`` edge that samples ``rst_n`` low
 and ``m`` the first that samples it high again.
 
 - A pixel sampled at edge ``n + 2`` or later, up to edge ``m + 1``, is
-  ignored. The first pixel that can be accepted is sampled at edge ``m + 2``.
+  ignored, and does not make a pixel at the next edge early. The first pixel
+  that can be accepted is sampled at edge ``m + 2``.
 - ``bs_valid`` can still be high after edges ``n`` and ``n + 1``, and is low
   from edge ``n + 2`` until the next slice gives a word.
 - Every register takes its reset value, and coding resumes at the next
@@ -312,7 +328,8 @@ sample ``cfg_rst_n`` low and high.
 
 - ``cfg_ack`` is low from edge ``n + 2`` and ``cfg_req`` is not seen from
   edge ``n + 2`` to edge ``m + 1``. The first request that is seen is sampled
-  at edge ``m + 2``.
+  at edge ``m + 2``. A request still high at edge ``m + 2`` is a new access,
+  even if the ``clk`` domain performed it before the reset.
 - An access already performed in the ``clk`` domain stays performed, and its
   acknowledge is dropped. An access that the ``clk`` domain has not yet seen
   is lost.

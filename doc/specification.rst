@@ -729,10 +729,10 @@ as in ``dsce``. The chapter Interface, section Wide slices in dsce_1k, gives
 the rule at the pins.
 
 A ``SLICE_WIDTH`` field of zero lies outside the range of both blocks. The
-line checks would take 2,048 pixels as the length of its lines, so the
-check compares the field less one with 128 in 9 bits
-(``SLICE_WIDTH[11:3] - 1 >= 128``) and stops a field of zero in the same
-way as a width above 1,024.
+line checks would take its lines as 2,048 pixels long (chapter Interface,
+section Wide slices in dsce_1k), so the check compares the field less one
+with 128 in 9 bits (``SLICE_WIDTH[11:3] - 1 >= 128``) and stops a field of
+zero in the same way as a width above 1,024.
 
 Identification
 ~~~~~~~~~~~~~~
