@@ -212,7 +212,8 @@ in the line checks. A line that ends short (a ``pix_line_start`` after fewer
 than ``W`` pixels), runs long (a pixel after the ``W``-th without
 ``pix_line_start``), or comes after the ``H``-th line sets ``LINE_ERROR``.
 So does a ``pix_slice_start`` that comes before the coded slice in progress
-has received all its ``H`` lines, even when every line had the right length.
+has received all its ``H`` lines, even when every line had the right length,
+unless that slice has already had an error.
 ``RATE_ERROR`` and ``LINE_ERROR`` are set at edge ``e + 1``, where ``e``
 samples the pixel that raises them, so a read performed at edge ``e + 2`` or
 later returns them set.
